@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, each
+finding with a failing case worked through step by step. Findings R1 to R13 come from that review.
+The revised plan was read again in the same way, which gave S1 to S5. Every fix is in the
+specification, and no requirement was eased. The last column names the testbench run or flow item
+that shows the case is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A Cm cap of P/2 needs a container twice the client rate (201 Gb/s of slots for a 100G client).
+       Removing the cap alone lets consecutive strobes at Cm/P = 24/25 make 24 adjacent bank reads
+       against a two-entry write buffer.
+     - serious
+     - Cap removed. The framer strobes a port at most once every two cycles, an interface rule, so
+       reads stay two cycles apart for any Cm up to P.
+     - mixed_rates (Cm = P, strobes every second cycle), errors (spacing violations)
+   * - R2
+     - With Cm ramping per frame, 25G to 100G overflows the new bank before Cm catches up, and
+       100G to 10G leaves data slots with nothing to read. A Cm that tracked the bank contents fell
+       to 0 after a stopped clock and lost 260 superblocks on recovery.
+     - serious
+     - The host orders a change (increase: command, wait at_target, switch the PCS. Decrease: switch
+       the PCS, then command). P is limited to 81 so one frame of 100G arrivals fits a bank. The
+       Cm rule was revised by S1.
+     - rate_change
+   * - R3
+     - At 100G the output equals the input in steady state, so the throughput figure reads 2.72
+       against the goal of 2.0.
+     - serious
+     - The workload holds strobes off until every bank has a backlog, then strobes each port every
+       second cycle and measures the drain. The sustained part checks 2.72.
+     - workload
+   * - R4
+     - A core reset clears the acknowledge toggle while a command is held, and the core executes the
+       command again after release. An ``hresetn`` alone lets a held clear-on-read access execute
+       while the slave is in reset.
+     - serious
+     - Each half of the handshake is reset by either reset and leaves reset only after it sees the
+       other half's level at 0. An access answered with ERROR is never executed.
+     - resets
+   * - R5
+     - A core reset with ``rx_fclk2`` stopped and the write pointer at 4 leaves four stale entries,
+       and real blocks are discarded when the clock restarts.
+     - serious
+     - The read side stays in reset until the write side reports, through a synchroniser, that it
+       has cleared its pointer.
+     - stopped_clock
+   * - R6
+     - A second command during a 10G to 25G change sends new superblocks behind old ones in the old
+       bank, and the new bank's entries are read late or never.
+     - serious
+     - A command while busy is refused with ERROR, including one in the cycle in which the change
+       ends.
+     - rate_change
+   * - R7
+     - Capture-bank hold is checked at FF, but with 350 ps insertion the slack at SS is -22 ps.
+     - serious
+     - The capture bank gets its own branch after the pin buffer with at most 280 ps of insertion
+       at SS (about 52 ps of slack). The margin is derived for SS and FF.
+     - per-lane table
+   * - R8
+     - A straight core trunk puts the channel taps 45 to 144 um from the root (about 35 ps apart),
+       and unbalanced gated branches add 84 ps, about 120 ps in all.
+     - serious
+     - H-tree with first branch points in the gaps between port groups, every tap equidistant from
+       the root, gated nets listed to the tree builder and balanced afterwards.
+     - clock skew script
+   * - R9
+     - With one feed point per bump at 40 um, static IR drop over the macro row is about 4.3% at SS.
+     - serious
+     - VDD and VSS bump rows over the macro row, each bump given as source points on the M9 straps
+       under its pad footprint (estimate 1.7%).
+     - signoff ir
+   * - R10
+     - With registered flags a depth-6 FIFO drops 14% of entries at 100G, and a binary-to-Gray
+       pointer at depth 6 changes three bits on its wrap.
+     - minor
+     - Pointers in a Gray window of length 2 x FIFO_DEPTH that changes one bit per step, flags from
+       the synchronised pointers, smallest depth derived (6). The full check was added by S4.
+     - fifo_depths, workload
+   * - R11
+     - Write buffers in the south band send about 850 write wires through a 20 um channel mouth,
+       two thirds of its vertical tracks.
+     - minor
+     - Write buffers and the address mux sit at the north mouth. Only the read enable and read
+       address run north.
+     - placed congestion map
+   * - R12
+     - The planned 16 scan ports are fewer than the 17 chains that the register counts need.
+     - minor
+     - The chain count is set from every domain's registers at FIFO_DEPTH = 10 (24 ports).
+     - floorplan check, scan chain simulation
+   * - R13
+     - The east-west core trunk was planned on M7, which is vertical in the technology.
+     - minor
+     - Trunk on M6, branches on M7, their tracks kept free of straps.
+     - clock skew script, floorplan check
+   * - S1
+     - Under the rule Cm = min(P, ceiling, superblocks present), Cm followed the client and could
+       jump by far more than the ramp limit between frames, which breaks the hitless resize.
+     - serious
+     - Cm is the ramped value itself, bounded by P. A data slot that finds the read bank empty is
+       answered as stuff and counted.
+     - rate_change, mixed_rates
+   * - S2
+     - A superblock still in the write buffer for the old bank was stranded when the mapper moved to
+       the new bank.
+     - serious
+     - The mapper leaves the old bank only when it holds no stored superblock and the write buffer
+       holds none for it.
+     - rate_change
+   * - S3
+     - An asynchronous reset assertion reached synchronous-reset logic of a running domain at an
+       arbitrary phase.
+     - serious
+     - Every reset is synchronised for assertion as well as release in each domain that uses it.
+     - resets
+   * - S4
+     - With no full check, an overflowing FIFO overwrote unread entries, which duplicated and
+       reordered blocks.
+     - serious
+     - The write side checks full against the synchronised read pointer, drops the entry and
+       counts it in DROPS.
+     - errors, fifo_depths
+   * - S5
+     - The first AHB access after ``hresetn`` could be missed while the slave's synchronised reset
+       was still asserted.
+     - serious
+     - The address-phase capture flops have no reset. A transfer captured during the reset is held
+       with ``hreadyout`` low and executed once the slave is out of reset.
+     - resets, bus_corners

@@ -1,0 +1,664 @@
+Specification
+=============
+
+The rate transcoder sits in a strip between the client PCS (north) and the line framer (south) of a
+multirate OTN transponder. It takes four client lanes of descrambled 64b/66b blocks, two blocks per
+forwarded-clock cycle, packs each lane's blocks into 257-bit superblocks (256b/257b with the first
+control block's type compressed) and answers the framer's slot strobes under GMP control. Each port
+runs at 10G, 25G or 100G and changes rate without losing a block, while the other three ports see
+nothing of it. It is one flat ASAP7 block with a 1.0625 GHz core clock, four forwarded receive
+clocks at 781.25 MHz and a 400 MHz AHB-Lite fabric clock.
+
+The ports, registers and every outcome that verification checks are given in *Interface*. This
+document gives the design behind them and derives its sizes and margins. Figures marked (estimate)
+rest on the plan or on the macros' typical-only timing view and are replaced by run results as they
+come in.
+
+Data flow
+---------
+
+Lane L feeds port L. Per lane, in the order of the data flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - clock
+     - function
+   * - capture
+     - ``rx_fclkL``
+     - registers the 132 data bits and valid in a compact bank next to the lane's clock pin
+   * - receive FIFO
+     - ``rx_fclkL`` / ``core_clk``
+     - FIFO_DEPTH entries of 132 bits in flops, one clock gate per entry, Gray pointers through
+       two-flop synchronisers, full check with drop and count on the write side
+   * - transcoder
+     - ``core_clk``
+     - reads one entry per cycle, pairs two entries (four blocks), replaces bad blocks, builds the
+       superblock and its side word in two or three stages, at most one superblock every two cycles
+   * - staging write
+     - ``core_clk``
+     - two-entry write buffer at the north mouth of the port's channel, writes the superblock into
+       the write bank
+   * - GMP mapper
+     - ``core_clk``
+     - decides each accepted strobe as data or stuff in one cycle and issues the bank read
+   * - staging read
+     - ``core_clk``
+     - reads the selected bank, muxes bank 0 against bank 1 at the south mouth and registers
+       ``tx_dataP``, ``tx_stuffP`` and ``tx_validP`` at the south edge
+   * - switch sequencer
+     - ``core_clk``
+     - runs a rate change: inverts the write bank, ramps Cm and hands the read side to the new bank
+       once the old one has drained
+
+Shared by all ports are the AHB-Lite slave, the two halves of the register handshake, the register
+file with the per-port counters, the reset synchronisers and the clock gates.
+
+The RTL is split into these modules, one per file: ``rate_transcoder`` (top), ``rx_lane``,
+``rx_capture``, ``rx_fifo``, ``port_path``, ``sb_transcoder``, ``staging``, ``gmp_mapper``,
+``switch_sequencer``, ``port_counters``, ``ahb_slave``, ``reg_bridge_bus``, ``reg_bridge_core``,
+``reg_file``, ``sync_cell``, ``reset_sync``, ``clock_gate``, ``staging_ram_payload`` and
+``staging_ram_side``.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The capture bank registers ``rx_dataL`` and ``rx_validL`` (133 flops). Only the valid flop has a
+reset. When the captured valid is 1 and the write side is not held, the entry is written at the
+write pointer and the pointer advances, unless the FIFO is full by the synchronised read pointer.
+A full FIFO drops the entry, keeps its pointer and advances a 16-bit Gray drop count. The core
+synchronises the drop count bit by bit, converts it to binary and adds its changes to the port's
+DROPS counter. Blocks discarded while the lane is held are not drops.
+
+The pointers step through indices 0 to 2 * FIFO_DEPTH - 1 and are encoded as
+Gray(i + 2^(k-1) - FIFO_DEPTH) with k = clog2(2 * FIFO_DEPTH). This is a window of the k-bit
+reflected Gray code that is symmetric about its middle, so every step, the wrap included, changes
+exactly one bit for every depth from 6 to 10. The read side is empty when its pointer equals the
+synchronised write pointer, and it reads the entry through a FIFO_DEPTH:1 mux.
+
+Smallest FIFO depth
+^^^^^^^^^^^^^^^^^^^
+
+At 100G the PCS writes an entry in every ``rx_fclkL`` cycle (1.28 ns) and the reader takes one per
+core cycle, so a slot is free again only after the pointer round trip. We take every crossing at its
+set_max_delay bound of 0.941 ns and let each synchroniser's first flop capture at the first edge
+after the data arrive. From the write edge of entry i at t = 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at most (ns)
+   * - write pointer reaches the core synchroniser
+     - 0.941
+   * - first core flop captures
+     - 1.882
+   * - second core flop, entry visible to the reader
+     - 2.823
+   * - reader takes the entry, read pointer advances
+     - 3.764
+   * - read pointer reaches the receive synchroniser
+     - 4.705
+   * - first receive flop captures (fourth ``rx_fclkL`` edge)
+     - 5.12
+   * - second receive flop
+     - 6.40
+   * - write edge that sees the slot free (sixth edge)
+     - 7.68
+
+The write side therefore sees each entry occupied for at most six write edges, and the entries
+written at the five edges before a write are the most it can count. A write finds the FIFO full only
+if it counts FIFO_DEPTH entries, so the smallest depth that never drops at 100G with a reader that
+takes every entry in the cycle after it sees it is **6**. The reader meets that condition because
+the write buffer never refuses a superblock while the bank has room (see staging). We plan 8, which
+leaves two entries of margin for cycles in which the reader cannot take an entry. FIFO_DEPTH is never set below 6, and one entry per lane costs about 1,050 cells
+(estimate).
+
+Transcoder
+~~~~~~~~~~
+
+The transcoder reads one entry per cycle while it has room and pairs consecutive entries. It checks
+the four sync headers and control types, substitutes the error block for any bad block, forms the
+superblock and the side word ``{seq[17:0], mode[1:0], sb[0]}``. seq counts the superblocks built
+since the last core reset. mode is the port's MODE in the cycle in which the superblock leaves the
+transcoder. The output has valid and ready (``sb_ready`` from staging). A stall holds the pipeline
+and stops FIFO reads, and the lane's read-side reset discards an unpaired entry.
+
+Staging and memories
+~~~~~~~~~~~~~~~~~~~~
+
+Each port has two banks. A bank is a ``fakeram7_64x256`` for ``sb[256:1]`` and a ``fakeram7_64x21``
+for the side word, behind the wrappers ``staging_ram_payload`` and ``staging_ram_side``. A bank is a
+circular buffer with a 6-bit write address, a 6-bit read address and an occupancy of 0 to 64. The
+macros are single-port, so a bank does one read or one write per cycle, and reads have priority
+because their latency is fixed.
+
+The write buffer holds two entries, in order, each ``{sb, side, bank}``. A superblock is taken when
+the buffer has room and the target bank's occupancy, counting entries for it in the buffer, is
+below 64. The head entry is written in any cycle in which its bank is not read.
+
+The kit provides only a stub for the 64x256 and a model that ORs writes for the 64x21, so the
+project carries behavioural models of both (write on a clock edge with ``ce`` and ``we``, read into a
+register that holds otherwise). The macros have a typical timing view only. Signoff derates them by
+10%, and every timing figure that rests on them is an estimate.
+
+Strobe spacing rule
+^^^^^^^^^^^^^^^^^^^
+
+The framer strobes a port at most once every two core cycles. The rule follows from the banks:
+
+- A port reads one bank per accepted strobe, so with the rule a bank is read at most once in any two
+  consecutive cycles, and the head of the write buffer waits at most one cycle.
+- The transcoder delivers at most one superblock every two cycles, so the buffer holds at most the
+  waiting head and one new entry, and two entries never overflow.
+- Without the rule a container near Cm = P strobed in consecutive cycles would read a bank in up to
+  P adjacent cycles and starve the writes (24 adjacent reads at Cm / P = 24 / 25).
+
+One superblock every two cycles is also the port's capacity, above the 100G need of one every 2.72.
+A strobe in the cycle after an accepted strobe is ignored and flagged, and the testbench asserts the
+rule.
+
+Longest frame
+^^^^^^^^^^^^^
+
+Cm is fixed for a frame, so a bank must absorb one frame of arrivals that the frame's slots do not
+yet cover. A frame of P strobes at one every two cycles lasts 2P cycles, and one more strobe period
+passes between the last decision of a frame and the first of the next, so the window is 2(P + 1)
+cycles. A 100G client with a +100 ppm offset delivers a superblock every 2.72 / 1.0001 = 2.7197 core
+cycles. The bank must hold the window's arrivals rounded up, the two write buffer entries and one
+superblock completed in the window's last cycle:
+
+   ceil(2(P + 1) / 2.7197) + 2 + 1 <= 64
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - 2(P + 1) / 2.7197
+     - entries needed
+   * - 81
+     - 60.30
+     - 64
+   * - 82
+     - 61.04
+     - 65
+
+P is therefore at most 81. The FRAME register refuses a larger value, and its reset value is 81.
+
+GMP mapper
+~~~~~~~~~~
+
+At the first strobe of a frame the mapper clears the accumulator and applies the FRAME register's P
+and ramp. Cm steps toward CM_TARGET by at most the ramp. Every accepted strobe then adds Cm to the
+accumulator, and the slot carries data when the sum reaches P, which is then subtracted. The loop
+(add, compare, subtract, bank select) closes in one cycle because the framer may strobe every second
+cycle and each decision needs the previous accumulator. We compute acc + Cm and acc + Cm - P in
+parallel and select on the sign of the second.
+
+Cm rule
+^^^^^^^
+
+Cm is the ramped value itself. It changes only at frame boundaries and by at most the ramp, whatever
+the client does, which is the hitless resize of the container. It is bounded by P, because a command
+is accepted only with a target of at most FRAME.p and FRAME.p cannot fall below CM_TARGET. The mapper
+does not look at the bank contents when it decides a slot. A data slot whose read bank holds no
+stored superblock is answered as stuff and counted in EMPTY_SLOTS. This is the normal justification
+when the container runs faster than the client, and the 100 ppm client offset is absorbed the same
+way.
+
+The host sizes the container from the strobe interval s: the client needs Cm / P >= s / c, with c
+the core cycles per superblock of the mode (27.2, 10.88 or 2.72). At s = 2 and P = 81 the smallest
+targets are 6 (10G), 15 (25G) and 60 (100G).
+
+Strobe to answer
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the strobe cycle n
+     - action
+   * - end of n
+     - strobe registered, spacing checked
+   * - end of n + 1
+     - slot decision, bank and read address registered, SRAM enable driven
+   * - end of n + 2
+     - SRAM read (address latched in the macro)
+   * - end of n + 3
+     - bank mux into the output register
+   * - cycle n + 4
+     - ``tx_validP`` high for one cycle
+
+The path is four cycles against the framer's limit of six. The SRAM read and the bank mux are on a
+fixed path, so the output registers sit at the south mouth of their channel and the mux right above
+them.
+
+Rate change
+~~~~~~~~~~~
+
+A command carries the new mode and target. The register file accepts it when the port is not busy,
+the mode is not 3 and the target is at most FRAME.p, and it pulses ``cmd_go`` for one cycle t. In
+cycle t the sequencer inverts wbank, sets MODE and CM_TARGET and raises busy, so every superblock
+that leaves the transcoder after t goes to the new bank with the new tag. At each later frame
+boundary Cm steps toward CM_TARGET. The mapper stays on the old bank while the old bank holds a
+stored superblock or the write buffer holds one for it, then rbank follows wbank, and a slot decided
+in that cycle may read the new bank at once. The change ends in the first cycle in which Cm equals
+CM_TARGET and rbank equals wbank. busy falls at the end of that cycle, so a command that arrives in
+that cycle is still refused.
+
+The container must never fall below the client, so the host orders a change:
+
+- Increase (for example 25G to 100G): the command comes first. Cm ramps up while the client still
+  runs at the old rate, the old bank drains, and the host switches the PCS once ``STATUS.at_target``
+  reads 1. Superblocks between the command and the PCS switch carry the new tag at the old rate.
+- Decrease (for example 100G to 10G): the PCS is switched first. The container still exceeds the
+  client, so the old bank drains and some data slots go empty. The command follows, and Cm ramps
+  down while the new bank fills at the new rate.
+
+The block does not check this order. A wrong increase overfills the new bank (the write side stalls
+and the FIFO drops), and a wrong decrease only adds empty slots. A change toward a target of 0
+ends only after the old bank has drained, so a port is turned off by stopping the client first.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The AHB slave decodes the address phase and answers the bus registers (ID, SCRATCH, BUS_STATUS)
+itself with zero wait states. A core register access crosses a four-phase level handshake. The bus
+half raises ``req`` with ``{write, addr, wdata}`` held. The core half executes once when it sees
+``req`` and its ``ack`` is low, raises ``ack`` with read data and error held, and drops ``ack`` when
+``req`` falls. A following core access waits until the bus sees ``ack`` low again. A round trip is
+about 8 to 12 ``hclk`` cycles (estimate).
+
+Each half is reset by either reset through its own synchroniser and stays idle until it sees the
+other half's level at 0. No reset starts an execution, and an access answered with ERROR is never
+executed later. The address phase capture flops have no reset and sample in every cycle, so the
+first transfer after ``hresetn`` is held until the slave has left reset and is then executed.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+     - uncertainty setup / hold
+     - registers (estimate)
+   * - ``core_clk``
+     - chip PLL
+     - 0.941 ns
+     - 10 ns
+     - 30 / 8 ps
+     - 6,500 and 16 macros
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - PCS, forwarded with the lane's data
+     - 1.28 ns
+     - 10 ns
+     - 40 / 8 ps
+     - 1,250 each
+   * - ``hclk``
+     - fabric
+     - 2.5 ns
+     - 10 ns
+     - 75 / 8 ps
+     - 400
+
+The core period is 0.941 ns, 0.2 ps shorter than 1 / 1.0625 GHz (0.9412 ns), so that the constraint
+is met at or above the nominal frequency. The receive clocks are asynchronous to the core and to each
+other (client clocks, +/-100 ppm), and ``hclk`` is asynchronous to all. No clock group and no blanket
+false path is used. Every crossing and every reset input is bounded by set_max_delay of 0.941 ns with
+its hold check removed, each with a written reason in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - write pointer to core, read pointer back
+     - Gray pointers, one bit change per step, ``sync_cell`` per bit
+   * - FIFO entries to core
+     - read through the mux, qualified by the synchronised write pointer
+   * - drop count to core
+     - 16-bit Gray count, ``sync_cell`` per bit
+   * - register access, ``hclk`` to core and back
+     - ``req`` and ``ack`` levels through ``sync_cell``, address and data held while ``req`` is high
+   * - lane handshake, core to ``rx_fclkL`` and back
+     - ``rd_hold`` and ``wr_cleared`` levels through ``sync_cell``
+   * - resets into each domain
+     - ``reset_sync`` (``sync_cell`` with a test-mode bypass)
+
+Resets
+------
+
+Every reset is synchronised into each domain that uses it by a plain two-flop ``sync_cell``, for
+assertion as well as release. It takes effect two to three receiving cycles after the pin. No flop
+has an asynchronous reset, because the ASAP7 scan flops have no reset pin, and an asynchronous
+assertion into synchronous-reset logic of a running domain would hit flops at arbitrary phases.
+Functional flops use a synchronous, active-high ``reset`` produced in the top. Storage that a valid
+bit qualifies (FIFO entries, datapath registers, SRAM contents) has no reset. A reset is held for at
+least four cycles of every clock it reaches, with those clocks running. In test mode every
+synchroniser output is bypassed by the raw pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - scope
+   * - ``core_rst_n``
+     - the whole core domain: configuration, sequencers, mappers, staging pointers, counters,
+       transcoders, FIFO read sides and the core half of the register handshake. Every lane's write
+       side is cleared through the lane handshake. The bus half of the register handshake too,
+       through its synchroniser in ``hclk``
+   * - ``rx_rst_nL``
+     - lane L's capture and FIFO write side in ``rx_fclkL``, and through its synchroniser in the core
+       the lane's FIFO read side and port L's unpaired transcoder entry. Built superblocks stay
+   * - ``hresetn``
+     - the AHB slave, the bus half of the handshake and, through its synchroniser in the core, the
+       core half. No configuration
+
+A two-sided unit leaves reset only when both sides agree. The lane's FIFO read side is held
+(``rd_hold`` = 1) while the core is in reset, while ``rx_rst_nL`` synchronised into the core is
+asserted, or until it has seen the write side report ``wr_cleared``. The write side, seeing
+``rd_hold`` through its synchroniser, clears its pointer, discards blocks and raises ``wr_cleared``.
+The read side then leaves reset, and the write side resumes when it sees ``rd_hold`` fall. A lane
+whose forwarded clock is stopped stays empty through a core reset until its clock runs again,
+instead of presenting stale entries.
+
+Scan and clock gating
+---------------------
+
+Every functional flop is a mux-D scan flop. Chains stay inside one clock domain, so no lockup latch
+is needed, no chain exceeds 700 flops, and no chain ends on a synchroniser's first stage. The
+synchroniser flops are the only flops outside the chains. Shift runs at 100 MHz on every clock pin
+with ``scan_en`` and ``test_mode`` high.
+
+The top declares 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``). The count is the sum over clock
+domains of registers divided by 700, rounded up, taken at FIFO_DEPTH = 10 so the port list holds for
+every accepted depth. With the estimated counts this is 10 core chains, 3 per lane and 1 for
+``hclk``, 23 in all (estimate), and the first synthesis fixes the split.
+
+Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as its test
+enable. They sit on every FIFO entry, the transcoder stages, the staging write registers and the
+counters.
+
+Floorplan
+---------
+
+The strip is about 4:1, with its long edges facing the PCS (north) and the framer (south).
+
+Utilization is counted as standard cells with taps plus macros over the core area, after global
+placement and before the clock tree, because only that definition leaves room for one row of
+sixteen macros. The target is 52%. The outline is fixed at RTL freeze from the real netlist, and
+the figures here are the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 8 x ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 12,449
+   * - 8 x ``fakeram7_64x21`` (5.51 x 11.2 um)
+     - 494
+   * - standard cells with taps, about 48,000 cells (estimate)
+     - 7,600
+   * - core area at 52%
+     - 39,500
+   * - core at 4:1 (estimate)
+     - 397 x 99 um
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - size (estimate)
+     - holds
+   * - west end
+     - 15 um wide, full height
+     - AHB slave, register handshake, register file, counters' read mux, ``hclk`` tree
+   * - north
+     - 40 um high
+     - per lane from the pins down: capture bank, FIFO, read mux, transcoder, write buffer at the
+       channel's north mouth
+   * - macro row
+     - 47 um high
+     - per port, four macros around one channel
+   * - south
+     - 12 um high
+     - bank mux at the channel's south mouth, GMP mapper, sequencer, output and strobe registers
+
+Lane and port L take quarter L of the strip east of the west end, about 95 um each, west to east.
+
+Macro groups and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fakeram7_64x256`` has all its pins on its west edge in R0, on M4. From the south: ``rd_out``
+at 0 to 12.3 um, ``wd_in`` at 19.5 to 31.8 um, and address, ``we_in``, ``ce_in`` and ``clk`` at 39
+to 46.8 um, near the north edge. The ``fakeram7_64x21`` has the same order on its west edge (read
+data at the bottom, write data in the middle, address, enables and clock near the top).
+
+In each port group the two payload macros face each other across a channel of about 20 um:
+
+- bank 0's payload macro is mirrored (MY), so its pins are on its east edge,
+- bank 1's payload macro is in R0, with its pins on its west edge,
+- the two side macros stand side by side in the north half of the channel, each facing its own
+  bank's payload macro across a lane of about 3.5 um (bank 0's in R0, bank 1's mirrored MY), so that
+  each bank's wires stay on its own side of the channel.
+
+Both kept orientations leave the read pins at the south end. R90 and MX are not used, because they
+would move the read pins away from the south or off the channel. Write data, addresses and enables
+therefore enter from the north mouth, only the mapper's read enable and 6-bit read address run north
+up the channel, and the south mouth carries read data alone. A group is 2 x 33.25 + 20 = 86.5 um
+wide, which leaves gaps of about 8.7 um between groups for the north-south wires that do not pass
+over the macros and for the core tree's first branch points. M5 to M7 cross the macros, whose
+blockage covers M1 to M4.
+
+Pins
+~~~~
+
+Pins are placed by script from the port list, and the pin order for each neighbour is a generated
+table. On the north edge each lane's data and valid lie in its quarter in bit order west to east,
+with ``rx_fclkL`` and ``rx_rst_nL`` in the middle of the group. On the south edge each port's outputs
+and strobe lie in its quarter, and ``core_clk`` and ``core_rst_n`` sit at the root of the core tree.
+The west edge carries the bus, ``hclk``, ``hresetn`` and the test ports.
+
+Clock trees
+-----------
+
+The core tree is an H-tree of placed buffers. Its root is the ``core_clk`` pin on the south edge,
+midway between the first branch points (about x = 206 um, east of the edge's middle by half the west
+end). The trunk runs east and west on M6 to first branch points in the gaps between port groups 0
+and 1 and between 2 and 3 (about x = 110 and 301 um), and from each to the two channel taps, so every
+tap is about 143 um from the root (estimate). Branches run north and south on M7, which is vertical.
+Trunk and branches use doubled width and spacing, and the power grid keeps their tracks free. Below
+the taps the tree builder works with every gated net listed, and gated leaves are balanced against
+free ones afterwards. The SRAM clock pins are hung on the register tree after it is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core tree at SS
+     - budget
+   * - skew between taps
+     - 15 ps
+   * - skew below a tap
+     - 50 ps
+   * - insertion
+     - about 275 ps (estimate), limit 350 ps
+   * - skew over every core register and macro clock pin
+     - 80 ps
+   * - output and strobe registers on the south edge
+     - within 5% of the period of their mean arrival
+
+Each ``rx_fclkL`` pin sits in the middle of its quarter and drives only its lane. The capture bank
+has its own branch right after the pin buffer, with at most 280 ps of insertion at SS and at most
+80 ps of skew over its 133 flops. The FIFO entries and the write pointer hang on a second branch.
+``hclk`` has a small tree at the west end. Clock buffers are LVT.
+
+Capture bank margins
+~~~~~~~~~~~~~~~~~~~~
+
+The input budget is counted from the clock edge at the pin, so insertion I helps setup and costs
+hold. With data path delay d, 5% OCV and 8 ps hold uncertainty, the hold slack is
+
+   330 + 0.95 d - 1.05 I - t_hold - 8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - I
+     - d
+     - t_hold
+     - hold slack
+   * - SS
+     - 280 ps (cap)
+     - 30 ps
+     - 5 ps
+     - 52 ps
+   * - FF, tree about 0.6 times as slow
+     - 168 ps
+     - 18 ps
+     - 5 ps
+     - 158 ps
+
+d and t_hold are estimates. Hold is tightest at SS, where the tree is slowest. With 350 ps of
+insertion the SS slack would be -22 ps, which is why the capture bank has its own short branch. Setup
+has 1280 - 640 - 40 = 600 ps plus 0.95 times the smallest insertion in the bank, far above any path
+from the pin to the bank.
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails, M5 and M6 straps join them, and M8 and M9 form the main mesh,
+with M7 straps only where the mesh connects down, off the clock branch tracks. The macros' M4 rails
+are joined from M5 straps over them. The block takes VDD and VSS as M9 pins. Signal routing uses
+M1 to M7.
+
+Static IR drop is budgeted at 3% per rail at SS (19 mV at 0.63 V). The 3% is this level's share
+of the chip's budget, and the package and the chip grid above the bumps are budgeted separately. The load is the workload's power plus
+6 mW per 64x256 and 1.5 mW per 64x21. The macros give 60 mW of roughly 100 mW (estimate), about
+3.3 W/mm2 over the 382 x 47 um macro row, so the mesh is densest there.
+
+The analysis feeds the grid at the chip's power bumps: a VDD row and a VSS row over the macro row,
+each at a 40 um pitch, with every bump given as source points on the M9 straps under its pad
+footprint. A scaled estimate gives about 1.7% with pad-footprint sources and over 4% with one point
+per bump (estimate). The integration notes state this assumption.
+
+Timing budgets at SS
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - GMP loop, register to register
+     - one cycle: 941 ps less 30 ps uncertainty and 5% OCV
+   * - ``tx_strobeP`` pin to input register
+     - 941 - 380 - 30 = 531 ps, plus the register's clock insertion
+   * - output register to ``tx`` pins
+     - 941 - 425 - 30 = 486 ps including insertion and clock-to-output, so the output registers sit
+       at the south edge
+   * - SRAM clock to bank mux to output register
+     - 941 - 240 - 30 ps less setup, with the 218 ps access derated by 10% (estimate)
+   * - read address to SRAM (up the channel)
+     - 941 - 30 - 55 ps less clock-to-output, with the 50 ps setup derated by 10% (estimate)
+   * - ``rx`` pins to capture bank
+     - setup 1280 - 640 - 40 ps plus insertion, hold as derived above
+   * - AHB inputs and outputs
+     - 2500 - 1250 - 75 = 1175 ps
+   * - crossings and reset inputs
+     - set_max_delay 0.941 ns
+
+We synthesize with LVT first and swap to SLVT only on failing paths, because SLVT is limited to 25%
+of the cells.
+
+Sizes
+-----
+
+Cell estimate at FIFO_DEPTH = 8, to be replaced by the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells each
+     - total
+   * - capture and receive FIFO
+     - 4
+     - 2,600
+     - 10,400
+   * - transcoder
+     - 4
+     - 3,500
+     - 14,000
+   * - staging write, read mux, output registers
+     - 4
+     - 2,200
+     - 8,800
+   * - GMP mapper
+     - 4
+     - 600
+     - 2,400
+   * - switch sequencer
+     - 4
+     - 900
+     - 3,600
+   * - bus slave, register file, counters
+     - 1
+     - 7,500
+     - 7,500
+   * - synchronisers, clock gates, resets
+     - 1
+     - 1,000
+     - 1,000
+   * - total
+     -
+     -
+     - 47,700
+
+Verification
+------------
+
+The reference model and the self-checking testbench follow *Interface*. The testbench runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - 100G on all four ports with the activity for power, then a backlog drain with strobes every
+       second cycle that prints ``FIGURE port_cycles_per_sb`` (goal at most 2.0)
+   * - mixed_rates
+     - ports at different rates, Cm at P with strobes every second cycle
+   * - rate_change
+     - each change in each direction on each port at P = 81 and ramp 1, the other ports checked cycle
+       by cycle, a command during a change and one at its end
+   * - resets
+     - each reset alone in mid-traffic and during a pending access, and an access in the first cycle
+       after each reset ends
+   * - stopped_clock
+     - a stopped forwarded clock through a core reset
+   * - bus_corners
+     - AHB protocol corners, refused writes, W1C and clear-on-read races
+   * - errors
+     - bad sync headers and block types, strobe spacing violations, FIFO overflow, empty data slots
+   * - fifo_depths
+     - a unit run of the receive FIFO at every FIFO_DEPTH from 6 to 10, with +100 ppm at 100G
+
+The project's own scripts add a scan shift simulation through every chain, a four-state simulation
+in which no control output is unknown after reset, the utilization and SLVT share, clock insertion
+and skew per domain, and the per-lane table of capture-flop slack, insertion and skew at both
+corners.
