@@ -1,0 +1,252 @@
+// Receive FIFO of one lane from its forwarded clock into the core clock, with the lane reset handshake.
+module rx_fifo #(
+  parameter int FIFO_DEPTH = 8
+) (
+  input  logic         rx_clk,
+  input  logic         rx_reset,
+  input  logic         write_valid,
+  input  logic [131:0] write_data,
+  input  logic         core_clk,
+  input  logic         core_reset,
+  input  logic         fifo_take,
+  input  logic         scan_en,
+  output logic         fifo_valid,
+  output logic [131:0] fifo_data,
+  output logic         lane_ready,
+  output logic [15:0]  drop_count
+);
+
+  // POINTER CODE
+  // Index i of 0..2*FIFO_DEPTH-1 is kept as i + OFFSET, centred in the binary range, so that
+  // its Gray code changes one bit on every step including the wrap for any depth.
+  localparam int POINTER_WIDTH = $clog2(2 * FIFO_DEPTH);
+  localparam int ADDRESS_WIDTH = $clog2(FIFO_DEPTH);
+  localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - FIFO_DEPTH;
+  localparam logic [POINTER_WIDTH-1:0] CODE_FIRST = POINTER_WIDTH'(OFFSET);
+  localparam logic [POINTER_WIDTH-1:0] CODE_LAST = POINTER_WIDTH'(OFFSET + 2 * FIFO_DEPTH - 1);
+  localparam logic [POINTER_WIDTH-1:0] GRAY_FIRST = CODE_FIRST ^ (CODE_FIRST >> 1);
+  localparam logic [ADDRESS_WIDTH-1:0] ADDRESS_LAST = ADDRESS_WIDTH'(FIFO_DEPTH - 1);
+  localparam logic [POINTER_WIDTH:0] DISTANCE_FULL = (POINTER_WIDTH + 1)'(FIFO_DEPTH);
+
+  function automatic logic [POINTER_WIDTH-1:0] next_code(input logic [POINTER_WIDTH-1:0] code);
+    if (code == CODE_LAST) begin
+      return CODE_FIRST;
+    end
+    return code + 1'b1;
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] gray_from_code(input logic [POINTER_WIDTH-1:0] code);
+    return code ^ (code >> 1);
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] code_from_gray(input logic [POINTER_WIDTH-1:0] gray);
+    logic [POINTER_WIDTH-1:0] code;
+    for (int i = 0; i < POINTER_WIDTH; i++) begin
+      code[i] = ^(gray >> i);
+    end
+    return code;
+  endfunction
+
+  function automatic logic [15:0] binary_from_gray16(input logic [15:0] gray);
+    logic [15:0] binary;
+    for (int i = 0; i < 16; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [ADDRESS_WIDTH-1:0] next_address(input logic [ADDRESS_WIDTH-1:0] address);
+    if (address == ADDRESS_LAST) begin
+      return '0;
+    end
+    return address + 1'b1;
+  endfunction
+
+  logic [FIFO_DEPTH-1:0][131:0] entry;   // written in rx_clk, read in core_clk
+  logic                     clear_request;          // core level, four-phase with write_cleared
+  logic                     write_cleared;          // rx level
+  logic                     read_hold;              // read side in reset
+  logic [POINTER_WIDTH-1:0] read_code;
+  logic [POINTER_WIDTH-1:0] read_gray;
+  logic [ADDRESS_WIDTH-1:0] read_address;
+  logic [POINTER_WIDTH-1:0] write_code;
+  logic [POINTER_WIDTH-1:0] write_gray;
+  logic [ADDRESS_WIDTH-1:0] write_address;
+  logic [15:0]              drop_gray;
+
+  // CROSSINGS INTO RX
+  logic                     clear_request_rx;
+  logic [POINTER_WIDTH-1:0] read_gray_rx;
+
+  sync_cell u_clear_request_sync (
+    .clk(rx_clk),
+    .d(clear_request),
+    .q(clear_request_rx)
+  );
+
+  for (genvar b = 0; b < POINTER_WIDTH; b++) begin : g_read_pointer_sync
+    sync_cell u_sync (
+      .clk(rx_clk),
+      .d(read_gray[b]),
+      .q(read_gray_rx[b])
+    );
+  end
+
+  // WRITE SIDE
+  logic                     write_held;
+  logic [POINTER_WIDTH-1:0] read_code_rx;
+  logic [POINTER_WIDTH:0]   distance;
+  logic                     full;
+  logic                     write_enable;
+  logic                     drop;
+
+  assign write_held = rx_reset || clear_request_rx;
+  assign read_code_rx = code_from_gray(read_gray_rx);
+  assign distance = {1'b0, write_code} - {1'b0, read_code_rx};
+  assign full = (distance == DISTANCE_FULL) || (distance == -DISTANCE_FULL);
+  assign write_enable = write_valid && !write_held && !full;
+  assign drop = write_valid && !write_held && full;
+
+  always_ff @(posedge rx_clk) begin
+    if (write_held) begin
+      write_code <= CODE_FIRST;
+      write_gray <= GRAY_FIRST;
+      write_address <= '0;
+    end else if (write_enable) begin
+      write_code <= next_code(write_code);
+      write_gray <= gray_from_code(next_code(write_code));
+      write_address <= next_address(write_address);
+    end
+  end
+
+  // The report waits one cycle after the pointer reached its first code, so that the pointer
+  // is never seen later than the report in the core clock.
+  always_ff @(posedge rx_clk) begin
+    if (rx_reset) begin
+      write_cleared <= 1'b0;
+    end else begin
+      write_cleared <= clear_request_rx && (write_gray == GRAY_FIRST);
+    end
+  end
+
+  // DROP COUNT
+  logic [15:0] drop_next;
+
+  assign drop_next = binary_from_gray16(drop_gray) + 1'b1;
+
+  // The count restarts only under the core's clear request, which the core raises after it has
+  // stopped counting, so a lane reset never shows as a jump in the core.
+  always_ff @(posedge rx_clk) begin
+    if (clear_request_rx) begin
+      drop_gray <= '0;
+    end else if (drop) begin
+      drop_gray <= drop_next ^ (drop_next >> 1);
+    end
+  end
+
+  // ENTRIES
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(rx_clk),
+      .enable(write_enable && (write_address == ADDRESS_WIDTH'(e))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [131:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
+    end
+
+    assign entry[e] = value;
+  end
+
+  // CROSSINGS INTO CORE
+  logic                     write_cleared_core;
+  logic [POINTER_WIDTH-1:0] write_gray_core;
+  logic [15:0]              drop_gray_core;
+
+  sync_cell u_write_cleared_sync (
+    .clk(core_clk),
+    .d(write_cleared),
+    .q(write_cleared_core)
+  );
+
+  for (genvar b = 0; b < POINTER_WIDTH; b++) begin : g_write_pointer_sync
+    sync_cell u_sync (
+      .clk(core_clk),
+      .d(write_gray[b]),
+      .q(write_gray_core[b])
+    );
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_drop_sync
+    sync_cell u_sync (
+      .clk(core_clk),
+      .d(drop_gray[b]),
+      .q(drop_gray_core[b])
+    );
+  end
+
+  // LANE HANDSHAKE
+  // The request follows a four-phase order with write_cleared: it rises only while the report is
+  // low and falls only while it is high. A reset that comes before the report has fallen from the
+  // previous round therefore waits for it, and the read side never leaves reset on a stale report.
+  logic request_raise;
+  logic request_release;
+
+  assign request_raise = (read_hold || core_reset) && !write_cleared_core;
+  assign request_release = read_hold && clear_request && write_cleared_core && !core_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (request_raise) begin
+      clear_request <= 1'b1;
+    end else if (request_release) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      read_hold <= 1'b1;
+    end else if (request_release) begin
+      read_hold <= 1'b0;
+    end
+  end
+
+  assign lane_ready = !read_hold;
+
+  // READ SIDE
+  logic read_reset;
+  logic empty;
+  logic read_enable;
+
+  assign read_reset = core_reset || read_hold;
+  assign empty = (read_gray == write_gray_core);
+  assign fifo_valid = !read_reset && !empty;
+  assign read_enable = fifo_take && fifo_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (read_reset) begin
+      read_code <= CODE_FIRST;
+      read_gray <= GRAY_FIRST;
+      read_address <= '0;
+    end else if (read_enable) begin
+      read_code <= next_code(read_code);
+      read_gray <= gray_from_code(next_code(read_code));
+      read_address <= next_address(read_address);
+    end
+  end
+
+  // Entries are stable here, because the synchronised write pointer covers the read address.
+  assign fifo_data = entry[read_address];
+
+  // DROP COUNT IN CORE
+  always_ff @(posedge core_clk) begin
+    drop_count <= binary_from_gray16(drop_gray_core);
+  end
+
+endmodule
