@@ -553,10 +553,12 @@ CMD
      - cm_target
      - RW
      - 0
-     - new Cm target, at most ``FRAME.p``
+     - new Cm target, 1 to ``FRAME.p``
 
 A write is a command. It is accepted when the port is not busy, mode is not 3 and cm_target is at
-most ``FRAME.p`` (the value that the next frame boundary applies). An accepted command answers
+least 1 and at most ``FRAME.p`` (the value that the next frame boundary applies). A target of 0 is
+refused, because a container without data slots could never drain the old bank and the change
+would not end. An accepted command answers
 OKAY and starts a change. Any other command is refused: nothing changes, the response is ERROR and
 ``STATUS.cmd_refused`` is set. A read returns the last accepted command.
 

@@ -258,8 +258,8 @@ The container must never fall below the client, so the host orders a change:
   down while the new bank fills at the new rate.
 
 The block does not check this order. A wrong increase overfills the new bank (the write side stalls
-and the FIFO drops), and a wrong decrease only adds empty slots. A change toward a target of 0
-ends only after the old bank has drained, so a port is turned off by stopping the client first.
+and the FIFO drops), and a wrong decrease only adds empty slots. A target of 0 is refused,
+because the old bank could never drain and the change would not end.
 
 Register access
 ~~~~~~~~~~~~~~~
