@@ -1,6 +1,6 @@
 // Rate transcoder top: four receive lanes, four port paths and the register interface.
 module rate_transcoder #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
