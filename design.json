@@ -61,7 +61,8 @@
       "+test=bus_corners",
       "+test=errors",
       "+test=full_rate",
-      "+test=ppm"
+      "+test=ppm",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,8 +50,8 @@ module rate_transcoder #(
   output logic         hresp,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   // PIN GROUPS
@@ -84,7 +84,7 @@ module rate_transcoder #(
   assign tx_valid3 = tx_valid[3];
 
   // Scan chains are stitched after synthesis.
-  assign scan_out = 24'd0;
+  assign scan_out = 23'd0;
 
   // RESETS
   logic       core_reset;
