@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the requirement
 finding with a failing case worked through step by step. Findings R1 to R13 come from that review.
 The revised plan was read again in the same way, which gave S1 to S5. Every fix is in the
 specification, and no requirement was eased. The last column names the testbench run or flow item
-that shows the case is closed.
+that shows the case is closed. Flow items that need a clock tree or a routed database are marked
+as planned until those stages run.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ that shows the case is closed.
      - serious
      - Cap removed. The framer strobes a port at most once every two cycles, an interface rule, so
        reads stay two cycles apart for any Cm up to P.
-     - mixed_rates (Cm = P, strobes every second cycle), errors (spacing violations)
+     - full_rate (Cm = P, strobes every second cycle), errors (spacing violations)
    * - R2
      - With Cm ramping per frame, 25G to 100G overflows the new bank before Cm catches up, and
        100G to 10G leaves data slots with nothing to read. A Cm that tracked the bank contents fell
@@ -32,7 +33,7 @@ that shows the case is closed.
      - The host orders a change (increase: command, wait at_target, switch the PCS. Decrease: switch
        the PCS, then command). P is limited to 81 so one frame of 100G arrivals fits a bank. The
        Cm rule was revised by S1.
-     - rate_change
+     - rate_change, full_rate
    * - R3
      - At 100G the output equals the input in steady state, so the throughput figure reads 2.72
        against the goal of 2.0.
@@ -54,57 +55,58 @@ that shows the case is closed.
      - serious
      - The read side stays in reset until the write side reports, through a synchroniser, that it
        has cleared its pointer.
-     - stopped_clock
+     - stopped_clock, fifo_depths
    * - R6
      - A second command during a 10G to 25G change sends new superblocks behind old ones in the old
        bank, and the new bank's entries are read late or never.
      - serious
      - A command while busy is refused with ERROR, including one in the cycle in which the change
        ends.
-     - rate_change
+     - command_busy, rate_change
    * - R7
      - Capture-bank hold is checked at FF, but with 350 ps insertion the slack at SS is -22 ps.
      - serious
      - The capture bank gets its own branch after the pin buffer with at most 280 ps of insertion
        at SS (about 52 ps of slack). The margin is derived for SS and FF.
-     - per-lane table
+     - per-lane table (planned, routed database)
    * - R8
      - A straight core trunk puts the channel taps 45 to 144 um from the root (about 35 ps apart),
        and unbalanced gated branches add 84 ps, about 120 ps in all.
      - serious
      - H-tree with first branch points in the gaps between port groups, every tap equidistant from
        the root, gated nets listed to the tree builder and balanced afterwards.
-     - clock skew script
+     - clock check, insertion and skew (planned, after the clock tree)
    * - R9
      - With one feed point per bump at 40 um, static IR drop over the macro row is about 4.3% at SS.
      - serious
      - VDD and VSS bump rows over the macro row, each bump given as source points on the M9 straps
        under its pad footprint (estimate 1.7%).
-     - signoff ir
+     - sign-off IR drop check (planned, routed database)
    * - R10
      - With registered flags a depth-6 FIFO drops 14% of entries at 100G, and a binary-to-Gray
        pointer at depth 6 changes three bits on its wrap.
      - minor
      - Pointers in a Gray window of length 2 x FIFO_DEPTH that changes one bit per step, flags from
        the synchronised pointers, smallest depth derived (6). The full check was added by S4.
-     - fifo_depths, workload
+     - fifo_depths, workload, ppm
    * - R11
      - Write buffers in the south band send about 850 write wires through a 20 um channel mouth,
        two thirds of its vertical tracks.
      - minor
      - Write buffers and the address mux sit at the north mouth. Only the read enable and read
        address run north.
-     - placed congestion map
+     - trial global route of the placed design, no overflow (placement at FIFO_DEPTH = 10)
    * - R12
      - The planned 16 scan ports are fewer than the 17 chains that the register counts need.
      - minor
-     - The chain count is set from every domain's registers at FIFO_DEPTH = 10 (24 ports).
-     - floorplan check, scan chain simulation
+     - The chain count is set from every domain's registers at FIFO_DEPTH = 10 in the first
+       synthesis (23 ports: 10 core chains, 3 per lane, 1 for ``hclk``).
+     - floorplan check (chains), scan shift simulation
    * - R13
      - The east-west core trunk was planned on M7, which is vertical in the technology.
      - minor
      - Trunk on M6, branches on M7, their tracks kept free of straps.
-     - clock skew script, floorplan check
+     - floorplan check (routing layers), clock check (planned, after the clock tree)
    * - S1
      - Under the rule Cm = min(P, ceiling, superblocks present), Cm followed the client and could
        jump by far more than the ramp limit between frames, which breaks the hitless resize.
@@ -124,7 +126,7 @@ that shows the case is closed.
        arbitrary phase.
      - serious
      - Every reset is synchronised for assertion as well as release in each domain that uses it.
-     - resets
+     - resets, test_mode
    * - S4
      - With no full check, an overflowing FIFO overwrote unread entries, which duplicated and
        reordered blocks.
@@ -138,4 +140,4 @@ that shows the case is closed.
      - serious
      - The address-phase capture flops have no reset. A transfer captured during the reset is held
        with ``hreadyout`` low and executed once the slave is out of reset.
-     - resets, bus_corners
+     - resets, bus_corners, test_mode

@@ -59,7 +59,9 @@ Clocks
      - asynchronous to all others
 
 In scan shift every clock pin runs at 100 MHz with ``scan_en`` and ``test_mode`` high. In functional
-mode both are held at 0.
+mode both are held at 0. With ``test_mode`` high the reset pins bypass their synchronisers and act at
+the first edge that samples them, so the tester must drive them in step with the clocks. The other
+synchronisers stay in place in test mode.
 
 Resets
 ------
@@ -89,10 +91,10 @@ Host
 ----
 
 After a core reset every port has Cm = 0 and answers only stuff. The host brings a port up with a
-command that names the mode and a Cm target large enough for the client at the framer's strobe
-rate (at a strobe every second cycle and P = 81: 6 for 10G, 15 for 25G, 60 for 100G). Blocks that
-arrive before that command are kept in bank 0 and sent first, so the client is best started after
-it.
+command that names the mode and a Cm target large enough for the client at the framer's strobe rate
+(at a strobe every second cycle and P = 81: 6 for 10G, 15 for 25G, 60 for 100G). The target must lie
+between 1 and ``FRAME.p``, and any other target is refused. Blocks that arrive before that command
+are kept in bank 0 and sent first, so the client is best started after it.
 
 The container must never fall below the client, so the host orders a rate change:
 

@@ -11,8 +11,9 @@ Ports
 -----
 
 The top module is ``rate_transcoder`` with one parameter, ``FIFO_DEPTH`` (receive FIFO entries per
-lane, default 8, accepted 6 to 10). The ports are listed in the order of the module header. An L or
-P in a name stands for the lane or port number 0 to 3, and each such row is four ports.
+lane, default 10, accepted 6 to 10). The block is built with the default. The ports are listed in
+the order of the module header. An L or P in a name stands for the lane or port number 0 to 3, and
+each such row is four ports.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +146,21 @@ P in a name stands for the lane or port number 0 to 3, and each such row is four
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 24
+     - 23
      - shift
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 23
      - shift
      - scan chain outputs, tied to 0 in the RTL
 
 ``core_rst_n``, ``rx_rst_nL`` and ``hresetn`` may change at any time. Each takes effect two to three
 cycles of the receiving clock after the pin changes, for assertion and for release alike, and each
 must be held low for at least four cycles of every clock that it reaches, with those clocks running.
-``scan_en`` and ``test_mode`` are 0 throughout functional operation.
+``scan_en`` and ``test_mode`` are 0 throughout functional operation. With ``test_mode`` high, every
+reset pin acts on its domains at the first rising edge that samples it, without the two to three
+cycles of synchronisation. Nothing else changes in test mode.
 
 Pin timing
 ~~~~~~~~~~
@@ -291,8 +294,10 @@ Slot strobes and answers
 
 The framer strobes a port once for every slot of the port's container. A frame is P consecutive
 accepted strobes (P is ``FRAME.p``, 1 to 81). The mapper holds Cm, the number of data slots in the
-current frame, and an accumulator acc. At the first strobe of a frame acc is 0, and P, the ramp
-limit and Cm take their new values. Each accepted strobe is then decided:
+current frame, and an accumulator acc. At the first strobe of a frame acc is 0, P and the ramp limit
+take the values of FRAME, and Cm steps toward CM_TARGET by at most that ramp limit. FRAME and
+CM_TARGET count as they stand in the cycle in which that strobe is high (the cycle that ends with
+the edge that samples it). Each accepted strobe is then decided:
 
 - if acc + Cm >= P the slot is a data slot and acc becomes acc + Cm - P,
 - otherwise the slot is a stuff slot and acc becomes acc + Cm.
@@ -353,14 +358,15 @@ Rate change
 ~~~~~~~~~~~
 
 Each port has two banks. Superblocks are written to the write bank (wbank) and the mapper reads the
-read bank (rbank). A command names the port's new mode and the new Cm target. An accepted command
-takes effect in one core cycle t:
+read bank (rbank). A command names the port's new mode and the new Cm target. It is checked in the
+core cycle in which the write is executed, and an accepted command takes effect in the next core
+cycle t:
 
 - wbank is inverted and MODE and CM_TARGET take the new values. Every superblock that leaves the
   transcoder after cycle t goes to the new bank with the new mode tag,
 - busy rises,
-- at every later frame boundary Cm moves toward CM_TARGET by at most ``FRAME.ramp``, the value
-  applied at that boundary,
+- at every frame boundary whose first strobe is high after cycle t, Cm moves toward CM_TARGET by at
+  most ``FRAME.ramp``, the value applied at that boundary,
 - the mapper keeps reading the old bank until the old bank holds no stored superblock and none is
   waiting in the write buffer for it. In the first cycle in which that holds, rbank becomes wbank,
   and a data slot decided in that cycle already reads the new bank,
@@ -556,11 +562,11 @@ CMD
      - new Cm target, 1 to ``FRAME.p``
 
 A write is a command. It is accepted when the port is not busy, mode is not 3 and cm_target is at
-least 1 and at most ``FRAME.p`` (the value that the next frame boundary applies). A target of 0 is
-refused, because a container without data slots could never drain the old bank and the change
-would not end. An accepted command answers
-OKAY and starts a change. Any other command is refused: nothing changes, the response is ERROR and
-``STATUS.cmd_refused`` is set. A read returns the last accepted command.
+least 1 and at most ``FRAME.p`` (the last accepted value), all judged in the core cycle in which the
+write is executed. A target of 0 is refused, because a container without data slots could never
+drain the old bank and the change would not end. An accepted command answers OKAY and starts a
+change in the next core cycle (see rate change). Any other command is refused: nothing changes, the
+response is ERROR and ``STATUS.cmd_refused`` is set. A read returns the last accepted command.
 
 FRAME
 ~~~~~
@@ -585,8 +591,10 @@ FRAME
      - largest change of Cm between frames, 1 to 81
 
 A write is refused (ERROR, no effect) when the port is busy, p is 0 or above 81, ramp is 0 or above
-81, or p is below CM_TARGET. An accepted write takes effect at the next frame boundary, and a second
-accepted write before that boundary replaces the first. A read returns the last accepted value.
+81, or p is below CM_TARGET. An accepted write is held in FRAME from the core cycle after the one in
+which it is executed, and the first frame boundary whose strobe is high from that cycle on applies
+it. A second accepted write before that boundary replaces the first. A read returns the last
+accepted value.
 
 STATUS
 ~~~~~~
@@ -780,10 +788,11 @@ every block presented from C on is accepted (FIFO permitting). With each reset h
 C is at most 16 ``rx_fclkL`` cycles after the later of the lane's ``rx_rst_nL`` and ``core_rst_n``
 rising at the pin. The first accepted entry becomes the first half of the next superblock.
 
-After ``hresetn`` rises, the slave captures a transfer in its very first ``hclk`` cycle. The address
-phase registers sample every cycle and are not reset, so a transfer captured while the slave's
-synchronised reset is still asserted is held with ``hreadyout`` = 0 and executed once the slave has
-left reset. The master must drive ``htrans`` = IDLE while ``hresetn`` is low, as AHB requires.
+After ``hresetn`` rises, the slave captures a transfer in its very first ``hclk`` cycle. Its reset
+still lasts two to three ``hclk`` cycles after the pin, and a transfer captured in that time is held
+with ``hreadyout`` = 0 and executed once the slave has left reset. A transfer that was under way
+when ``hresetn`` fell gets no response. The master must drive ``htrans`` = IDLE while ``hresetn`` is
+low, as AHB requires.
 
 After ``core_rst_n`` rises, core register accesses end with ERROR until ``BUS_STATUS.core_ready``
 reads 1, a few ``hclk`` cycles later. The host polls BUS_STATUS.

@@ -70,7 +70,9 @@ reset. When the captured valid is 1 and the write side is not held, the entry is
 write pointer and the pointer advances, unless the FIFO is full by the synchronised read pointer.
 A full FIFO drops the entry, keeps its pointer and advances a 16-bit Gray drop count. The core
 synchronises the drop count bit by bit, converts it to binary and adds its changes to the port's
-DROPS counter. Blocks discarded while the lane is held are not drops.
+DROPS counter. Blocks discarded while the lane is held are not drops. The drop count returns to 0
+only while the write side sees the core's clear request (see resets), and the core ignores its
+changes while the lane is not ready.
 
 The pointers step through indices 0 to 2 * FIFO_DEPTH - 1 and are encoded as
 Gray(i + 2^(k-1) - FIFO_DEPTH) with k = clog2(2 * FIFO_DEPTH). This is a window of the k-bit
@@ -112,9 +114,13 @@ The write side therefore sees each entry occupied for at most six write edges, a
 written at the five edges before a write are the most it can count. A write finds the FIFO full only
 if it counts FIFO_DEPTH entries, so the smallest depth that never drops at 100G with a reader that
 takes every entry in the cycle after it sees it is **6**. The reader meets that condition because
-the write buffer never refuses a superblock while the bank has room (see staging). We plan 8, which
-leaves two entries of margin for cycles in which the reader cannot take an entry. FIFO_DEPTH is never set below 6, and one entry per lane costs about 1,050 cells
-(estimate).
+the write buffer never refuses a superblock while the bank has room (see staging). FIFO_DEPTH is
+never set below 6.
+
+The block is built with FIFO_DEPTH = 10, the top of the accepted range, which leaves four entries of
+margin for cycles in which the reader cannot take an entry. The plan had 8. The first synthesis gave
+44,666 cells at depth 8 and 47,133 at depth 10, against the planned 48,000, and depth 10 is the
+nearest. One step of FIFO_DEPTH (one entry in each of the four lanes) costs about 1,230 cells.
 
 Transcoder
 ~~~~~~~~~~
@@ -136,8 +142,17 @@ macros are single-port, so a bank does one read or one write per cycle, and read
 because their latency is fixed.
 
 The write buffer holds two entries, in order, each ``{sb, side, bank}``. A superblock is taken when
-the buffer has room and the target bank's occupancy, counting entries for it in the buffer, is
-below 64. The head entry is written in any cycle in which its bank is not read.
+the second entry is free and the target bank's occupancy, counting entries for it in the buffer, is
+below 64. Taking it only on a free second entry keeps ``sb_ready`` a short path. The head entry is
+written in any cycle in which its bank is not read.
+
+Under the interface rules the second entry is never filled. Reads of a port are at least two cycles
+apart, so a head that a read blocks is written in the next cycle, and the transcoder delivers its
+next superblock two cycles after the last at the earliest. The one case of superblocks in adjacent
+cycles follows a full-bank stall, and there the first superblock brings the bank's count back to 64,
+which stops the second until a read has freed a place. The bench's coverage confirms that the second
+entry is never loaded. It is kept as margin for a broken strobe spacing, and it costs 278 flops per
+port.
 
 The kit provides only a stub for the 64x256 and a model that ORs writes for the 64x21, so the
 project carries behavioural models of both (write on a clock edge with ``ce`` and ``we``, read into a
@@ -151,8 +166,8 @@ The framer strobes a port at most once every two core cycles. The rule follows f
 
 - A port reads one bank per accepted strobe, so with the rule a bank is read at most once in any two
   consecutive cycles, and the head of the write buffer waits at most one cycle.
-- The transcoder delivers at most one superblock every two cycles, so the buffer holds at most the
-  waiting head and one new entry, and two entries never overflow.
+- The transcoder delivers at most one superblock every two cycles, so the waiting head has been
+  written before the next superblock arrives, and the second entry is never needed.
 - Without the rule a container near Cm = P strobed in consecutive cycles would read a bank in up to
   P adjacent cycles and starve the writes (24 adjacent reads at Cm / P = 24 / 25).
 
@@ -168,7 +183,8 @@ yet cover. A frame of P strobes at one every two cycles lasts 2P cycles, and one
 passes between the last decision of a frame and the first of the next, so the window is 2(P + 1)
 cycles. A 100G client with a +100 ppm offset delivers a superblock every 2.72 / 1.0001 = 2.7197 core
 cycles. The bank must hold the window's arrivals rounded up, the two write buffer entries and one
-superblock completed in the window's last cycle:
+superblock completed in the window's last cycle. Only one buffer entry is ever used, so the bound
+carries one entry of margin:
 
    ceil(2(P + 1) / 2.7197) + 2 + 1 <= 64
 
@@ -197,12 +213,20 @@ accumulator, and the slot carries data when the sum reaches P, which is then sub
 cycle and each decision needs the previous accumulator. We compute acc + Cm and acc + Cm - P in
 parallel and select on the sign of the second.
 
+To keep the frame boundary out of that loop, the mapper registers the next frame's Cm, P and first
+decision in every cycle, from the current Cm, CM_TARGET and FRAME fields. The boundary then costs a
+single mux. Two boundaries are at least two cycles apart, so the prepared Cm is never stale. The
+price is one cycle of delay. A boundary decided in cycle d uses the register values of cycle d - 1
+(the cycle in which its strobe is on the pin), so a new P, RAMP or CM_TARGET applies from the first
+boundary decided at least two cycles after the register takes it. A boundary decided in the cycle
+right after the change still uses the old values.
+
 Cm rule
 ^^^^^^^
 
 Cm is the ramped value itself. It changes only at frame boundaries and by at most the ramp, whatever
 the client does, which is the hitless resize of the container. It is bounded by P, because a command
-is accepted only with a target of at most FRAME.p and FRAME.p cannot fall below CM_TARGET. The mapper
+is accepted only with a target of 1 to FRAME.p and FRAME.p cannot fall below CM_TARGET. The mapper
 does not look at the bank contents when it decides a slot. A data slot whose read bank holds no
 stored superblock is answered as stuff and counted in EMPTY_SLOTS. This is the normal justification
 when the container runs faster than the client, and the 100 ppm client offset is absorbed the same
@@ -235,17 +259,24 @@ The path is four cycles against the framer's limit of six. The SRAM read and the
 fixed path, so the output registers sit at the south mouth of their channel and the mux right above
 them.
 
+A small counter in the mapper starts at 0 when the core reset ends, and strobes are ignored until it
+reaches 4, so the first four core cycles after the core reset take no strobe. Such a strobe gets no
+answer and does not count as a spacing violation.
+
 Rate change
 ~~~~~~~~~~~
 
-A command carries the new mode and target. The register file accepts it when the port is not busy,
-the mode is not 3 and the target is at most FRAME.p, and it pulses ``cmd_go`` for one cycle t. In
-cycle t the sequencer inverts wbank, sets MODE and CM_TARGET and raises busy, so every superblock
-that leaves the transcoder after t goes to the new bank with the new tag. At each later frame
-boundary Cm steps toward CM_TARGET. The mapper stays on the old bank while the old bank holds a
-stored superblock or the write buffer holds one for it, then rbank follows wbank, and a slot decided
-in that cycle may read the new bank at once. The change ends in the first cycle in which Cm equals
-CM_TARGET and rbank equals wbank. busy falls at the end of that cycle, so a command that arrives in
+A command carries the new mode and target. The register file checks it in the core cycle in which
+it executes the access and accepts it when the port is not busy, the mode is not 3 and the target is
+1 to FRAME.p. A target of 0 is refused, because the old bank could never drain and the change would
+not end. ``cmd_go`` is registered, so an accepted command acts one cycle after its check, in cycle t.
+busy cannot rise in between, because only ``cmd_go`` raises it. In cycle t the sequencer inverts
+wbank, sets MODE and CM_TARGET and raises busy, so every superblock that leaves the transcoder after
+t goes to the new bank with the new tag. At each frame boundary decided from t + 2 on, Cm steps
+toward CM_TARGET. The mapper stays on the old bank while the old bank holds a stored superblock or
+the write buffer holds one for it, then rbank follows wbank, and a slot decided in that cycle may
+read the new bank at once. The change ends in the first cycle in which Cm equals
+CM_TARGET and rbank equals wbank. busy falls at the end of that cycle, so a command checked in
 that cycle is still refused.
 
 The container must never fall below the client, so the host orders a change:
@@ -258,8 +289,7 @@ The container must never fall below the client, so the host orders a change:
   down while the new bank fills at the new rate.
 
 The block does not check this order. A wrong increase overfills the new bank (the write side stalls
-and the FIFO drops), and a wrong decrease only adds empty slots. A target of 0 is refused,
-because the old bank could never drain and the change would not end.
+and the FIFO drops), and a wrong decrease only adds empty slots.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -273,8 +303,14 @@ about 8 to 12 ``hclk`` cycles (estimate).
 
 Each half is reset by either reset through its own synchroniser and stays idle until it sees the
 other half's level at 0. No reset starts an execution, and an access answered with ERROR is never
-executed later. The address phase capture flops have no reset and sample in every cycle, so the
-first transfer after ``hresetn`` is held until the slave has left reset and is then executed.
+executed later.
+
+The address phase capture flops (valid, write, address, size check) have no reset. They load in
+every cycle with ``hready`` high, and also in the first cycle of the slave's synchronised reset
+whatever ``hready`` is. That extra load takes the IDLE that the master drives in reset and so
+flushes a transfer from before the reset. A transfer captured later, while the synchronised reset
+is still asserted, is held with ``hreadyout`` low and executed once the slave has left reset, so the
+first transfer after ``hresetn`` is not missed.
 
 Clocks and crossings
 --------------------
@@ -287,25 +323,25 @@ Clocks and crossings
      - func period
      - shift period
      - uncertainty setup / hold
-     - registers (estimate)
+     - registers
    * - ``core_clk``
      - chip PLL
      - 0.941 ns
      - 10 ns
      - 30 / 8 ps
-     - 6,500 and 16 macros
+     - 6,990 and 16 macros
    * - ``rx_fclk0`` to ``rx_fclk3``
      - PCS, forwarded with the lane's data
      - 1.28 ns
      - 10 ns
      - 40 / 8 ps
-     - 1,250 each
+     - 1,497 each
    * - ``hclk``
      - fabric
      - 2.5 ns
      - 10 ns
      - 75 / 8 ps
-     - 400
+     - 115
 
 The core period is 0.941 ns, 0.2 ps shorter than 1 / 1.0625 GHz (0.9412 ns), so that the constraint
 is met at or above the nominal frequency. The receive clocks are asynchronous to the core and to each
@@ -327,7 +363,7 @@ its hold check removed, each with a written reason in the constraints.
    * - register access, ``hclk`` to core and back
      - ``req`` and ``ack`` levels through ``sync_cell``, address and data held while ``req`` is high
    * - lane handshake, core to ``rx_fclkL`` and back
-     - ``rd_hold`` and ``wr_cleared`` levels through ``sync_cell``
+     - ``clear_request`` and ``write_cleared`` levels through ``sync_cell``, four-phase
    * - resets into each domain
      - ``reset_sync`` (``sync_cell`` with a test-mode bypass)
 
@@ -340,8 +376,13 @@ has an asynchronous reset, because the ASAP7 scan flops have no reset pin, and a
 assertion into synchronous-reset logic of a running domain would hit flops at arbitrary phases.
 Functional flops use a synchronous, active-high ``reset`` produced in the top. Storage that a valid
 bit qualifies (FIFO entries, datapath registers, SRAM contents) has no reset. A reset is held for at
-least four cycles of every clock it reaches, with those clocks running. In test mode every
-synchroniser output is bypassed by the raw pin.
+least four cycles of every clock it reaches, with those clocks running.
+
+In test mode each ``reset_sync`` passes the raw pin instead of its synchroniser output, because scan
+needs every reset under direct control of its pin. A reset pin then acts at the first edge that
+samples it. Only the reset synchronisers are bypassed. The pointer, handshake and drop count
+synchronisers stay in their paths, so traffic and register accesses work in test mode as in
+functional mode. The bench run test_mode checks both.
 
 .. list-table::
    :header-rows: 1
@@ -361,13 +402,29 @@ synchroniser output is bypassed by the raw pin.
      - the AHB slave, the bus half of the handshake and, through its synchroniser in the core, the
        core half. No configuration
 
-A two-sided unit leaves reset only when both sides agree. The lane's FIFO read side is held
-(``rd_hold`` = 1) while the core is in reset, while ``rx_rst_nL`` synchronised into the core is
-asserted, or until it has seen the write side report ``wr_cleared``. The write side, seeing
-``rd_hold`` through its synchroniser, clears its pointer, discards blocks and raises ``wr_cleared``.
-The read side then leaves reset, and the write side resumes when it sees ``rd_hold`` fall. A lane
-whose forwarded clock is stopped stays empty through a core reset until its clock runs again,
-instead of presenting stale entries.
+A two-sided unit leaves reset only when both sides agree. For a lane this is a four-phase handshake
+between a request level in the core (``clear_request``) and a report level in the lane clock
+(``write_cleared``), each crossing through ``sync_cell``:
+
+- The read side is held (``read_hold`` = 1) from the first cycle of a core reset or of ``rx_rst_nL``
+  synchronised into the core. The request rises while the read side is held or in reset, but only
+  while the report, as seen in the core, is low.
+- While the write side sees the request, it holds its pointer at the first code, discards every
+  block and keeps its drop count at 0. The report is registered from the request and the pointer
+  register, so it rises one cycle after the pointer has reached the first code (or at once if the
+  pointer was there already), and the core never sees the pointer later than the report.
+- The read side leaves reset, and the request falls, in the first cycle in which the request is
+  high, the report is seen high and neither reset is in effect. The request falls only while the
+  report is high.
+- The write side resumes when it sees the request fall, and drops the report.
+
+The report is forced to 0 under the lane's own reset (``rx_rst_nL`` synchronised in ``rx_fclkL``),
+which also holds the write side. A reset that comes before the report of the previous round has
+fallen leaves the request low until it has, so the read side never leaves reset on a stale report.
+The drop count returns to 0 only under the core's request, never under the lane reset alone, and
+the core ignores changes of the count while the lane is not ready. A lane whose forwarded clock is
+stopped stays empty through a core reset until its clock runs again, instead of presenting stale
+entries. ``STATUS.lane_ready`` is the inverse of ``read_hold``.
 
 Scan and clock gating
 ---------------------
@@ -377,10 +434,28 @@ is needed, no chain exceeds 700 flops, and no chain ends on a synchroniser's fir
 synchroniser flops are the only flops outside the chains. Shift runs at 100 MHz on every clock pin
 with ``scan_en`` and ``test_mode`` high.
 
-The top declares 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``). The count is the sum over clock
-domains of registers divided by 700, rounded up, taken at FIFO_DEPTH = 10 so the port list holds for
-every accepted depth. With the estimated counts this is 10 core chains, 3 per lane and 1 for
-``hclk``, 23 in all (estimate), and the first synthesis fixes the split.
+The top declares 23 chains (``scan_in[22:0]``, ``scan_out[22:0]``). The count is the sum over clock
+domains of registers divided by 700, rounded up, taken from the first synthesis at FIFO_DEPTH = 10,
+so the port list holds for every accepted depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - chains
+   * - ``core_clk``
+     - 6,990
+     - 10
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 1,497 each
+     - 3 each
+   * - ``hclk``
+     - 115
+     - 1
+   * - total
+     -
+     - 23
 
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as its test
 enable. They sit on every FIFO entry, the transcoder stages, the staging write registers and the
@@ -586,7 +661,7 @@ of the cells.
 Sizes
 -----
 
-Cell estimate at FIFO_DEPTH = 8, to be replaced by the first synthesis:
+The plan's cell estimate at FIFO_DEPTH = 8:
 
 .. list-table::
    :header-rows: 1
@@ -628,35 +703,85 @@ Cell estimate at FIFO_DEPTH = 8, to be replaced by the first synthesis:
      -
      - 47,700
 
-Verification
-------------
-
-The reference model and the self-checking testbench follow *Interface*. The testbench runs are:
+The first synthesis replaced the estimate. Cells include the 16 macros:
 
 .. list-table::
    :header-rows: 1
 
+   * - FIFO_DEPTH
+     - cells
+     - flops
+   * - 8
+     - 44,666
+     - 11,997
+   * - 10 (built)
+     - 47,133
+     - 13,093
+
+Verification
+------------
+
+The reference model and the self-checking testbench follow *Interface*. In every run the testbench
+compares every output cycle of every port and every register read with the model. A run is chosen
+with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
    * - run
-     - covers
+     - checks
    * - workload
-     - 100G on all four ports with the activity for power, then a backlog drain with strobes every
-       second cycle that prints ``FIGURE port_cycles_per_sb`` (goal at most 2.0)
+     - 100G on all four ports, sustained rate 2.72 core cycles per superblock and the activity for
+       power. Then Cm = P, strobes held until each port has a backlog of 40 to 63 superblocks, and
+       a drain at one strobe every second cycle that prints ``FIGURE port_cycles_per_sb`` (goal at
+       most 2.0)
    * - mixed_rates
-     - ports at different rates, Cm at P with strobes every second cycle
+     - the four ports at different modes, P and Cm, strobes two to four cycles apart, clients at
+       -100 to +100 ppm and different shares of control blocks
    * - rate_change
-     - each change in each direction on each port at P = 81 and ramp 1, the other ports checked cycle
-       by cycle, a command during a change and one at its end
+     - every change between 10G, 25G and 100G in both directions on each port, host-ordered, at
+       P = 81 and ramp 1, with the ports' changes overlapping the other ports' traffic
    * - resets
-     - each reset alone in mid-traffic and during a pending access, and an access in the first cycle
-       after each reset ends
+     - each reset alone in mid-traffic: a lane reset, ``hresetn`` with a clear-on-read access and
+       with a command in flight at three points of the handshake (executed once or never), and
+       ``core_rst_n`` with a command in flight and strobes during the reset. An access in the first
+       cycle after each reset ends
    * - stopped_clock
-     - a stopped forwarded clock through a core reset
+     - a stopped forwarded clock through a core reset: the lane stays empty, sends nothing stale and
+       resumes when its clock runs
+   * - command_busy
+     - commands at the ends of the legal range, a target of 0 refused, a command and a FRAME write
+       refused during a change, and a command swept across the cycle in which a change ends, with
+       both outcomes seen
    * - bus_corners
-     - AHB protocol corners, refused writes, W1C and clear-on-read races
+     - back-to-back accesses and two to one register, wrong size, unaligned, unmapped and read-only
+       accesses, BUSY and IDLE transfers, another slave's wait states, and the first access after
+       ``hresetn`` in its first cycle
    * - errors
-     - bad sync headers and block types, strobe spacing violations, FIFO overflow, empty data slots
-   * - fifo_depths
-     - a unit run of the receive FIFO at every FIFO_DEPTH from 6 to 10, with +100 ppm at 100G
+     - bad sync headers and block types, illegal FRAME and command values, broken strobe spacing,
+       and a full bank that makes the FIFO drop more than 2^15 entries, so every bit of the drop
+       count reaches DROPS
+   * - full_rate
+     - 100G on all four ports at Cm = P = 81, strobes every second cycle, clients at 0 and
+       +/-100 ppm, backlogs built and drained so that a bank is read and written in alternate cycles
+   * - ppm
+     - 100G at +100 ppm on three ports and -100 ppm on one, with bank backlogs held to at most 8
+   * - test_mode
+     - ``test_mode`` high for the whole run: each lane reset, a core reset with strobes running and
+       accesses right after ``hresetn`` act at the first edge that samples the pin (bus registers
+       without wait states), and traffic passes the synchronisers that stay
+
+The receive lane also has a unit testbench, ``tests/fifo_depths/run.sh``, which builds the capture
+bank and FIFO at every FIFO_DEPTH from 6 to 10 and checks at each depth:
+
+- exactly FIFO_DEPTH entries are held against a stopped reader, and every further entry is dropped
+  and counted,
+- no entry is dropped below full, and under overflow the drop count equals the missing entries,
+- lane and core resets at four skews: no entry sampled during a reset comes out, the lane resumes
+  within 16 ``rx_fclkL`` cycles of the release and no drop is counted,
+- a stopped write clock through a core reset,
+- 100G at +100 ppm with a reader that takes every entry, without a drop.
 
 The project's own scripts add a scan shift simulation through every chain, a four-state simulation
 in which no control output is unknown after reset, the utilization and SLVT share, clock insertion

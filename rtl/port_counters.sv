@@ -19,17 +19,20 @@ module port_counters (
 );
 
   // DROP DELTA
-  // While the lane is in reset its count is followed without counting, because a lane reset
-  // moves the count back to zero.
+  // While the lane is in reset, and in its first cycle out of it, the count is followed without
+  // counting, because a lane reset moves the count back to zero and the registered count lags
+  // the ready level by one cycle.
   logic [15:0] drop_previous;
   logic [15:0] drop_delta;
+  logic        lane_ready_previous;
 
   always_ff @(posedge clk) begin
     drop_previous <= drop_count;
+    lane_ready_previous <= lane_ready;
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !lane_ready) begin
+    if (reset || !lane_ready || !lane_ready_previous) begin
       drop_delta <= '0;
     end else begin
       drop_delta <= drop_count - drop_previous;

@@ -119,13 +119,13 @@ module rx_fifo #(
     end
   end
 
-  // The report waits one cycle after the pointer reached its first code, so that the pointer
-  // is never seen later than the report in the core clock.
+  // The report waits one cycle after the pointer and the drop count were cleared, so that
+  // neither is seen later than the report in the core clock.
   always_ff @(posedge rx_clk) begin
     if (rx_reset) begin
       write_cleared <= 1'b0;
     end else begin
-      write_cleared <= clear_request_rx && (write_gray == GRAY_FIRST);
+      write_cleared <= clear_request_rx && (write_gray == GRAY_FIRST) && (drop_gray == 16'd0);
     end
   end
 
