@@ -60,6 +60,7 @@
       "+test=command_busy",
       "+test=bus_corners",
       "+test=errors",
+      "+test=drop_reset",
       "+test=full_rate",
       "+test=ppm",
       "+test=test_mode"

@@ -771,6 +771,10 @@ with ``+test=NAME``:
      - ``test_mode`` high for the whole run: each lane reset, a core reset with strobes running and
        accesses right after ``hresetn`` act at the first edge that samples the pin (bus registers
        without wait states), and traffic passes the synchronisers that stay
+   * - drop_reset
+     - 40 rounds on lane 0 of FIFO overflow, drain and reset (lane reset and core reset with the
+       forwarded clock stopped, alternately), with the write pointer at each of its 20 positions:
+       DROPS is exact before the reset and reads 0 with ``fifo_overflow`` clear after it
 
 The receive lane also has a unit testbench, ``tests/fifo_depths/run.sh``, which builds the capture
 bank and FIFO at every FIFO_DEPTH from 6 to 10 and checks at each depth:
