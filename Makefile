@@ -1,0 +1,72 @@
+BUILD    := build/flow
+THREADS  := 8
+RTL      ?= $(sort $(wildcard rtl/*.sv))
+SDC      ?= constraints/func.sdc
+
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
+export LIB_FILES := $(foreach vt,L R, \
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                    $(LIB_DIR)/fakeram7_64x256.lib \
+                    $(LIB_DIR)/fakeram7_64x21.lib
+export SDC_FILE  := $(abspath $(SDC))
+export NETLIST   := $(BUILD)/1_synth.v
+export THREADS
+export BUILD
+
+# Synchroniser flops stay plain flops, outside the scan chains.
+export SYNC_FLOP_PATTERN := sync\.(meta|q)
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: synth floorplan place picture FORCE
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+picture: doc/placed_layout.png
+
+# STAGE KEYS
+# A key file is rewritten only when the hash of its stage's inputs changes, so
+# a stage restarts on a change of content and never on a touched file alone.
+define stage_key
+$(BUILD)/$(1).key: FORCE
+	@mkdir -p $(BUILD)
+	@{ cat $(2); echo '$(3)'; } | sha1sum > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call stage_key,synth,flow/synth flow/config.mk $(RTL) $(SDC),$(THREADS)))
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,$(SYNC_FLOP_PATTERN)))
+$(eval $(call stage_key,place,flow/place.tcl $(SDC),$(SYNC_FLOP_PATTERN)))
+
+# SYNTHESIS
+# The netlist is replaced only when its text changes.
+$(BUILD)/synth.done: $(BUILD)/synth.key
+	VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(SDC_FILE) WORK_HOME=$(abspath $(BUILD))/orfs \
+	    NUM_CORES=$(THREADS) flow/synth $(NETLIST) > $(BUILD)/synth.log 2>&1
+	@touch $@
+
+$(NETLIST): $(BUILD)/synth.done ;
+
+# FLOORPLAN, MACROS, PINS AND POWER GRID
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(NETLIST)
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
+
+# PLACEMENT
+$(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/2_floorplan.odb
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1
+
+# LAYOUT PICTURE
+# Cells are drawn as boxes coloured by kind, from a dump of the placed database.
+doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
+	ODB=$< BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	BOXES=$(BUILD)/3_place.boxes PNG=$@ klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1

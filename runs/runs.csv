@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+01_first_placement,place,45.2,0.0,24.4,,,20226,01_first_placement.rst
+02_scan_enable_tree,place,64.0,0.0,23.8,0,,20280,02_constant_inputs.rst
+03_test_mode_tree,place,56.0,0.0,22.4,,,20278,02_constant_inputs.rst
+04_stock_adder_map,place,-606.0,-39750.9,24.4,,,20227,03_synthesis_mapping.rst
+05_fifo_depth_8,place,100.1,0.0,23.0,0,,20270,04_fifo_depth_8.rst
+06_repair_after_placement,place,100.1,0.0,21.1,,,20304,04_fifo_depth_8.rst
+07_fifo_depth_10,place,66.4,0.0,23.3,,,20881,05_fifo_depth_10.rst
+08_slew_margin,place,80.7,0.0,23.4,0,,20890,05_fifo_depth_10.rst
