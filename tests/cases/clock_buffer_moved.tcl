@@ -1,9 +1,10 @@
-# The clock buffer that drives the most capture flops of lane 2 is moved
-# 150 um east, which leaves its flops late against the rest of the lane.
 read_db $env(IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK BUFFER OF LANE 2
+# The buffer that drives the most capture flops of the lane is moved 150 um
+# east, which leaves its flops late against the rest of the lane.
 set loads {}
 foreach inst [$block getInsts] {
   if {![string match {g_lane\\\[2\\\].u_lane.u_capture.*} [$inst getName]]} {

@@ -1,7 +1,7 @@
-# One payload macro is turned by 180 degrees in place, which puts its pins on the far side.
 read_db $env(IN)
 set block [ord::get_db_block]
 
+# FIRST PAYLOAD MACRO TURNED IN PLACE
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set macro $inst

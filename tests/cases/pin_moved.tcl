@@ -1,8 +1,8 @@
-# The valid pin of lane 1 is moved from the north edge to the south edge.
 read_db $env(IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# LANE 1 VALID TO THE SOUTH EDGE
 set pin [lindex [[$block findBTerm rx_valid1] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]

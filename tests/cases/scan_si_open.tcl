@@ -1,8 +1,8 @@
-# The SI pin of the 100th flop of chain 5 is disconnected, which breaks the
-# chain there. Buffers that repair put on the chain are passed through.
 read_db $env(IN)
 set block [ord::get_db_block]
 
+# SI OF THE 100TH FLOP OF CHAIN 5
+# Buffers that repair put on the chain are passed through.
 set net [[$block findBTerm {scan_in[5]}] getNet]
 for {set position 1} {$position <= 100} {incr position} {
   set flop ""

@@ -1,0 +1,97 @@
+BUILD         ?= build/flow
+CHECKS_BUILD  := build/checks
+SELFTEST      := $(CHECKS_BUILD)/selftest
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+SCAN_DB       ?= $(BUILD)/6_final.odb
+CLOCKS_DB     ?= $(BUILD)/6_final.odb
+CLOCKS_CORNER ?= SS
+LANES_DB      ?= $(BUILD)/6_final.odb
+SPEF_SS       := $(BUILD)/views/rate_transcoder_SS.spef
+SPEF_FF       := $(BUILD)/views/rate_transcoder_FF.spef
+PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv
+
+.PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
+        selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan
+checks: check-scan check-xprop check-clocks check-lanes pin-order
+
+# SCAN SHIFT
+check-scan: $(SCAN_DB) $(BUILD)/scan_chains.txt
+	checks/scan_shift.sh $(SCAN_DB) $(BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_shift
+
+# FOUR-STATE SIMULATION
+check-xprop:
+	checks/xprop.sh rtl $(CHECKS_BUILD)/xprop
+
+# CLOCKS, SLVT SHARE AND UTILIZATION
+# The corner's SPEF is used once the views are written; before that the
+# parasitics are estimated and the output says so.
+check-clocks: $(CLOCKS_DB) $(BUILD)/3_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	@ODB=$(CLOCKS_DB) PLACED=$(BUILD)/3_place.odb CORNER=$(CLOCKS_CORNER) \
+	    $(if $(wildcard $(BUILD)/views/rate_transcoder_$(CLOCKS_CORNER).spef),SPEF=$(BUILD)/views/rate_transcoder_$(CLOCKS_CORNER).spef) \
+	    $(CHECK_OPENROAD) checks/clocks.tcl > $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log 2>&1; \
+	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log; exit $$status
+
+# LANE TABLE
+check-lanes lane-table: $(LANES_DB)
+	tclsh checks/lane_table.tcl doc/lane_table.rst $(LANES_DB) $(if $(wildcard $(SPEF_SS)),$(if $(wildcard $(SPEF_FF)),$(SPEF_SS) $(SPEF_FF)))
+
+# PIN ORDERS
+pin-order: $(PIN_TABLES)
+$(PIN_TABLES) &: $(BUILD)/3_place.odb checks/pin_order.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	@ODB=$< PINS=doc/pins $(CHECK_OPENROAD) checks/pin_order.tcl > $(CHECKS_BUILD)/pin_order.log 2>&1; \
+	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/pin_order.log; exit $$status
+
+# SELF-TEST
+# Each check is run on a bad input made from a good database by an edit in
+# tests/cases, and must fail there with the expected finding.
+define expect_failure
+@mkdir -p $(SELFTEST)
+@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+    echo "SELFTEST FAIL: $(1) passed on its bad input"; exit 1; \
+elif ! grep -q -E '$(3)' $(SELFTEST)/$(1).log; then \
+    echo "SELFTEST FAIL: $(1) failed, but without the finding '$(3)'"; exit 1; \
+else \
+    echo "selftest $(1) fails as it must: $$(grep -m1 -E '$(3)' $(SELFTEST)/$(1).log)"; \
+fi
+endef
+
+define edit_database
+@mkdir -p $(SELFTEST)
+@IN=$(1) OUT=$(SELFTEST)/$(2).odb $(CHECK_OPENROAD) tests/cases/$(2).tcl > $(SELFTEST)/$(2)_edit.log 2>&1 \
+    || { tail -3 $(SELFTEST)/$(2)_edit.log; exit 1; }
+endef
+
+check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan
+	@echo "SELFTEST PASS: every check fails on its bad input"
+
+selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt
+	$(call edit_database,$<,scan_si_open)
+	$(call expect_failure,scan_shift,checks/scan_shift.sh $(SELFTEST)/scan_si_open.odb $(BUILD)/scan_chains.txt $(SELFTEST)/scan_shift,^chain +5 .*FAIL)
+
+selftest-xprop:
+	@rm -rf $(SELFTEST)/xprop_rtl
+	@mkdir -p $(SELFTEST)/xprop_rtl
+	@cp rtl/*.sv $(SELFTEST)/xprop_rtl/
+	@sed -i -f tests/cases/xprop_warm_count.sed $(SELFTEST)/xprop_rtl/gmp_mapper.sv
+	@! cmp -s rtl/gmp_mapper.sv $(SELFTEST)/xprop_rtl/gmp_mapper.sv || { echo "SELFTEST FAIL: xprop_warm_count.sed no longer applies"; exit 1; }
+	$(call expect_failure,xprop,checks/xprop.sh $(SELFTEST)/xprop_rtl $(SELFTEST)/xprop,^XPROP FAIL)
+
+$(SELFTEST)/clock_buffer_moved.odb: $(BUILD)/4_cts.odb tests/cases/clock_buffer_moved.tcl
+	$(call edit_database,$<,clock_buffer_moved)
+
+selftest-clocks: $(SELFTEST)/clock_buffer_moved.odb $(BUILD)/3_place.odb
+	$(call expect_failure,clocks,ODB=$< PLACED=$(BUILD)/3_place.odb $(CHECK_OPENROAD) checks/clocks.tcl,^rx_fclk2 .*FAIL)
+
+selftest-lanes: $(SELFTEST)/clock_buffer_moved.odb
+	$(call expect_failure,lane_table,WORK=$(SELFTEST)/lane_table tclsh checks/lane_table.tcl $(SELFTEST)/lane_table.rst $<,^lane 2 SS .*missed.*skew)
+
+selftest-pins: $(BUILD)/3_place.odb
+	$(call edit_database,$<,pin_moved)
+	$(call expect_failure,pin_order,ODB=$(SELFTEST)/pin_moved.odb PINS=$(SELFTEST)/pins $(CHECK_OPENROAD) checks/pin_order.tcl,^FAIL rx_valid1 lies on the south edge)
+
+selftest-floorplan: $(BUILD)/3_scan.odb
+	$(call edit_database,$<,macro_rotated)
+	$(call expect_failure,floorplan,ODB=$(SELFTEST)/macro_rotated.odb CONFIG=flow/config.mk $(CHECK_OPENROAD) checks/floorplan.tcl,^FAIL macro .* in R180)
