@@ -70,3 +70,31 @@ $(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/2_floorplan.odb
 doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	BOXES=$(BUILD)/3_place.boxes PNG=$@ klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
+
+# LATER STAGES AND OWN CHECKS
+-include flow/backend.mk
+-include flow/route.mk
+-include checks/checks.mk
+
+# FLOW GATE
+# Stops on a constraint that matches nothing, an unconstrained endpoint, an
+# illegal macro or an unconnected supply, in both modes.
+GATE_ODB ?= $(BUILD)/3_place.odb
+.PHONY: gate
+gate: $(GATE_ODB)
+	@for mode in func shift; do \
+	    GATE_ODB=$(GATE_ODB) GATE_MODE=$$mode $(OPENROAD) flow/gate.tcl > $(BUILD)/gate_$$mode.log 2>&1; \
+	    grep -E "^(FAIL|GATE|  )" $(BUILD)/gate_$$mode.log; \
+	    grep -q "^GATE PASS" $(BUILD)/gate_$$mode.log || exit 1; \
+	done
+
+# CONTINUOUS INTEGRATION
+# Function checks, the flow through placement and scan stitching, early
+# sign-off on the placed database, and the floorplan and scan targets.
+.PHONY: ci
+ci:
+	signoff run signoff/rate_transcoder.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) scan
+	$(MAKE) gate GATE_ODB=$(BUILD)/3_scan.odb
+	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_scan.odb --out build/ci/early
+	ODB=$(BUILD)/3_scan.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl

@@ -71,6 +71,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers come without supply connections.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 foreach clock {core_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3 hclk} {
