@@ -7,3 +7,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 06_repair_after_placement,place,100.1,0.0,21.1,,,20304,04_fifo_depth_8.rst
 07_fifo_depth_10,place,66.4,0.0,23.3,,,20881,05_fifo_depth_10.rst
 08_slew_margin,place,80.7,0.0,23.4,0,,20890,05_fifo_depth_10.rst
+09_scan_chains,scan,-24.8,-49.1,-2.5,,,20894,06_scan_chains.rst
+10_leaf_balance,cts,,,,,,,07_clock_trees.rst
+11_moving_target,cts,,,,,,21885,07_clock_trees.rst
+12_fixed_target,cts,,,,,,21553,07_clock_trees.rst
+13_macros_on_tap,cts,,,,,,21670,07_clock_trees.rst
+14_fifo_depth_10_tree,cts,9.7,0.0,4.6,,,22252,07_clock_trees.rst

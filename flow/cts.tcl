@@ -1,0 +1,449 @@
+read_db $env(BUILD)/3_scan.odb
+define_corners {*}$env(CORNERS)
+foreach corner $env(CORNERS) {
+  foreach lib $env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+set slow_corner [lindex $env(CORNERS) 0]
+read_sdc $env(SDC_FILE)
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+set_routing_layers -signal M1-M7 -clock M4-M7
+
+# The platform's clock wire estimate is about two and a half times the
+# resistance of M5, where the tree's lower levels are routed.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+set tree_buffer BUFx16f_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc center {object} {
+  global dbu
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {instances} {
+  set x 0.0
+  set y 0.0
+  foreach inst $instances {
+    lassign [center $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $instances]}] [expr {$y / [llength $instances]}]]
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A placed clock buffer, driving a new net of the given name.
+proc clock_buffer {name master net_name input x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [clock_net $net_name]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc move_sinks {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers, so their clock pins are left out until the
+# register tree stands.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend macros $inst
+  }
+}
+
+# PORT GROUPS
+# Each group's side macros stand in its channel, and its payload macros
+# bound it east and west.
+set groups {}
+foreach inst $macros {
+  regexp {\[([0-9]+)} [$inst getName] -> port
+  dict lappend groups $port $inst
+}
+set channels {}
+set group_edges {}
+foreach port [lsort -integer [dict keys $groups]] {
+  set side {}
+  set xs {}
+  foreach inst [dict get $groups $port] {
+    set box [$inst getBBox]
+    lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    if {[[$inst getMaster] getName] eq "fakeram7_64x21"} {
+      lappend side $inst
+    }
+  }
+  lappend channels [lindex [centroid $side] 0]
+  lappend group_edges [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set row_ly [tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
+set row_uy [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMax] / double($dbu)}}]]
+set side_uy [tcl::mathfunc::max {*}[lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "fakeram7_64x21" ? [[$inst getBBox] yMax] / double($dbu) : 0}
+}]]
+
+# CORE TREE, TRUNK AND BRANCHES
+# The root stands at the core_clk pin. The trunk runs in the middle of the
+# south band to the gaps between groups 0 and 1 and between 2 and 3, and each
+# branch continues to the channels on either side and north up the channel
+# to its tap, above the side macros. Every tap is then the same distance from
+# the root.
+set core_clk [[$block findBTerm core_clk] getNet]
+set sinks [$core_clk getITerms]
+lassign [center [lindex [[$block findBTerm core_clk] getBPins] 0]] root_x
+set trunk_y [expr {($core_ly + $row_ly) / 2.0}]
+set tap_y [expr {($side_uy + $row_uy) / 2.0}]
+
+set trunk [clock_buffer core_clk_root_buf $tree_buffer core_clk_trunk $core_clk $root_x [expr {$core_ly + 0.5}]]
+set taps {}
+foreach side {0 1} {
+  set west [expr {2 * $side}]
+  set gap_x [expr {([lindex $group_edges $west 1] + [lindex $group_edges [expr {$west + 1}] 0]) / 2.0}]
+  set branch [clock_buffer core_clk_branch_buf_$side $tree_buffer core_clk_branch_$side $trunk $gap_x $trunk_y]
+  foreach port [list $west [expr {$west + 1}]] {
+    lappend taps [clock_buffer core_clk_tap_buf_$port $branch_buffer core_clk_tap_$port $branch [lindex $channels $port] $tap_y]
+  }
+}
+puts [format "CTS core trunk at y %.2f from x %.2f, taps at y %.2f and x %s" $trunk_y $root_x $tap_y \
+  [join [lmap x $channels {format %.2f $x}]]]
+
+# Every register of the core goes to the tap of the nearest channel. The
+# clock gates of a quarter hang on a buffer of their own beside the tap,
+# because the tree builder would put them a level or two below it and the
+# gated registers would then arrive last by some 100 ps.
+set tap_sinks {}
+foreach pin $sinks {
+  lassign [center [$pin getInst]] x
+  set nearest 0
+  foreach channel $channels port {0 1 2 3} {
+    if {abs($x - $channel) < abs($x - [lindex $channels $nearest])} {
+      set nearest $port
+    }
+  }
+  set kind [expr {[regexp {^ICG} [[[$pin getInst] getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend tap_sinks "$nearest $kind" $pin
+}
+foreach port {0 1 2 3} {
+  set tap [lindex $taps $port]
+  move_sinks [dict get $tap_sinks "$port registers"] $tap
+  set branch [[[$tap getFirstOutput] getInst] findITerm A]
+  set feed [clock_buffer core_clk_gate_buf_$port $branch_buffer core_clk_gates_$port [$branch getNet] \
+    [lindex $channels $port] $tap_y]
+  move_sinks [dict get $tap_sinks "$port gates"] $feed
+  puts "CTS core tap $port [llength [dict get $tap_sinks "$port registers"]] registers, [llength [dict get $tap_sinks "$port gates"]] clock gates"
+}
+
+# NON-DEFAULT RULE
+# The trunk and branches take twice the width and spacing on every clock
+# layer. The tree builder's own nets keep the default rule, because its rule
+# can stop timing repair after the tree.
+create_ndr -name clock_double -width *2 -spacing *2
+foreach net [concat [list $core_clk $trunk] [lmap side {0 1} {$block findNet core_clk_branch_$side}] $taps] {
+  assign_ndr -ndr clock_double -net [$net getName]
+}
+
+# RECEIVE CLOCKS
+# A buffer under each rx_fclk pin drives the branches. The capture bank, the
+# flops that take rx_data and rx_valid, has the first to itself, and the FIFO
+# pointers and synchronisers hang on the second. The entries' clock gates,
+# as in the core, have a buffer of their own.
+set capture_banks {}
+set lane_nets {}
+foreach port [get_ports rx_fclk*] {
+  set name [get_name $port]
+  regexp {([0-9]+)$} $name -> lane
+  set clock [[$block findBTerm $name] getNet]
+  set capture {}
+  foreach pin [get_fanout -from [get_ports "rx_data$lane* rx_valid$lane"] -endpoints_only -flat] {
+    dict set capture [[sta::sta_to_db_pin $pin] getInst] 1
+  }
+  if {[dict size $capture] != 133} {
+    error "lane $lane has [dict size $capture] capture flops"
+  }
+  set capture [dict keys $capture]
+  dict set capture_banks $lane $capture
+  set capture_pins {}
+  set other_pins {}
+  foreach pin [$clock getITerms] {
+    if {[$pin getInst] in $capture} {
+      lappend capture_pins $pin
+    } else {
+      lappend other_pins $pin
+    }
+  }
+
+  set gate_pins {}
+  set register_pins {}
+  foreach pin $other_pins {
+    if {[regexp {^ICG} [[[$pin getInst] getMaster] getName]]} {
+      lappend gate_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+
+  lassign [center [lindex [[$block findBTerm $name] getBPins] 0]] pin_x
+  set root [clock_buffer rx_fclk${lane}_root_buf $branch_buffer rx_fclk${lane}_root $clock $pin_x [expr {$core_uy - 0.5}]]
+  set capture_net [clock_buffer rx_fclk${lane}_capture_buf $branch_buffer rx_fclk${lane}_capture $root \
+    {*}[centroid $capture]]
+  move_sinks $capture_pins $capture_net
+  set fifo_net [clock_buffer rx_fclk${lane}_fifo_buf $branch_buffer rx_fclk${lane}_fifo $root \
+    {*}[centroid [lmap pin $other_pins {$pin getInst}]]]
+  move_sinks $register_pins $fifo_net
+  set gate_net [clock_buffer rx_fclk${lane}_gate_buf $branch_buffer rx_fclk${lane}_gates $root \
+    {*}[centroid [lmap pin $gate_pins {$pin getInst}]]]
+  move_sinks $gate_pins $gate_net
+  dict set lane_nets $lane [list $capture_net $fifo_net]
+  puts "CTS $name capture [llength $capture_pins] flops, FIFO [llength $register_pins] flops and [llength $gate_pins] clock gates"
+}
+
+# Placed tree buffers are legalised now and then held, so that the tree
+# builder and later legalisation leave them where they stand.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(core_clk|rx_fclk[0-9]+)_.*_buf(_[0-9]+)?$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TREE BUILDER
+# Every net behind a clock gate is listed too, or it gets no tree, and the
+# bus clock takes a small tree of its own at the west end.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set tree_nets [concat $taps [concat {*}[dict values $lane_nets]] $gated_nets [list [[$block findBTerm hclk] getNet]]]
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -buf_list $cts_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set ::clock_tree_built 1
+
+# LATENCIES
+# Register and macro clock pins by clock, at the slow corner, midway between
+# early and late, as the port budgets measure them.
+proc slow_latencies {} {
+  global slow_corner
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      dict set found $clock [sta::sta_to_db_pin $pin] [expr {[dict get $corners $slow_corner] * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  set inst [$driver getInst]
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} {
+      return $pin
+    }
+  }
+  return "NULL"
+}
+
+proc pin_name {pin} {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each macro takes its own buffer beside its clock pin, fed beside its
+# group's tap from the branch, so that delay added to the tap does not reach
+# it. It then arrives early, and is delayed to the registers' target like the
+# trees below.
+set macro_count 0
+set macro_nets {}
+foreach inst $macros {
+  regexp {\[([0-9]+)} [$inst getName] -> port
+  set pin [$inst findITerm clk]
+  lassign [center $pin] x y
+  set branch [[[[lindex $taps $port] getFirstOutput] getInst] findITerm A]
+  set output [clock_buffer core_clk_macro_buf_$macro_count $macro_buffer core_clk_macro_$macro_count \
+    [$branch getNet] $x $y]
+  $pin connect $output
+  lappend macro_nets $output
+  incr macro_count
+}
+
+# The tree builder leaves its buffers unlegalised, and they move here, ahead
+# of balancing, which then sees the final wires.
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# The tree builder balances each listed net on its own, so the trees below
+# the taps, the lanes' branches and the clock gates are levelled against
+# each other here. Within a clock, a tree that arrives early against the
+# latest one gets small buffers ahead of its driver, about one for each step
+# of delay. Gated trees are mostly the late ones, so in effect the free
+# registers are brought up to them.
+proc tree_of {pin roots} {
+  set net [$pin getNet]
+  while {![dict exists $roots [$net getName]]} {
+    set input [driver_input $net]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+# The target of each clock is its latest tree when first measured, and it
+# stays fixed over the passes, so that an overshoot does not drag the whole
+# clock later.
+proc tree_means {roots} {
+  set found {}
+  dict for {clock pins} [slow_latencies] {
+    set trees {}
+    dict for {pin latency} $pins {
+      set tree [tree_of $pin $roots]
+      if {$tree ne ""} {
+        dict lappend trees $tree $latency
+      }
+    }
+    if {[dict size $trees]} {
+      dict set found $clock [dict map {tree values} $trees {mean $values}]
+    }
+  }
+  return $found
+}
+
+set delay_count 0
+proc balance {roots adjusted targets passes step} {
+  global delay_buffer delay_count
+  set roots [dict create {*}[concat {*}[lmap net $roots {list [$net getName] $net}]]]
+  set adjusted [lmap net $adjusted {$net getName}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set inserted 0
+    dict for {clock means} [tree_means $roots] {
+      if {![dict exists $targets $clock]} {
+        dict set targets $clock [tcl::mathfunc::max {*}[dict values $means]]
+      }
+      set target [dict get $targets $clock]
+      dict for {tree latency} $means {
+        set count [expr {round(($target - $latency) / $step)}]
+        set input [driver_input [dict get $roots $tree]]
+        if {$count <= 0 || $input eq "NULL" || $tree ni $adjusted} {
+          continue
+        }
+        lassign [center [$input getInst]] x y
+        for {set k 0} {$k < $count} {incr k} {
+          incr delay_count
+          insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [pin_name $input]] -location [list $x $y] \
+            -buffer_name ${clock}_delay_buf_$delay_count -net_name ${clock}_delay_$delay_count
+          incr inserted
+        }
+        puts [format "CTS balance %s %s %.1f ps early, %d buffers" $clock $tree [expr {$target - $latency}] $count]
+      }
+    }
+    puts "CTS balance pass $pass, $inserted delay buffers"
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $targets
+}
+set tree_nets [concat $tree_nets $macro_nets]
+set targets [balance $tree_nets $tree_nets {} 4 16.0]
+dict for {clock target} $targets {
+  puts [format "CTS target %s %.1f ps" $clock $target]
+}
+detailed_placement
+
+# TIMING REPAIR
+# The constraints are read again so that the port budgets count from the
+# tree's mean arrival. The test inputs are released while repairing, so that
+# the shift paths, which the functional case hides, get their hold repaired
+# as well.
+read_sdc $env(SDC_FILE)
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+proc report_latency {label latencies} {
+  global env
+  foreach corner $env(CORNERS) {
+    set values [lmap corners [dict values $latencies] {expr {[dict get $corners $corner] * 1e12}}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "LATENCY %-18s %-4s %5d pins, insertion %5.1f to %5.1f ps (mean %5.1f), skew %5.1f ps" \
+      $label $corner [llength $values] $low $high [mean $values] [expr {$high - $low}]]
+  }
+}
+set latencies [::clock_arrival::latencies {}]
+foreach clock {core_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3 hclk} {
+  report_latency $clock [dict get $latencies $clock]
+  if {[regexp {([0-9]+)$} $clock -> lane]} {
+    set capture [dict filter [dict get $latencies $clock] script {pin corners} {
+      expr {[[sta::sta_to_db_pin $pin] getInst] in [dict get $capture_banks $lane]}
+    }]
+    report_latency "$clock capture" $capture
+  }
+}
+foreach corner $env(CORNERS) {
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1]
+    set slacks [lmap path $paths {get_property $path slack}]
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set failing [llength [lmap slack $slacks {expr {$slack < 0 ? 1 : [continue]}}]]
+    puts [format "TIMING %s %s WNS %.1f ps, %d of %d endpoints failing" $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] $worst $failing [llength $slacks]]
+  }
+}
+report_checks -path_delay max -scenes $slow_corner -group_path_count 3 -digits 1
+foreach corner $env(CORNERS) {
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $env(BUILD)/4_cts.odb
