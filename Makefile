@@ -98,3 +98,15 @@ ci:
 	$(MAKE) gate GATE_ODB=$(BUILD)/3_scan.odb
 	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_scan.odb --out build/ci/early
 	ODB=$(BUILD)/3_scan.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl
+
+# SIGN-OFF
+# Every stage from the netlist to GDS and the hand-off views, the whole
+# sign-off run, then the project's own checks. It takes hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) final views
+	status=0; \
+	signoff run signoff/rate_transcoder.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-xprop check-scan check-clocks lane-table pin-order || status=1; \
+	$(MAKE) check-clocks CLOCKS_CORNER=FF || status=1; \
+	exit $$status

@@ -1,5 +1,4 @@
-# Other runs share the machine, so the back-end stages are pinned to four
-# threads for now. THREADS takes over once they have it to themselves.
+# The back-end stages take the Makefile's pinned thread count, so runs repeat.
 BACKEND_THREADS := $(THREADS)
 BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 

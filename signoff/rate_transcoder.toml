@@ -1,5 +1,6 @@
 include = "signoff/rate_transcoder.limits.toml"
 design = "design.json"
+patience = 3                       # 58,000 placed cells and 16 macros
 
 [files]
 synth = "build/flow/1_synth.v"
