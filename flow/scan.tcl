@@ -212,6 +212,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
+# Repair buffers come without supply connections.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
