@@ -13,3 +13,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 12_fixed_target,cts,,,,,,21553,07_clock_trees.rst
 13_macros_on_tap,cts,,,,,,21670,07_clock_trees.rst
 14_fifo_depth_10_tree,cts,9.7,0.0,4.6,,,22252,07_clock_trees.rst
+15_grt_stock_layers,route,-20.8,-27.5,2.3,0,,20988,04_global_route_layers.rst
+16_grt_chosen_layers,route,-19.0,-41.6,5.7,0,,20988,04_global_route_layers.rst
+17_standin_tree_route,route,7.4,0.0,-4.5,0,1856,21136,08_first_route.rst
+18_project_tree_route,route,8.4,0.0,9.8,0,62,22362,09_route_project_tree.rst
