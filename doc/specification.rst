@@ -468,8 +468,26 @@ The strip is about 4:1, with its long edges facing the PCS (north) and the frame
 
 Utilization is counted as standard cells with taps plus macros over the core area, after global
 placement and before the clock tree, because only that definition leaves room for one row of
-sixteen macros. The target is 52%. The outline is fixed at RTL freeze from the real netlist, and
-the figures here are the plan's estimate:
+sixteen macros. The target is 52%.
+
+The RTL is frozen, and the outline is set from the frozen netlist (47,132 cells at FIFO_DEPTH = 10,
+7,693.9 um2 of cells with scan flops counted, 64.2 um2 of taps and end caps and 12,942.5 um2 of
+macros, as the floorplan stage prints them). At 52% and 4:1 this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 399.06 x 99.90 um (39,866 um2), on the site and row grid
+   * - die
+     - 401.76 x 102.60 um, 1.35 um margin on every side (die_area_um2 = 41,220.6)
+   * - utilization after global placement
+     - 52.2% (run 08_slew_margin)
+
+Later RTL changes need a reason from a report, a review or a failing test. The plan's estimate,
+for comparison:
 
 .. list-table::
    :header-rows: 1

@@ -168,7 +168,7 @@ foreach port {0 1 2 3} {
 # the wide wires met vias and pins, because those layers allow only rectangles.
 # The tree builder's own nets keep the default rule, because its rule can stop
 # timing repair after the tree.
-create_ndr -name clock_double -width {M6:0.064 M7:0.064} -spacing *2
+create_ndr -name clock_double -width {M6 0.064 M7 0.064} -spacing *2
 foreach net [concat [list $core_clk $trunk] [lmap side {0 1} {$block findNet core_clk_branch_$side}] $taps] {
   assign_ndr -ndr clock_double -net [$net getName]
 }
