@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M1-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# The shift paths need hold repair too, so the test inputs are released from
+# their cases, as in placement and after the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # PARASITICS
 # Sign-off's extraction when ECO_PARASITICS names its folder (SS.spef and
 # FF.spef), else the flow's own views.
@@ -53,6 +57,8 @@ if {[violations] == 0} {
   puts "ECO nothing to repair"
   write_db $env(BUILD)/6_eco.odb
   write_def $env(BUILD)/6_eco.def
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $env(BUILD)/6_eco.spef
   exit
 }
 
@@ -121,4 +127,5 @@ write_db $env(BUILD)/6_eco.odb
 write_def $env(BUILD)/6_eco.def
 
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(BUILD)/6_eco.spef
 report_corners "AFTER ECO"
