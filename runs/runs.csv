@@ -17,3 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 16_grt_chosen_layers,route,-19.0,-41.6,5.7,0,,20988,04_global_route_layers.rst
 17_standin_tree_route,route,7.4,0.0,-4.5,0,1856,21136,08_first_route.rst
 18_project_tree_route,route,8.4,0.0,9.8,0,62,22362,09_route_project_tree.rst
+19_clean_route,route,115.9,0.0,-64.2,0,0,22378,10_clean_route.rst
