@@ -13,9 +13,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M1-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# The shift paths need hold repair too, so the test inputs are released from
-# their cases, as in placement and after the tree.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The shift paths need hold repair too, so scan_en is released from its case.
+# test_mode stays at 0, because its reset bypass would time the raw reset pins
+# to the outputs as functional paths (700 ps short at hreadyout).
+unset_case_analysis [get_ports scan_en]
 
 # PARASITICS
 # Sign-off's extraction when ECO_PARASITICS names its folder (SS.spef and
