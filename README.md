@@ -15,7 +15,7 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 The RTL, testbench, constraints and flow are complete at full size, and the design is placed,
 stitched, clocked and routed by `make route`. It is **not signed off**: no whole `signoff run` has
 passed. What is closed and what is open, with the figures of the runs named in the targets table
-below, as of commit FIGURES_COMMIT:
+below, as of commit a8ffb96:
 
 - Closed: specification, interface and review table (doc/), reference model and self-checking
   bench (12 runs, 5.8 s of simulation), coverage (98.3% of lines, 99.6% of branches), mutants
@@ -27,7 +27,31 @@ below, as of commit FIGURES_COMMIT:
 
 ## Targets
 
-TARGETS_PLACEHOLDER
+Figures from the routed database before the ECO stage (6_final, commit a8ffb96, flow parasitics
+extracted by OpenROAD with the kit's rules) unless the source says otherwise. SS is 0.63 V and
+100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
+estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | constraints/func.sdc |
+| setup slack, func, SS | >= 0 | +25.7 ps | flow/eco.tcl report before repair |
+| hold slack, func and shift, FF | >= 0 | -1.6 ps before the ECO stage | flow/eco.tcl report before repair |
+| core_clk insertion, SS | <= 350 ps | 379.6 ps (missed) | checks/clocks.tcl, 6_final.spef |
+| core_clk skew, SS | <= 80 ps | 98.4 ps (missed) | checks/clocks.tcl, 6_final.spef |
+| core_clk insertion and skew, FF | 350 / 80 ps | 250.3 / 74.7 ps | checks/clocks.tcl, 6_final.spef |
+| rx_fclk insertion per lane, SS | <= 350 ps | 231.3 to 239.6 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 6.2 to 9.3 ps | doc/lane_table.rst |
+| capture-flop setup / hold, SS and FF | >= 0 | >= +658.3 / >= +29.0 ps | doc/lane_table.rst |
+| SLVT share of cells | <= 25% | 0% (LVT and RVT only) | checks/clocks.tcl |
+| utilization after global placement | 52% | 52.2% (52.4% with scan repair buffers) | runs/05_fifo_depth_10.rst, checks/floorplan.tcl |
+| outline | about 4:1 | core 399.06 x 99.90 um (3.99:1), die 401.76 x 102.60 um | doc/specification.rst |
+| routing layers | M1 to M7, M8 and M9 power | M1 to M7 signals, detailed route 0 markers | runs/10_clean_route.rst |
+| cells | <= 96,000 | 47,132 synthesised (FIFO_DEPTH = 10), 58,368 placed with taps, scan and repair | runs/05_fifo_depth_10.rst |
+| throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench, workload run |
+| static IR drop per rail | <= 3% | not yet measured | signoff ir |
+| sign-off | SIGNOFF PASS | not yet run whole on the routed design | signoff/pending |
+
 
 ## Using the repository
 
