@@ -104,7 +104,7 @@ ci:
 # sign-off run, then the project's own checks. It takes hours.
 .PHONY: signoff
 signoff:
-	$(MAKE) final views eco
+	$(MAKE) final views
 	status=0; \
 	signoff run signoff/rate_transcoder.toml -j $(THREADS) || status=1; \
 	$(MAKE) check-xprop check-scan check-clocks lane-table pin-order || status=1; \

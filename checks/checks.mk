@@ -3,12 +3,12 @@ CHECKS_BUILD  := build/checks
 SELFTEST      := $(CHECKS_BUILD)/selftest
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
-SCAN_DB       ?= $(BUILD)/6_eco.odb
-CLOCKS_DB     ?= $(BUILD)/6_eco.odb
+SCAN_DB       ?= $(BUILD)/6_final.odb
+CLOCKS_DB     ?= $(BUILD)/6_final.odb
 CLOCKS_CORNER ?= SS
-LANES_DB      ?= $(BUILD)/6_eco.odb
-SPEF_SS       := $(BUILD)/6_eco.spef
-SPEF_FF       := $(BUILD)/6_eco.spef
+LANES_DB      ?= $(BUILD)/6_final.odb
+SPEF_SS       := $(BUILD)/6_final.spef
+SPEF_FF       := $(BUILD)/6_final.spef
 PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv
 
 .PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
@@ -24,12 +24,12 @@ check-xprop:
 	checks/xprop.sh rtl $(CHECKS_BUILD)/xprop
 
 # CLOCKS, SLVT SHARE AND UTILIZATION
-# The extracted SPEF of the ECO stage is used once it exists; before that the
+# The extracted SPEF of the final database is used once it exists; before that the
 # parasitics are estimated and the output says so.
 check-clocks: $(CLOCKS_DB) $(BUILD)/3_place.odb
 	@mkdir -p $(CHECKS_BUILD)
 	@ODB=$(CLOCKS_DB) PLACED=$(BUILD)/3_place.odb CORNER=$(CLOCKS_CORNER) \
-	    $(if $(wildcard $(BUILD)/6_eco.spef),SPEF=$(BUILD)/6_eco.spef) \
+	    $(if $(wildcard $(BUILD)/6_final.spef),SPEF=$(BUILD)/6_final.spef) \
 	    $(CHECK_OPENROAD) checks/clocks.tcl > $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log 2>&1; \
 	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log; exit $$status
 

@@ -18,3 +18,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 17_standin_tree_route,route,7.4,0.0,-4.5,0,1856,21136,08_first_route.rst
 18_project_tree_route,route,8.4,0.0,9.8,0,62,22362,09_route_project_tree.rst
 19_clean_route,route,115.9,0.0,-64.2,0,0,22378,10_clean_route.rst
+20_eco_first_try,eco,25.7,0.0,-1.6,0,702,22378,11_eco_and_first_signoff.rst
