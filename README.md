@@ -13,17 +13,21 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 ## Status
 
 The RTL, testbench, constraints and flow are complete at full size, and the design is placed,
-stitched, clocked and routed by `make route`. It is **not signed off**: no whole `signoff run` has
-passed. What is closed and what is open, with the figures of the runs named in the targets table
-below, as of commit a8ffb96:
+stitched, clocked and routed with no router markers by `make route`. It is **not signed off**.
+Figures are from commit a8ffb96 and the runs named below.
 
 - Closed: specification, interface and review table (doc/), reference model and self-checking
-  bench (12 runs, 5.8 s of simulation), coverage (98.3% of lines, 99.6% of branches), mutants
-  (28 of 30 drawn and 20 of 20 control mutants caught), gate-level simulation of the synthesised and
-  clocked netlists from random starts, equivalence and RTL match, structure, crossings, early
-  sign-off in both modes, the floorplan and scan targets, the scan shift simulation through all
-  23 chains, and the four-state run.
-- Open: see signoff/pending for every item with its figure and cause.
+  bench (12 runs), coverage (98.3% of lines, 99.6% of branches), mutants (28 of 30 drawn and 20 of
+  20 control mutants caught), gate-level simulation of the synthesised and clocked netlists from
+  random starts, and on the routed database (6_final): LVS, equivalence and RTL match, structure,
+  crossings, placement, parasitics and corners. Also the early sign-off in both modes, the flow
+  gate, the floorplan and scan targets, the scan shift simulation through all 23 chains, the
+  four-state run and the per-lane table (doc/lane_table.rst), every lane within budget at SS and FF.
+- Open, each in signoff/pending with its figure: core_clk insertion and skew at SS (379.6 ps and
+  98.4 ps against 350 and 80), port buffers at 576 signal ports, hold at FF (-1.6 ps on three SRAM
+  inputs) that the ECO stage repairs once it routes clean (it stopped on DRT-1231), and shift hold
+  at the rx capture flops (-69.0 ps at SS). The first whole sign-off run on the routed database is
+  recorded in runs/11_eco_and_first_signoff.rst with the checks that had finished.
 
 ## Targets
 
