@@ -57,3 +57,14 @@ Causes and the fixes that follow:
   released. The rx ports' minimum input delay is 330 ps in func and 0 in shift, so the capture
   flops need hold repair in shift, best with the shift constraints loaded as a second mode.
 - The three func hold misses at FF are what the ECO stage repairs.
+
+Later in the same run: grid, power and coverage passed, and the static drop failed:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1717 s
+            fail drop/VDD: 7.1695 % (at most 3), 45.2 mV at g_lane[0].u_port.u_staging.g_bank[0].u_side.u_macro (51.233, 42.72)
+            fail drop/VSS: 6.8122 % (at most 3), 42.9 mV at g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro (150.997, 30.48)
+
+The worst points are the side macros in the channels, fed from one bump row per rail. The grid
+joins the macros' M4 rails from M5 straps alone, and the channels carry no M8 strap of their own.

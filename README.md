@@ -25,8 +25,9 @@ Figures are from commit a8ffb96 and the runs named below.
   four-state run and the per-lane table (doc/lane_table.rst), every lane within budget at SS and FF.
 - Open, each in signoff/pending with its figure: core_clk insertion and skew at SS (379.6 ps and
   98.4 ps against 350 and 80), port buffers at 576 signal ports, hold at FF (-1.6 ps on three SRAM
-  inputs) that the ECO stage repairs once it routes clean (it stopped on DRT-1231), and shift hold
-  at the rx capture flops (-69.0 ps at SS). The first whole sign-off run on the routed database is
+  inputs) that the ECO stage repairs once it routes clean (it stopped on DRT-1231), shift hold
+  at the rx capture flops (-69.0 ps at SS), and the static IR drop (7.17% on VDD and 6.81% on VSS
+  against 3%). The first whole sign-off run on the routed database is
   recorded in runs/11_eco_and_first_signoff.rst with the checks that had finished.
 
 ## Targets
@@ -53,7 +54,7 @@ estimates.
 | routing layers | M1 to M7, M8 and M9 power | M1 to M7 signals, detailed route 0 markers | runs/10_clean_route.rst |
 | cells | <= 96,000 | 47,132 synthesised (FIFO_DEPTH = 10), 58,368 placed with taps, scan and repair | runs/05_fifo_depth_10.rst |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench, workload run |
-| static IR drop per rail | <= 3% | not yet measured | signoff ir |
+| static IR drop per rail | <= 3% | 7.17% VDD, 6.81% VSS (missed) | signoff ir on 6_final |
 | sign-off | SIGNOFF PASS | not yet run whole on the routed design | signoff/pending |
 
 
