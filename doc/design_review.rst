@@ -5,8 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 finding with a failing case worked through step by step. Findings R1 to R13 come from that review.
 The revised plan was read again in the same way, which gave S1 to S5. Every fix is in the
 specification, and no requirement was eased. The last column names the testbench run or flow item
-that shows the case is closed. Flow items that need a clock tree or a routed database are marked
-as planned until those stages run.
+that shows the case is closed, or the figure that keeps it open.
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +67,20 @@ as planned until those stages run.
      - serious
      - The capture bank gets its own branch after the pin buffer with at most 280 ps of insertion
        at SS (about 52 ps of slack). The margin is derived for SS and FF.
-     - per-lane table (planned, routed database)
+     - per-lane table (doc/lane_table.rst, routed database: hold at least +29.0 ps at FF and +77.0 ps at SS)
    * - R8
      - A straight core trunk puts the channel taps 45 to 144 um from the root (about 35 ps apart),
        and unbalanced gated branches add 84 ps, about 120 ps in all.
      - serious
      - H-tree with first branch points in the gaps between port groups, every tap equidistant from
        the root, gated nets listed to the tree builder and balanced afterwards.
-     - clock check, insertion and skew (planned, after the clock tree)
+     - clock check on the routed database: 379.6 ps and 98.4 ps at SS, still open (signoff/pending)
    * - R9
      - With one feed point per bump at 40 um, static IR drop over the macro row is about 4.3% at SS.
      - serious
      - VDD and VSS bump rows over the macro row, each bump given as source points on the M9 straps
        under its pad footprint (estimate 1.7%).
-     - sign-off IR drop check (planned, routed database)
+     - sign-off IR drop check on the routed database: 7.17%, still open (signoff/pending)
    * - R10
      - With registered flags a depth-6 FIFO drops 14% of entries at 100G, and a binary-to-Gray
        pointer at depth 6 changes three bits on its wrap.
@@ -106,7 +105,7 @@ as planned until those stages run.
      - The east-west core trunk was planned on M7, which is vertical in the technology.
      - minor
      - Trunk on M6, branches on M7, their tracks kept free of straps.
-     - floorplan check (routing layers), clock check (planned, after the clock tree)
+     - floorplan check (routing layers), clock tree stage (trunk on M6, branches on M7)
    * - S1
      - Under the rule Cm = min(P, ceiling, superblocks present), Cm followed the client and could
        jump by far more than the ramp limit between frames, which breaks the hitless resize.

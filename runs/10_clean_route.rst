@@ -54,3 +54,7 @@ The hold misses are shift paths into SI pins of the lanes and write data into th
 stage (``flow/eco.tcl``) repairs them on the routed database, with the test inputs released from
 their cases so that the shift paths are seen. Core insertion at SS reads above the 350 ps limit
 with placement parasitics; the routed figure comes from the own clock check on the ECO database.
+
+Note that the stage's own post-route report read setup +115.9 ps at SS, while sign-off and the ECO
+stage, reading the same routed database, give +25.7 ps. The difference was not traced in this
+run. Until it is, the stage's figure is not used in the README.

@@ -68,3 +68,43 @@ Later in the same run: grid, power and coverage passed, and the static drop fail
 
 The worst points are the side macros in the channels, fed from one bump row per rail. The grid
 joins the macros' M4 rails from M5 straps alone, and the channels carry no M8 strap of their own.
+
+Verdict
+-------
+
+The run ended after 66 minutes on 2 cores:
+
+::
+
+    SIGNOFF FAIL rate_transcoder (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Besides the failures above, the clock check found 46 of 13,097 clock pins over the kit's 60 ps
+slew at TT (97.5 ps on the pair registers of port 1's transcoder), and ``record`` failed because
+runs/signoff.csv has no row yet. DRC (3 of 3), LVS, routing, macros, grid, power, gatesim,
+bench, coverage and mutants passed. Figures from report.json:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +25.7 / +141.1 / +195.1 ps
+   * - hold slack, func, SS / TT / FF
+     - +3.6 / +8.3 / -1.6 ps
+   * - setup slack, shift, SS
+     - +86.2 ps
+   * - hold slack, shift, SS / TT / FF
+     - -69.0 / -51.4 / -40.6 ps
+   * - clock_latency_ns, clock_skew_ns, port_skew_ns
+     - 0.317, 0.092, 0.034
+   * - clock_slew_ps
+     - 97.5
+   * - power_mw (macros 108.0)
+     - 124.5
+   * - ir_drop_pct
+     - 7.17
+   * - placed_cells, utilisation_pct (final, with repair buffers)
+     - 58,368, 56.1
+   * - wire_length_um
+     - 450,590

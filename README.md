@@ -13,35 +13,38 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 ## Status
 
 The RTL, testbench, constraints and flow are complete at full size, and the design is placed,
-stitched, clocked and routed with no router markers by `make route`. It is **not signed off**.
-Figures are from commit a8ffb96 and the runs named below.
+stitched, clocked and routed with no router markers. It is **not signed off**: the first whole
+`signoff run` on the routed database (6_final, commit a8ffb96 for the design and flow) ended in
+SIGNOFF FAIL, with 24 checks passed and ir, slack, clocks, electrical and record failed
+(runs/11_eco_and_first_signoff.rst). Every failure stands in signoff/pending with its figure.
 
-- Closed: specification, interface and review table (doc/), reference model and self-checking
-  bench (12 runs), coverage (98.3% of lines, 99.6% of branches), mutants (28 of 30 drawn and 20 of
-  20 control mutants caught), gate-level simulation of the synthesised and clocked netlists from
-  random starts, and on the routed database (6_final): LVS, equivalence and RTL match, structure,
-  crossings, placement, parasitics and corners. Also the early sign-off in both modes, the flow
-  gate, the floorplan and scan targets, the scan shift simulation through all 23 chains, the
-  four-state run and the per-lane table (doc/lane_table.rst), every lane within budget at SS and FF.
-- Open, each in signoff/pending with its figure: core_clk insertion and skew at SS (379.6 ps and
-  98.4 ps against 350 and 80), port buffers at 576 signal ports, hold at FF (-1.6 ps on three SRAM
-  inputs) that the ECO stage repairs once it routes clean (it stopped on DRT-1231), shift hold
-  at the rx capture flops (-69.0 ps at SS), and the static IR drop (7.17% on VDD and 6.81% on VSS
-  against 3%). The first whole sign-off run on the routed database is
-  recorded in runs/11_eco_and_first_signoff.rst with the checks that had finished.
+- Closed: lock, size, structure, design, placement, crossings, LVS, DRC, equivalence and RTL match,
+  parasitics, corners, grid, power, macros, routing, bench (12 runs), coverage (98.3% of lines,
+  99.6% of branches), mutants (28 of 30 drawn and 20 of 20 control mutants caught), gate-level
+  simulation, constraints, exceptions, sdc and the throughput goal. Of the project's own checks:
+  the flow gate, the floorplan and scan targets, the scan shift simulation through all 23 chains,
+  the four-state run and the per-lane table (doc/lane_table.rst, every lane within budget at SS
+  and FF).
+- Open: static IR drop (7.17% on VDD, 6.81% on VSS, against 3%), core_clk insertion and skew at SS
+  from the own clock check (379.6 ps and 98.4 ps against 350 and 80), clock slew at TT on 46 pins
+  (97.5 ps against 60), port buffers at 576 signal ports, hold at FF (-1.6 ps on three SRAM
+  inputs; the ECO stage that repairs it stopped on DRT-1231), shift hold at the rx capture flops
+  (-69.0 ps at SS), and the sign-off record file.
 
 ## Targets
 
-Figures from the routed database before the ECO stage (6_final, commit a8ffb96, flow parasitics
-extracted by OpenROAD with the kit's rules) unless the source says otherwise. SS is 0.63 V and
+Figures from the routed database (6_final, commit a8ffb96), from the first whole sign-off run
+unless the source says otherwise. SS is 0.63 V and
 100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
 estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | constraints/func.sdc |
-| setup slack, func, SS | >= 0 | +25.7 ps | flow/eco.tcl report before repair |
-| hold slack, func and shift, FF | >= 0 | -1.6 ps before the ECO stage | flow/eco.tcl report before repair |
+| setup slack, func, SS | >= 0 | +25.7 ps | signoff slack |
+| hold slack, func, SS / FF | >= 0 | +3.6 / -1.6 ps (missed at FF) | signoff slack |
+| hold slack, shift, SS / FF | >= 0 | -69.0 / -40.6 ps (missed) | signoff slack |
+| clock slew at TT | <= 60 ps | 97.5 ps on 46 of 13,097 pins (missed) | signoff clocks |
 | core_clk insertion, SS | <= 350 ps | 379.6 ps (missed) | checks/clocks.tcl, 6_final.spef |
 | core_clk skew, SS | <= 80 ps | 98.4 ps (missed) | checks/clocks.tcl, 6_final.spef |
 | core_clk insertion and skew, FF | 350 / 80 ps | 250.3 / 74.7 ps | checks/clocks.tcl, 6_final.spef |
@@ -54,8 +57,9 @@ estimates.
 | routing layers | M1 to M7, M8 and M9 power | M1 to M7 signals, detailed route 0 markers | runs/10_clean_route.rst |
 | cells | <= 96,000 | 47,132 synthesised (FIFO_DEPTH = 10), 58,368 placed with taps, scan and repair | runs/05_fifo_depth_10.rst |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench, workload run |
-| static IR drop per rail | <= 3% | 7.17% VDD, 6.81% VSS (missed) | signoff ir on 6_final |
-| sign-off | SIGNOFF PASS | not yet run whole on the routed design | signoff/pending |
+| static IR drop per rail | <= 3% | 7.17% VDD, 6.81% VSS (missed) | signoff ir |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | runs/11_eco_and_first_signoff.rst |
+| power at SS, workload | for IR | 124.5 mW (SRAMs 108.0 mW) | signoff power |
 
 
 ## Using the repository
