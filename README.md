@@ -31,6 +31,10 @@ SIGNOFF FAIL, with 24 checks passed and ir, slack, clocks, electrical and record
   inputs; the ECO stage that repairs it stopped on DRT-1231), shift hold at the rx capture flops
   (-69.0 ps at SS), and the sign-off record file.
 
+The RTL is frozen as of commit d484d68. The outline set from the frozen netlist at 52% and 4:1 is
+a die of 401.76 x 102.60 um (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in
+doc/specification.rst. Later RTL changes need a reason from a report, a review or a failing test.
+
 ## Targets
 
 Figures from the routed database (6_final, commit a8ffb96), from the first whole sign-off run
