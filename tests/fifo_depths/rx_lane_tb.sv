@@ -206,7 +206,7 @@ module rx_lane_tb #(
     previous_ready = lane_ready;
   end
 
-  // HELPERS
+  // COMMON TASKS
   task automatic settle();
     repeat (24) @(posedge rx_clk);
     repeat (8) @(posedge core_clk);
