@@ -21,7 +21,7 @@ proc report_corners {title} {
 }
 
 if {$env(ROUTE_STEP) eq "global"} {
-  read_db $env(BUILD)/4_cts.odb
+  read_db $env(BUILD)/4_grid.odb
   set ::clock_tree_built 1
   read_sdc $env(SDC_FILE)
   source $env(PLATFORM_DIR)/setRC.tcl
@@ -68,6 +68,9 @@ if {$env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $env(BUILD)/5_1_congestion_repair.rpt
   check_placement -verbose
+
+  # Repair buffers come without supply connections.
+  global_connect
 
   # ANTENNAS
   # The kit's technology file has no antenna rules, so a repair is only run
@@ -118,6 +121,12 @@ report_design_area
 write_db $env(BUILD)/5_route.odb
 
 # TIMING AFTER ROUTE
-# Extraction drops the router's patches, so it follows write_db.
+# Extraction drops the router's patches, so it follows write_db. The timer is
+# annotated from the written SPEF, because in-session extraction left it some
+# 90 ps optimistic against sign-off on the same database.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(BUILD)/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $env(BUILD)/5_route.spef
+}
 report_corners "ROUTED"
