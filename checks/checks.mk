@@ -12,7 +12,7 @@ SPEF_FF       := $(BUILD)/6_final.spef
 PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv
 
 .PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
-        selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan
+        selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
 checks: check-scan check-xprop check-clocks check-lanes pin-order
 
 # SCAN SHIFT
@@ -64,7 +64,7 @@ define edit_database
     || { tail -3 $(SELFTEST)/$(2)_edit.log; exit 1; }
 endef
 
-check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan
+check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt
@@ -78,6 +78,16 @@ selftest-xprop:
 	@sed -i -f tests/cases/xprop_warm_count.sed $(SELFTEST)/xprop_rtl/gmp_mapper.sv
 	@! cmp -s rtl/gmp_mapper.sv $(SELFTEST)/xprop_rtl/gmp_mapper.sv || { echo "SELFTEST FAIL: xprop_warm_count.sed no longer applies"; exit 1; }
 	$(call expect_failure,xprop,checks/xprop.sh $(SELFTEST)/xprop_rtl $(SELFTEST)/xprop,^XPROP FAIL)
+
+# The test_mode run must catch a lane 0 receive reset that keeps its
+# synchroniser in test mode.
+selftest-bench:
+	@rm -rf $(SELFTEST)/bench_rtl
+	@mkdir -p $(SELFTEST)/bench_rtl
+	@cp rtl/*.sv $(SELFTEST)/bench_rtl/
+	@sed -i -f tests/cases/test_mode_lane0_bypass.sed $(SELFTEST)/bench_rtl/rate_transcoder.sv
+	@! cmp -s rtl/rate_transcoder.sv $(SELFTEST)/bench_rtl/rate_transcoder.sv || { echo "SELFTEST FAIL: test_mode_lane0_bypass.sed no longer applies"; exit 1; }
+	$(call expect_failure,bench,checks/bench_run.sh $(SELFTEST)/bench_rtl test_mode $(SELFTEST)/bench,^BENCH FAIL)
 
 $(SELFTEST)/clock_buffer_moved.odb: $(BUILD)/4_cts.odb tests/cases/clock_buffer_moved.tcl
 	$(call edit_database,$<,clock_buffer_moved)

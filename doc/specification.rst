@@ -146,13 +146,26 @@ the second entry is free and the target bank's occupancy, counting entries for i
 below 64. Taking it only on a free second entry keeps ``sb_ready`` a short path. The head entry is
 written in any cycle in which its bank is not read.
 
-Under the interface rules the second entry is never filled. Reads of a port are at least two cycles
-apart, so a head that a read blocks is written in the next cycle, and the transcoder delivers its
-next superblock two cycles after the last at the earliest. The one case of superblocks in adjacent
-cycles follows a full-bank stall, and there the first superblock brings the bank's count back to 64,
-which stops the second until a read has freed a place. The bench's coverage confirms that the second
-entry is never loaded. It is kept as margin for a broken strobe spacing, and it costs 278 flops per
-port.
+The second entry is never filled, whatever the inputs, because the port's own registers keep both
+spacings that it would absorb:
+
+- Bank reads are never in adjacent cycles. A read follows the decision of an accepted strobe by one
+  cycle, and the mapper accepts no strobe in the cycle after an accepted one, whatever the framer
+  drives.
+- Superblocks are never offered in adjacent cycles. The transcoder's output becomes valid in the
+  cycle after the second entry of a pair is loaded, which empties the pair stage, and the pair stage
+  takes a new first entry only while the output is empty or being taken. A valid output and a
+  half-built pair never exist together, so the output is empty in the cycle after a superblock is
+  taken. This holds after a full-bank stall and after a change of write bank as well.
+- The second entry is loaded only by a superblock taken in a cycle t in which the head is valid and
+  a read of the head's bank blocks it. A head loaded in t - 1 would need superblocks in t - 1 and t.
+  A head loaded earlier and still valid in t was blocked by a read in t - 1, so no read falls in t
+  and the head is written then. The second entry is empty after reset, so by induction it stays
+  empty.
+
+The coverage check of the first whole sign-off run lists the load of the second entry and its
+registers as the only RTL lines that no bench run reaches. The entry is dead logic of 278 flops per
+port, kept because the RTL is frozen (see Known weaknesses).
 
 The kit provides only a stub for the 64x256 and a model that ORs writes for the 64x21, so the
 project carries behavioural models of both (write on a clock edge with ``ce`` and ``we``, read into a
@@ -162,18 +175,18 @@ register that holds otherwise). The macros have a typical timing view only. Sign
 Strobe spacing rule
 ^^^^^^^^^^^^^^^^^^^
 
-The framer strobes a port at most once every two core cycles. The rule follows from the banks:
+The framer strobes a port at most once every two core cycles. The mapper enforces the rule itself: a
+strobe in the cycle after an accepted strobe is ignored, gets no answer and sets
+``STATUS.strobe_error``. The testbench asserts the rule. It follows from the banks:
 
-- A port reads one bank per accepted strobe, so with the rule a bank is read at most once in any two
-  consecutive cycles, and the head of the write buffer waits at most one cycle.
-- The transcoder delivers at most one superblock every two cycles, so the waiting head has been
+- A port reads one bank per accepted strobe, so a bank is read at most once in any two consecutive
+  cycles, and the head of the write buffer waits at most one cycle.
+- The transcoder offers at most one superblock every two cycles, so the waiting head has been
   written before the next superblock arrives, and the second entry is never needed.
-- Without the rule a container near Cm = P strobed in consecutive cycles would read a bank in up to
+- If strobes in consecutive cycles were accepted, a container near Cm = P would read a bank in up to
   P adjacent cycles and starve the writes (24 adjacent reads at Cm / P = 24 / 25).
 
 One superblock every two cycles is also the port's capacity, above the 100G need of one every 2.72.
-A strobe in the cycle after an accepted strobe is ignored and flagged, and the testbench asserts the
-rule.
 
 Longest frame
 ^^^^^^^^^^^^^
@@ -379,10 +392,13 @@ bit qualifies (FIFO entries, datapath registers, SRAM contents) has no reset. A 
 least four cycles of every clock it reaches, with those clocks running.
 
 In test mode each ``reset_sync`` passes the raw pin instead of its synchroniser output, because scan
-needs every reset under direct control of its pin. A reset pin then acts at the first edge that
-samples it. Only the reset synchronisers are bypassed. The pointer, handshake and drop count
-synchronisers stay in their paths, so traffic and register accesses work in test mode as in
-functional mode. The bench run test_mode checks both.
+needs every reset under direct control of its pin. There are twelve: ``core_rst_n`` and ``hresetn``
+each in ``core_clk`` and ``hclk``, and each ``rx_rst_nL`` in ``rx_fclkL`` and ``core_clk``. A reset
+pin then acts at the first rising edge that samples it, for assertion and release alike. Only the
+reset synchronisers are bypassed. The pointer, handshake and drop count synchronisers stay in their
+paths, so traffic and register accesses work in test mode as in functional mode, and a lane still
+leaves reset only through its handshake (see Lane reset in test mode). The bench run test_mode
+checks both.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +442,44 @@ the core ignores changes of the count while the lane is not ready. A lane whose 
 stopped stays empty through a core reset until its clock runs again, instead of presenting stale
 entries. ``STATUS.lane_ready`` is the inverse of ``read_hold``.
 
+The port counters follow the drop count without counting while the lane is not ready and in the
+first cycle in which it is ready, because the count is registered once more after its synchroniser
+and lags the ready level by one cycle. The guard on the first ready cycle matters only if the zeroed
+count and the report reach the core in the same core cycle. The write side zeroes the count at least one
+``rx_fclkL`` edge before the report rises, and an ``rx_fclkL`` cycle (1.28 ns, at most 100 ppm
+shorter) is longer than a core cycle (0.941 ns). At least one core edge therefore falls between the
+two captures, and with zero crossing delay the count already reads 0 in the first ready cycle. In
+silicon each bit may take up to the set_max_delay bound of 0.941 ns, so the count can arrive as
+little as 0.34 ns before the report, within one core cycle, and the guard is needed there.
+
+Lane reset in test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, ``rx_rst_nL`` acts on lane L directly in both of its domains. At the first
+``rx_fclkL`` edge that samples the pin low, the capture bank clears its valid flop, the write side
+holds its pointer at the first code and the report falls, so the block sampled at that edge and
+every later one until the release is discarded. The read side is held from the first core edge
+that samples the pin low.
+
+The release still runs through the handshake, which fixes the first accepted entry. Let r0 be the
+first ``rx_fclkL`` edge that samples the pin high, rk the k-th edge after it, and d the time from
+r0 to the next rising ``core_clk`` edge (0 < d <= 0.941 ns):
+
+- the report rises at r0,
+- the core captures it at the first core edge after r0, its synchroniser passes it on at the next,
+  and at the third (r0 + d + 1.882 ns) the read side leaves reset and the request falls,
+- the write side captures the falling request at the next ``rx_fclkL`` edge, which is r2 when
+  d < 2 x 1.28 - 2 x 0.941 = 0.678 ns and r3 otherwise, and sees it one edge later,
+- it writes from the edge after that, and what it writes there was sampled by the capture bank one
+  edge earlier, so blocks are accepted from the ones sampled at r3 (d < 0.678 ns) or at r4
+  (d >= 0.678 ns) on.
+
+In functional mode the lane's synchroniser in ``rx_fclkL`` holds the report back by two edges, so
+the same steps, with d taken from r2, give r5 or r6. Both lie within the 16 ``rx_fclkL`` cycles
+that the interface allows. In the bench runs test_mode and resets, lane 0 is reset at six values of
+d spread over the core period, and the first accepted entry after each reset is checked against
+this rule. The test_mode run also checks one reset on each lane.
+
 Scan and clock gating
 ---------------------
 
@@ -460,6 +514,15 @@ so the port list holds for every accepted depth:
 Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as its test
 enable. They sit on every FIFO entry, the transcoder stages, the staging write registers and the
 counters.
+
+The chains are stitched by location after placement and stitched again in clock tree order once the
+tree is built, before hold repair. Each domain's scan flops are taken depth first down its tree, so
+that neighbours in a chain share a leaf buffer wherever possible, and the leaves and the flops on a
+leaf are taken nearest first. Every port pair keeps the clock and length it had, and the breaks
+between chains fall on the hops whose clock paths part earliest. A core chain passes from one tap
+region (a tap with the clock gates beside it) to another only between the two taps of one branch,
+with one exception. The west branch holds more scan flops than five balanced chains and fewer than
+six, so one core chain crosses between the branches at a single hop.
 
 Floorplan
 ---------
@@ -764,7 +827,9 @@ with ``+test=NAME``:
      - each reset alone in mid-traffic: a lane reset, ``hresetn`` with a clear-on-read access and
        with a command in flight at three points of the handshake (executed once or never), and
        ``core_rst_n`` with a command in flight and strobes during the reset. An access in the first
-       cycle after each reset ends
+       cycle after each reset ends. Then six resets of lane 0 at 100G over the core clock phase: the
+       first accepted entry is sampled at the fifth or sixth ``rx_fclk0`` edge after the release
+       edge, as the phase gives, and both occur
    * - stopped_clock
      - a stopped forwarded clock through a core reset: the lane stays empty, sends nothing stale and
        resumes when its clock runs
@@ -788,7 +853,9 @@ with ``+test=NAME``:
    * - test_mode
      - ``test_mode`` high for the whole run: each lane reset, a core reset with strobes running and
        accesses right after ``hresetn`` act at the first edge that samples the pin (bus registers
-       without wait states), and traffic passes the synchronisers that stay
+       without wait states), and traffic passes the synchronisers that stay. After each lane reset,
+       and six more of lane 0 over the core clock phase, the first accepted entry is sampled at the
+       third or fourth ``rx_fclkL`` edge after the release edge, as the phase gives, and both occur
    * - drop_reset
      - 40 rounds on lane 0 of FIFO overflow, drain and reset (lane reset and core reset with the
        forwarded clock stopped, alternately), with the write pointer at each of its 20 positions:
@@ -809,3 +876,29 @@ The project's own scripts add a scan shift simulation through every chain, a fou
 in which no control output is unknown after reset, the utilization and SLVT share, clock insertion
 and skew per domain, and the per-lane table of capture-flop slack, insertion and skew at both
 corners.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The sign-off mutants check with the twelve runs above (a run of the lock, design, bench and mutants
+checks) catches 28 of the 30 drawn mutants and 20 of the 20 in control logic. Two survivors remain,
+and no run at the interface can catch either.
+
+- ``lane_ready_previous`` stuck at 1 in port 0's counters (``port_counters``, line 29) removes the
+  guard on the first ready cycle of the drop count. With zero crossing delay the zeroed count
+  reaches the core at least one core cycle before the report (see Resets), so the delta is 0 in
+  that cycle with or without the guard. Only a delay on the crossing, or a receive clock faster
+  than the core clock, would separate the two, and the bench drives the pins alone at the
+  interface's clocks.
+- ``seq[16]`` stuck at 0 in the side word that the head of port 1's write buffer takes from the
+  second entry (``staging``, line 106) changes no output for any inputs, because the second entry
+  is never loaded (see Staging and memories). The check's equivalence proof does not finish within
+  its time, so the mutant is counted as a survivor. A run that reaches seq = 65,536 would not help,
+  because the path is never taken.
+
+We also note two weaknesses of the design and its verification:
+
+- The second write buffer entry (278 flops and a clock gate per port, 1,112 flops in all) never
+  loads. The frozen RTL keeps it.
+- No simulation of the project applies crossing delays, so the order in which the zeroed drop count
+  and the report arrive on a real crossing rests on the derivation in Resets alone.
