@@ -3,7 +3,11 @@ THREADS  := 8
 RTL      ?= $(sort $(wildcard rtl/*.sv))
 SDC      ?= constraints/func.sdc
 
-PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD flow scripts' flow folder)
+endif
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -15,7 +19,7 @@ export LIB_FILES := $(foreach vt,L R, \
                       $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                      $(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
                     $(LIB_DIR)/fakeram7_64x256.lib \
                     $(LIB_DIR)/fakeram7_64x21.lib
 export SDC_FILE  := $(abspath $(SDC))
@@ -45,8 +49,20 @@ $(BUILD)/$(1).key: FORCE
 endef
 
 $(eval $(call stage_key,synth,flow/synth flow/config.mk $(RTL) $(SDC),$(THREADS)))
-$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,$(SYNC_FLOP_PATTERN)))
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(SYNC_FLOP_PATTERN)))
 $(eval $(call stage_key,place,flow/place.tcl $(SDC),$(SYNC_FLOP_PATTERN)))
+
+# CLOCK GATE TIMING
+# The sequential libraries give the clock gates' clock arcs a 'when' on ENA
+# and SE, and OpenSTA then passes no clock edge through a gate whose enable is
+# held by case analysis, so registers behind gates go untimed in shift.
+# Run-time copies without the condition are read at every stage.
+SEQ_LIBS := $(foreach corner,SS FF,$(foreach vt,L R,$(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+$(SEQ_LIBS): $(BUILD)/lib/%: $(LIB_DIR)/%
+	@mkdir -p $(dir $@)
+	sed -e 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@.new
+	@! grep -q 'when : "(ENA)' $@.new
+	mv $@.new $@
 
 # SYNTHESIS
 # The netlist is replaced only when its text changes.
@@ -58,7 +74,7 @@ $(BUILD)/synth.done: $(BUILD)/synth.key
 $(NETLIST): $(BUILD)/synth.done ;
 
 # FLOORPLAN, MACROS, PINS AND POWER GRID
-$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(NETLIST)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(NETLIST) | $(SEQ_LIBS)
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
 
 # PLACEMENT
@@ -74,6 +90,7 @@ doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 # LATER STAGES AND OWN CHECKS
 -include flow/backend.mk
 -include flow/route.mk
+-include flow/views.mk
 -include checks/checks.mk
 
 # FLOW GATE
@@ -94,10 +111,10 @@ gate: $(GATE_ODB)
 .PHONY: ci
 ci:
 	signoff run signoff/rate_transcoder.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) scan
-	$(MAKE) gate GATE_ODB=$(BUILD)/3_scan.odb
-	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_scan.odb --out build/ci/early
-	ODB=$(BUILD)/3_scan.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl
+	$(MAKE) scan $(BUILD)/3_grid.odb
+	$(MAKE) gate GATE_ODB=$(BUILD)/3_grid.odb
+	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_grid.odb --out build/ci/early
+	ODB=$(BUILD)/3_grid.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl
 
 # SIGN-OFF
 # Every stage from the netlist to GDS and the hand-off views, the whole

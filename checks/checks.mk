@@ -9,15 +9,15 @@ CLOCKS_CORNER ?= SS
 LANES_DB      ?= $(BUILD)/6_final.odb
 SPEF_SS       := $(BUILD)/6_final.spef
 SPEF_FF       := $(BUILD)/6_final.spef
-PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv
+PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv doc/pins/west_bus_and_test.csv
 
 .PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
-checks: check-scan check-xprop check-clocks check-lanes pin-order
+checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
 # SCAN SHIFT
-check-scan: $(SCAN_DB) $(BUILD)/scan_chains.txt
-	checks/scan_shift.sh $(SCAN_DB) $(BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_shift
+check-scan: $(SCAN_DB) $(BUILD)/scan_chains_cts.txt
+	checks/scan_shift.sh $(SCAN_DB) $(BUILD)/scan_chains_cts.txt $(CHECKS_BUILD)/scan_shift
 
 # FOUR-STATE SIMULATION
 check-xprop:
@@ -64,7 +64,7 @@ define edit_database
     || { tail -3 $(SELFTEST)/$(2)_edit.log; exit 1; }
 endef
 
-check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
+check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt

@@ -98,6 +98,63 @@ if {$macro_pins != 16} {
 }
 insertion core_clk $core_pins 350 80
 
+# GATED AGAINST FREE ARRIVAL PER TAP
+# Each core clock pin is traced up its tree to the tap, gate feed or macro
+# buffer of its quarter, and counted as gated if an ICG lies on the way.
+proc quarter_of {pin} {
+  set gated 0
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[regexp {^core_clk_(tap|gates|macro)_([0-9]+)} [$net getName] -> kind number]} {
+      if {$kind eq "macro"} {
+        regexp {\[([0-9]+)} [[[sta::sta_to_db_pin $pin] getInst] getName] -> number
+        set kind macros
+      } elseif {$gated} {
+        set kind gated
+      } else {
+        set kind free
+      }
+      return [list $number $kind]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "" unknown]
+}
+
+set groups {}
+foreach pin $core_pins {
+  dict lappend groups [quarter_of $pin] $pin
+}
+foreach key [lsort [dict keys $groups]] {
+  lassign $key number kind
+  lassign [clock_arrivals [dict get $groups $key]] count latest earliest missing
+  if {$number eq "" || $count == 0} {
+    verdict core_clk 0 "[llength [dict get $groups $key]] clock pins not traced to a tap"
+    continue
+  }
+  set total 0.0
+  foreach pin [dict get $groups $key] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  puts [format "tap %s %-6s %5d pins, arrival %.1f to %.1f ps, mean %.1f ps  (information)" \
+    $number $kind $count $earliest $latest [expr {$total / $count}]]
+}
+
 for {set lane 0} {$lane < 4} {incr lane} {
   set capture [capture_clock_pins $lane]
   if {[llength $capture] != 133} {
@@ -108,6 +165,32 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 insertion hclk [all_registers -clock hclk -edge_triggered -clock_pins] "" ""
+
+# CLOCK SLEW
+# Judged at TT, on every register, clock gate and macro clock pin.
+if {$corner eq "TT"} {
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  verdict slew [expr {$over == 0}] [format "worst %.1f ps at %s, %d of %d clock pins over 60 ps" \
+    $worst $worst_pin $over [llength $pins]]
+}
 
 if {$failures > 0} {
   puts "CLOCKS CHECK FAIL ($failures) at $corner"

@@ -19,14 +19,16 @@ proc fail {message} {
 
 # NEIGHBOURS
 # The client PCS faces the receive lanes on the north edge, the line framer
-# the transmit ports and the core clock and reset on the south edge.
+# the transmit ports and the core clock and reset on the south edge. The bus
+# and the test ports enter at the west edge.
 set neighbours {
   north {file north_client_pcs.csv pattern {^rx_(data|valid|fclk|rst_n)[0-3]}}
   south {file south_line_framer.csv pattern {^(tx_(data|stuff|valid|strobe)[0-3]|core_clk$|core_rst_n$)}}
+  west {file west_bus_and_test.csv pattern {^(h(sel|addr|trans|write|size|wdata|ready|rdata|readyout|resp|clk|resetn)|scan_(en|in|out)|test_mode)\M}}
 }
 
 # PINS BY EDGE
-set pins {north {} south {}}
+set pins {north {} south {} west {}}
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} {
@@ -51,22 +53,30 @@ foreach term [$block getBTerms] {
     set edge north
   } elseif {[$box yMin] == [$die yMin]} {
     set edge south
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
   }
   if {$edge ne $expected} {
     if {$expected ne ""} {
-      fail "$name lies on the [expr {$edge eq {} ? {east or west} : $edge}] edge, belongs on the $expected edge"
+      set where [expr {$edge eq "" ? "on no edge" : "on the $edge edge"}]
+      fail "$name lies $where, belongs on the $expected edge"
     } else {
       fail "$name lies on the $edge edge, which faces another neighbour"
     }
     continue
   }
-  if {$edge ne ""} {
+  if {$edge eq "west"} {
+    dict lappend pins $edge [list [$box yMin] [$box yMax] $name [[$box getTechLayer] getName]]
+  } elseif {$edge ne ""} {
     dict lappend pins $edge [list [$box xMin] [$box xMax] $name [[$box getTechLayer] getName]]
   }
 }
 
 # TABLES
-# Pins of one edge are ordered west to east, and no two may overlap on a layer.
+# Pins of the north and south edges are listed west to east, those of the west
+# edge north to south, and no two may overlap on a layer.
 dict for {edge neighbour} $neighbours {
   set ordered [lsort -integer -index 0 [dict get $pins $edge]]
   if {[llength $ordered] == 0} {
@@ -82,11 +92,16 @@ dict for {edge neighbour} $neighbours {
     dict set last_end $layer [list $right $name]
   }
 
+  set axis x_um
+  if {$edge eq "west"} {
+    set ordered [lreverse $ordered]
+    set axis y_um
+  }
   file mkdir $output_directory
   set path [file join $output_directory [dict get $neighbour file]]
   set channel [open $path w]
   puts $channel "# written by checks/pin_order.tcl from [file tail $odb_file]"
-  puts $channel "edge,order,pin,x_um,layer"
+  puts $channel "edge,order,pin,$axis,layer"
   set order 0
   foreach pin $ordered {
     lassign $pin left right name layer

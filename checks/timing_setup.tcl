@@ -1,5 +1,5 @@
-if {$corner ni {SS FF}} {
-  puts "FAIL unknown corner $corner, SS or FF"
+if {$corner ni {SS TT FF}} {
+  puts "FAIL unknown corner $corner, SS, TT or FF"
   exit 1
 }
 foreach input [list $odb_file $sdc_file {*}$spef_file] {

@@ -7,7 +7,7 @@ foreach corner $env(CORNERS) {
 }
 set slow_corner [lindex $env(CORNERS) 0]
 read_sdc $env(SDC_FILE)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
+source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M1-M7 -clock M4-M7
 
 # The platform's clock wire estimate is about two and a half times the
@@ -70,6 +70,20 @@ proc move_sinks {pins net} {
   }
 }
 
+# CLOCK GATES
+# The RTL's gate is an RVT ICGx1, which takes about 80 ps into 10 fF at SS and
+# leaves a slow edge, so the gated registers arrived last and balancing pulled
+# every other register to them. Every gate is an LVT ICGx4 here.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx[0-9]+_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+puts "CTS $gate_count clock gates set to [$gate_master getName]"
+
 # SRAM CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers, so their clock pins are left out until the
@@ -114,9 +128,11 @@ set side_uy [tcl::mathfunc::max {*}[lmap inst $macros {
 # CORE TREE, TRUNK AND BRANCHES
 # The root stands at the core_clk pin. The trunk runs in the middle of the
 # south band to the gaps between groups 0 and 1 and between 2 and 3, and each
-# branch continues to the channels on either side and north up the channel
-# to its tap, above the side macros. Every tap is then the same distance from
-# the root.
+# branch continues to the channels on either side. There a quarter buffer up
+# the channel, above the side macros, feeds the quarter's north tap, clock
+# gates and macros, and a south tap at the channel's south mouth takes the
+# south band's registers. Every quarter is then the same distance from the
+# root, and no branch net carries more than four loads.
 set core_clk [[$block findBTerm core_clk] getNet]
 set sinks [$core_clk getITerms]
 lassign [center [lindex [[$block findBTerm core_clk] getBPins] 0]] root_x
@@ -124,42 +140,72 @@ set trunk_y [expr {($core_ly + $row_ly) / 2.0}]
 set tap_y [expr {($side_uy + $row_uy) / 2.0}]
 
 set trunk [clock_buffer core_clk_root_buf $tree_buffer core_clk_trunk $core_clk $root_x [expr {$core_ly + 0.5}]]
+set quarters {}
 set taps {}
+set south_taps {}
 foreach side {0 1} {
   set west [expr {2 * $side}]
   set gap_x [expr {([lindex $group_edges $west 1] + [lindex $group_edges [expr {$west + 1}] 0]) / 2.0}]
   set branch [clock_buffer core_clk_branch_buf_$side $tree_buffer core_clk_branch_$side $trunk $gap_x $trunk_y]
   foreach port [list $west [expr {$west + 1}]] {
-    lappend taps [clock_buffer core_clk_tap_buf_$port $branch_buffer core_clk_tap_$port $branch [lindex $channels $port] $tap_y]
+    set channel [lindex $channels $port]
+    set quarter [clock_buffer core_clk_quarter_buf_$port $tree_buffer core_clk_quarter_$port $branch $channel $tap_y]
+    lappend quarters $quarter
+    lappend taps [clock_buffer core_clk_tap_buf_$port $branch_buffer core_clk_tap_$port $quarter $channel [expr {$tap_y + 2.0}]]
+    lappend south_taps [clock_buffer core_clk_tap_buf_${port}_south $branch_buffer core_clk_tap_${port}_south $branch \
+      $channel $trunk_y]
   }
 }
 puts [format "CTS core trunk at y %.2f from x %.2f, taps at y %.2f and x %s" $trunk_y $root_x $tap_y \
   [join [lmap x $channels {format %.2f $x}]]]
 
-# Every register of the core goes to the tap of the nearest channel. The
-# clock gates of a quarter hang on a buffer of their own beside the tap,
-# because the tree builder would put them a level or two below it and the
-# gated registers would then arrive last by some 100 ps.
+# Every register of the core goes to a tap of the nearest channel, the south
+# tap below the macro row and the north tap elsewhere. The clock gates of a
+# quarter hang on feed buffers of their own beside the tap, because the tree
+# builder would put them a level or two below it and the gated registers
+# would then arrive last by some 100 ps.
 set tap_sinks {}
 foreach pin $sinks {
-  lassign [center [$pin getInst]] x
+  lassign [center [$pin getInst]] x y
   set nearest 0
   foreach channel $channels port {0 1 2 3} {
     if {abs($x - $channel) < abs($x - [lindex $channels $nearest])} {
       set nearest $port
     }
   }
-  set kind [expr {[regexp {^ICG} [[[$pin getInst] getMaster] getName]] ? "gates" : "registers"}]
+  if {[regexp {^ICG} [[[$pin getInst] getMaster] getName]]} {
+    set kind gates
+  } elseif {$y < $row_ly} {
+    set kind south
+  } else {
+    set kind registers
+  }
   dict lappend tap_sinks "$nearest $kind" $pin
 }
+
+# A quarter's gates are split from west to east into groups of at most six,
+# each with its own feed buffer at the group's centre, so that no feed drives
+# a whole quarter's wire.
+set gate_feeds {}
 foreach port {0 1 2 3} {
   set tap [lindex $taps $port]
   move_sinks [dict get $tap_sinks "$port registers"] $tap
-  set branch [[[$tap getFirstOutput] getInst] findITerm A]
-  set feed [clock_buffer core_clk_gate_buf_$port $branch_buffer core_clk_gates_$port [$branch getNet] \
-    [lindex $channels $port] $tap_y]
-  move_sinks [dict get $tap_sinks "$port gates"] $feed
-  puts "CTS core tap $port [llength [dict get $tap_sinks "$port registers"]] registers, [llength [dict get $tap_sinks "$port gates"]] clock gates"
+  set south [expr {[dict exists $tap_sinks "$port south"] ? [dict get $tap_sinks "$port south"] : {}}]
+  move_sinks $south [lindex $south_taps $port]
+  set quarter [lindex $quarters $port]
+  set gates [lsort -real -index 0 [lmap pin [dict get $tap_sinks "$port gates"] {list [lindex [center [$pin getInst]] 0] $pin}]]
+  set groups [expr {([llength $gates] + 5) / 6}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $gates] / $groups}]
+    set last [expr {($group + 1) * [llength $gates] / $groups - 1}]
+    set pins [lmap gate [lrange $gates $first $last] {lindex $gate 1}]
+    lassign [centroid [lmap pin $pins {$pin getInst}]] x y
+    set feed [clock_buffer core_clk_gate_buf_${port}_$group $tree_buffer core_clk_gates_${port}_$group $quarter $x $y]
+    move_sinks $pins $feed
+    lappend gate_feeds $feed
+  }
+  puts "CTS core quarter $port: [llength [dict get $tap_sinks "$port registers"]] registers north,\
+ [llength $south] south, [llength $gates] clock gates on $groups feeds"
 }
 
 # NON-DEFAULT RULE
@@ -169,7 +215,7 @@ foreach port {0 1 2 3} {
 # The tree builder's own nets keep the default rule, because its rule can stop
 # timing repair after the tree.
 create_ndr -name clock_double -width {M6 0.064 M7 0.064} -spacing *2
-foreach net [concat [list $core_clk $trunk] [lmap side {0 1} {$block findNet core_clk_branch_$side}] $taps] {
+foreach net [concat [list $core_clk $trunk] [lmap side {0 1} {$block findNet core_clk_branch_$side}] $quarters $taps $south_taps] {
   assign_ndr -ndr clock_double -net [$net getName]
 }
 
@@ -232,7 +278,7 @@ foreach port [get_ports rx_fclk*] {
 # builder and later legalisation leave them where they stand.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^(core_clk|rx_fclk[0-9]+)_.*_buf(_[0-9]+)?$} [$inst getName]]} {
+  if {[regexp {^(core_clk|rx_fclk[0-9]+)_.*_buf(_[0-9]+)*$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -246,11 +292,45 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_nets [concat $taps [concat {*}[dict values $lane_nets]] $gated_nets [list [[$block findBTerm hclk] getNet]]]
+set tree_nets [concat $taps $south_taps [concat {*}[dict values $lane_nets]] $gated_nets [list [[$block findBTerm hclk] getNet]]]
+# Leaf clusters are kept small and tight, because one gated net of 46 pins on
+# a single leaf buffer broke the clock slew limit in the first tree.
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -buf_list $cts_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 -balance_levels \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set ::clock_tree_built 1
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# The tree builder left some leaf buffers 50 to 90 um from the compact group
+# of registers that each drives, which gave over 100 ps of slew at those
+# clock pins. A buffer that drives registers only is moved to their centre,
+# and legalisation follows below.
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {![llength $loads] || [llength [lsearch -all -regexp [lmap inst $loads {[$inst getMaster] getName}] {^(BUF|ICG)}]]} {
+    continue
+  }
+  lassign [centroid $loads] x y
+  set inst [$driver getInst]
+  lassign [center $inst] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 10.0} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    incr moved
+  }
+}
+puts "CTS $moved leaf buffers moved to their registers"
 
 # LATENCIES
 # Register and macro clock pins by clock, at the slow corner, midway between
@@ -290,19 +370,18 @@ proc pin_name {pin} {
 }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each macro takes its own buffer beside its clock pin, fed beside its
-# group's tap from the branch, so that delay added to the tap does not reach
-# it. It then arrives early, and is delayed to the registers' target like the
-# trees below.
+# Each macro takes its own buffer beside its clock pin, fed from its
+# quarter's buffer beside the tap, so that delay added to the tap does not
+# reach it. It then arrives early, and is delayed to the registers' target
+# like the trees below.
 set macro_count 0
 set macro_nets {}
 foreach inst $macros {
   regexp {\[([0-9]+)} [$inst getName] -> port
   set pin [$inst findITerm clk]
   lassign [center $pin] x y
-  set branch [[[[lindex $taps $port] getFirstOutput] getInst] findITerm A]
   set output [clock_buffer core_clk_macro_buf_$macro_count $macro_buffer core_clk_macro_$macro_count \
-    [$branch getNet] $x $y]
+    [lindex $quarters $port] $x $y]
   $pin connect $output
   lappend macro_nets $output
   incr macro_count
@@ -395,6 +474,14 @@ dict for {clock target} $targets {
 }
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# Chain neighbours on different branches of the tree took about 6,700 hold
+# buffers on their scan inputs, so the chains are ordered again along the
+# tree, and the old hold buffers on scan inputs go.
+source [file dirname [info script]]/scan_order.tcl
+reorder_scan_chains $env(BUILD)/scan_chains_cts.txt $env(SYNC_FLOP_PATTERN)
+detailed_placement
+
 # TIMING REPAIR
 # The constraints are read again so that the port budgets count from the
 # tree's mean arrival. The test inputs are released while repairing, so that
@@ -448,4 +535,6 @@ foreach corner $env(CORNERS) {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $env(BUILD)/4_cts.odb
+# Tree, delay and repair buffers come without supply connections.
+global_connect
+write_db $env(BUILD)/4_cts_func.odb

@@ -1,6 +1,3 @@
-set views $env(BUILD)/views
-file mkdir $views
-
 # FINAL DATABASE
 if {$env(FINISH_STEP) eq "final"} {
   foreach lib $env(LIB_FILES) {
@@ -38,7 +35,6 @@ if {$env(FINISH_STEP) eq "final"} {
     }
   }
   write_verilog -remove_cells $physical $env(BUILD)/6_final.v
-  write_abstract_lef -bloat_occupied_layers $views/rate_transcoder.lef
 
   # PARASITICS
   # The kit has one set of extraction rules, so one extraction serves every
@@ -48,37 +44,3 @@ if {$env(FINISH_STEP) eq "final"} {
   exit
 }
 
-# TIMING VIEWS
-# One session for each corner, because with several corners loaded the fast
-# model takes the slow clock-to-output.
-foreach lib $env(VIEW_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $env(BUILD)/6_final.odb
-read_spef $env(BUILD)/6_final.spef
-set ::clock_tree_built 1
-
-if {$env(FINISH_STEP) eq "sdc"} {
-  read_sdc $env(VIEW_SDC)
-  write_sdc -no_timestamp $views/rate_transcoder_$env(VIEW_MODE).sdc
-  exit
-}
-
-# The input drivers are left out of the model, because write_timing_model
-# counts the clock port's driving cell into every arc and so hides hold at
-# the level above.
-set text [read [open $env(SDC_FILE)]]
-regsub -all -line {^set_driving_cell .*$} $text {} text
-set stripped $env(BUILD)/views_$env(VIEW_CORNER).sdc
-set channel [open $stripped w]
-puts $channel $text
-close $channel
-read_sdc $stripped
-
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rate_transcoder_$env(VIEW_CORNER) -cell_name rate_transcoder \
-  $views/rate_transcoder_$env(VIEW_CORNER).lib
-set spef $views/rate_transcoder_$env(VIEW_CORNER).spef
-file copy -force $env(BUILD)/6_final.spef $spef
-file mtime $spef [clock seconds]

@@ -33,21 +33,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# Utilization counts cells, taps and macros over the core. The tap pattern
-# of the placement stage leaves one 0.108 um tap per 100 um of row and an
-# end cap at each end of a row.
-set utilization 0.52
-set aspect 4.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
+# The outline was frozen with the RTL (doc/specification.rst, Floorplan).
+# Added buffers and a new synthesis must not move it, so the netlist's size
+# is only reported against it.
+set core_width 399.06
+set core_height 99.90
 set rows [expr {int($core_height / $row_height)}]
 set tap_area [expr {$rows * ($core_width / 100.0 + 2) * 0.108 * $row_height}]
-set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
-puts [format "FLOORPLAN cells %.1f taps %.1f macros %.1f um2, core %.3f x %.3f um (%.1f um2)" \
-  $cell_area $tap_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "FLOORPLAN cells %.1f taps %.1f macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $tap_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 # DIE AND ROWS
 set margin_x [expr {25 * $site_width}]
@@ -56,10 +51,15 @@ initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site asap7sc7p5t
-source /opt/orfs/flow/platforms/asap7/openRoad/make_tracks.tcl
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 source [file dirname [info script]]/macros.tcl
 source [file dirname [info script]]/pins.tcl
-source [file dirname [info script]]/pdn.tcl
+
+# SUPPLIES
+# The grid itself is drawn after the clock tree (flow/grid.tcl).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 write_db $env(BUILD)/2_floorplan.odb

@@ -42,7 +42,7 @@ puts "SCAN replaced [llength $plain_flops] flops"
 
 # The constraints name flops, so they are read after the swap.
 read_sdc $env(SDC_FILE)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
+source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M1-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
@@ -65,6 +65,13 @@ puts [format "UTILIZATION after global placement %.1f%% (%.0f of %.0f um2)" \
 # few pins 2% over the limit without it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# PORT BUFFERS
+# Every signal port gets its own buffer at the pin, so that the port budgets
+# and the neighbours see one known driver or load. The clock ports are left
+# to their root buffers, and the scan inputs, which drive nothing until the
+# chains are stitched, get theirs in the scan stage.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

@@ -138,25 +138,44 @@ foreach {domain size} $by_size {
 }
 
 # TIE CELLS ON THE SCAN OUTPUTS
-# The RTL ties each scan_out low, through a buffer at the port. The buffer
-# stays and its input is moved to the chain's tail.
+# The RTL ties each scan_out low through a buffer, and placement adds a port
+# buffer after it. The buffers stay, and the input of the one next to the tie
+# cell is moved to the chain's tail.
 proc tie_input {bterm} {
   set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "[$bterm getName] has no driver"
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[$bterm getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      error "[$bterm getName] is not tied off through a buffer"
+    }
+    set input [$inst findITerm A]
+    set tie [[$input getNet] getFirstOutput]
+    if {$tie ne "NULL" && [regexp {^TIE} [[[$tie getInst] getMaster] getName]]} {
+      return [list $input [$input getNet]]
+    }
+    set net [$input getNet]
   }
-  set inst [$driver getInst]
-  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-    return [list $bterm $net]
-  }
-  set input [$inst findITerm A]
-  set tie [[$input getNet] getFirstOutput]
-  if {![regexp {^BUF} [[$inst getMaster] getName]] || $tie eq "NULL"
-      || ![regexp {^TIE} [[[$tie getInst] getMaster] getName]]} {
-    error "[$bterm getName] is not tied off through a buffer"
-  }
-  return [list $input [$input getNet]]
+}
+
+# PORT BUFFERS ON THE SCAN INPUTS
+# Each scan_in drives its chain through a buffer at the pin.
+proc scan_input {bterm index} {
+  global block
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buf_$index]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min([$box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # STITCHING
@@ -168,7 +187,7 @@ foreach chain $chains {
   lassign $chain domain flops
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set previous [$scan_in getNet]
+  set previous [scan_input $scan_in $index]
   foreach flop $flops {
     set si [$flop findITerm SI]
     $si disconnect
@@ -203,7 +222,7 @@ dict for {name net} $ties {
 # strip, so the new port nets are buffered. As in placement, the test inputs
 # are released from their cases while the repair runs.
 read_sdc $env(SDC_FILE)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
+source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M1-M7 -clock M4-M7
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
