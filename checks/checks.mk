@@ -105,3 +105,5 @@ selftest-pins: $(BUILD)/3_place.odb
 selftest-floorplan: $(BUILD)/3_scan.odb
 	$(call edit_database,$<,macro_rotated)
 	$(call expect_failure,floorplan,ODB=$(SELFTEST)/macro_rotated.odb CONFIG=flow/config.mk $(CHECK_OPENROAD) checks/floorplan.tcl,^FAIL macro .* in R180)
+	$(call edit_database,$<,die_grown)
+	$(call expect_failure,floorplan_die,ODB=$(SELFTEST)/die_grown.odb CONFIG=flow/config.mk $(CHECK_OPENROAD) checks/floorplan.tcl,^FAIL die 401.814 x 102.600 um)

@@ -24,7 +24,15 @@ proc um {value} {
 }
 
 # OUTLINE
+# The die was frozen with the RTL at 401.76 x 102.60 um (doc/specification.rst).
 set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 401.76) > 0.001 || abs($die_height - 102.60) > 0.001} {
+    fail [format "die %.3f x %.3f um, frozen at 401.76 x 102.60 um" $die_width $die_height]
+} else {
+    pass [format "die %.2f x %.2f um, as frozen" $die_width $die_height]
+}
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each
 finding with a failing case worked through step by step. Findings R1 to R13 come from that review.
-The revised plan was read again in the same way, which gave S1 to S5. Every fix is in the
-specification, and no requirement was eased. The last column names the testbench run or flow item
+The revised plan was read again in the same way, which gave S1 to S5. R14 to R18 came from reading
+the plan's revised clock tree and power sections against the first routed database. Every fix is in
+the specification or the flow, and no requirement was eased. The last column names the testbench run or flow item
 that shows the case is closed, or the figure that keeps it open.
 
 .. list-table::
@@ -140,3 +141,43 @@ that shows the case is closed, or the figure that keeps it open.
      - The address-phase capture flops have no reset. A transfer captured during the reset is held
        with ``hreadyout`` low and executed once the slave is out of reset.
      - resets, bus_corners, test_mode
+   * - R14
+     - An RVT ICGx1 takes about 80 ps at SS into a gated tree's 10 fF, with a slow edge, against
+       about 21 ps for the LVT buffer of free registers at the same depth, so gated registers
+       arrive late and balancing drags every other register to them.
+     - serious
+     - Every clock gate is an LVT ICGx4, and the gates hang on feed buffers of their own beside
+       the tap, at the depth of the free registers' first level.
+     - checks/clocks.tcl (gated against free arrival per tap at SS and FF), sign-off's clocks and
+       slack checks; runs/13_clock_tree.rst
+   * - R15
+     - With one bump row a rail, half the strip lies 20 um or more from a bump, and M9 and M8 alone
+       spend the 18.9 mV budget before the lower layers are counted.
+     - serious
+     - A bump field of VDD and VSS on a 40 um grid over the whole die, M9 of 2 um straps over the
+       macros, M7 over the macro row, wider M5 joined to every macro rail, and a drop budget by
+       layer.
+     - sign-off's ir check with the drop by layer from its per-segment files;
+       runs/16_power_grid.rst
+   * - R16
+     - One planned branch point sat on a macro, and the path from the root to a channel tap is
+       about 200 um, not 140.
+     - minor
+     - Branch buffers stand in the middle of the gaps between port groups, and the lengths are
+       taken from the floorplan.
+     - flow/cts.tcl places the branch buffers from the macro edges; routed insertion in
+       runs/13_clock_tree.rst
+   * - R17
+     - Skew at FF is about three quarters of skew at SS, not two thirds, so FF hold gets less room
+       than planned.
+     - minor
+     - FF hold is budgeted on 0.76 of the SS skew plus 10 ps.
+     - checks/clocks.tcl at FF, sign-off's hold at FF in both modes
+   * - R18
+     - With 6,990 core registers in ten chains and up to 2,349 under one tap, chains ordered by
+       clock leaf must still cross from one tap region to another.
+     - minor
+     - Chains are ordered along the tree after it is built, and cross only where the counts force
+       it.
+     - the scan shift simulation on the final netlist, sign-off's hold in shift, and the hold
+       buffer count before and after the order in runs/14_hold.rst

@@ -694,20 +694,29 @@ from the pin to the bank.
 Power grid
 ----------
 
-M1 and M2 carry the followpin rails, M5 and M6 straps join them, and M8 and M9 form the main mesh,
-with M7 straps only where the mesh connects down, off the clock branch tracks. The macros' M4 rails
-are joined from M5 straps over them. The block takes VDD and VSS as M9 pins. Signal routing uses
-M1 to M7.
+M1 and M2 carry the followpin rails, and M5 straps join them. Above them M6 and M8 run east and
+west and M7 north and south, all on one pitch of 6.234 um, an eighth of the clock branch pitch.
+M6 lies under M8, so each M7 crossing stacks its vias from M6 to M8, and every clock branch track
+lies midway between two M7 pairs. M9 carries 2 um straps on 6 um, a third of the layer per rail.
+M8 and M9 carry nothing else. The block takes VDD and VSS as M9 pins. Signal routing uses M1 to M7.
+
+- Over each 64x256, M5 straps 0.312 um wide join every M4 rail they cross, and an M7 strap stands
+  over each, so each crossing with M8 stacks vias from M4 to M8.
+- Each 64x21 has eight M5 straps on 0.7 um and M6 straps of its own on 2.4 um. Two more M7 pairs
+  at each channel centre stand over its M5 straps and leave 1.5 um free for the clock branch.
 
 Static IR drop is budgeted at 3% per rail at SS (19 mV at 0.63 V). The 3% is this level's share
-of the chip's budget, and the package and the chip grid above the bumps are budgeted separately. The load is the workload's power plus
-6 mW per 64x256 and 1.5 mW per 64x21. The macros give 60 mW of roughly 100 mW (estimate), about
-3.3 W/mm2 over the 382 x 47 um macro row, so the mesh is densest there.
+of the chip's budget, and the package and the chip grid above the bumps are budgeted separately.
+The load is the workload's power plus 6 mW per 64x256 and 1.5 mW per 64x21. The first sign-off
+run read 124.5 mW, of which 108.0 mW in the macros, about 6 W/mm2 over the 382 x 47 um macro row
+(*First ECO and the first sign-off run on the routed database*). At the worst point M9 and M8 may
+take 9 mV, M7 to M5 with their vias 6 mV, and M4 to M1 3.5 mV.
 
-The analysis feeds the grid at the chip's power bumps: a VDD row and a VSS row over the macro row,
-each at a 40 um pitch, with every bump given as source points on the M9 straps under its pad
-footprint. A scaled estimate gives about 1.7% with pad-footprint sources and over 4% with one point
-per bump (estimate). The integration notes state this assumption.
+The analysis feeds the grid at the chip's power bumps. VDD and VSS alternate on a 40 um grid in
+both directions over the whole die, three rows over the strip, so each rail has one bump per
+3,200 um2. Every bump is given as source points on its rail's M9 straps under its 16 um pad
+footprint. With this field the grid reads 1.73% on VDD and 1.41% on VSS (*Power grid and bump
+field*). The integration notes state this assumption.
 
 Timing budgets at SS
 --------------------

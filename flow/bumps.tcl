@@ -2,43 +2,28 @@ read_db $env(BUMPS_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set pitch 40.0          ;# between bumps of one rail
+set pitch 40.0          ;# between neighbouring bumps, either direction
 set pad 16.0            ;# pad footprint, square
 set step 4.0            ;# between source points along a strap
 
-# BUMP ROWS
-# The VDD row lies at a quarter of the macro row's height and the VSS row at
-# three quarters, each pattern centred on the core, with VSS half a pitch east
-# of VDD.
-set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
-set row_ly Inf
-set row_uy -Inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set row_ly [expr {min($row_ly, [$box yMin] / double($dbu))}]
-    set row_uy [expr {max($row_uy, [$box yMax] / double($dbu))}]
-  }
-}
-set row_height [expr {$row_uy - $row_ly}]
-set bumps [expr {int(($core_ux - $core_lx - $pad - $pitch / 2) / $pitch) + 1}]
-set first [expr {($core_lx + $core_ux) / 2 - (($bumps - 1) * $pitch + $pitch / 2) / 2}]
-set rows [dict create \
-  VDD [list $first [expr {$row_ly + $row_height / 4}]] \
-  VSS [list [expr {$first + $pitch / 2}] [expr {$row_ly + 3 * $row_height / 4}]]]
+# BUMP FIELD
+# The chip's field covers the die with VDD and VSS alternating in both
+# directions, so each rail has one bump per 3,200 um2. The field is
+# centred on the die, and the bump in its south-west corner is VDD.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
+set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
 
 # SOURCE POINTS
 # Each bump feeds every M9 strap of its rail whose centre line runs under the
-# pad, at points spaced along the strap.
-puts "sources.VDD = \["
+# pad, at points spaced along the strap. The table leaves in one write,
+# because OpenROAD's console garbles long output that Tcl sends in chunks.
+set table {}
 foreach rail {VDD VSS} {
-  if {$rail eq "VSS"} {
-    puts "\]"
-    puts "sources.VSS = \["
-  }
-  lassign [dict get $rows $rail] bump_x bump_y
   set straps {}
   foreach swire [[$block findNet $rail] getSWires] {
     foreach box [$swire getWires] {
@@ -49,23 +34,29 @@ foreach rail {VDD VSS} {
     }
   }
   set lines {}
-  for {set i 0} {$i < $bumps} {incr i} {
-    set x [expr {$bump_x + $i * $pitch}]
-    set points {}
-    foreach strap [lsort -real -index 0 $straps] {
-      lassign $strap strap_x strap_ly strap_uy
-      if {abs($strap_x - $x) > $pad / 2} continue
-      for {set y [expr {$bump_y - $pad / 2 + $step / 2}]} {$y < $bump_y + $pad / 2} {set y [expr {$y + $step}]} {
-        if {$y >= $strap_ly && $y <= $strap_uy} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {(($row + $column) % 2 == 0) != ($rail eq "VDD")} continue
+      set x [expr {$first_x + $column * $pitch}]
+      set y [expr {$first_y + $row * $pitch}]
+      set points {}
+      foreach strap [lsort -real -index 0 $straps] {
+        lassign $strap strap_x strap_ly strap_uy
+        if {abs($strap_x - $x) > $pad / 2} continue
+        for {set point_y [expr {$y - $pad / 2 + $step / 2}]} {$point_y < $y + $pad / 2} {set point_y [expr {$point_y + $step}]} {
+          if {$point_y >= $strap_ly && $point_y <= $strap_uy} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
         }
       }
+      if {![llength $points]} {
+        error "no $rail strap on M9 under the bump at [format {%.2f %.2f} $x $y] um"
+      }
+      lappend lines "  [join $points {, }],  # [format {%.2f %.2f} $x $y]"
     }
-    if {![llength $points]} {
-      error "no $rail strap on M9 under the bump at [format %.1f $x] um"
-    }
-    lappend lines "  [join $points {, }],  # [format {%.2f %.2f} $x $bump_y]"
   }
-  puts [join $lines "\n"]
+  lappend table "sources.$rail = \[" {*}$lines "\]"
 }
-puts "\]"
+fconfigure stdout -buffersize 1000000
+puts [join $table "\n"]
+flush stdout

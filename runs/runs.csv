@@ -21,3 +21,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 20_eco_first_try,eco,25.7,0.0,-1.6,0,702,22378,11_eco_and_first_signoff.rst
 21_first_signoff,signoff,25.7,0.0,-69.0,0,0,22378,11_eco_and_first_signoff.rst
 22_flow_timing,route,25.7,0.0,-1.6,,,,12_flow_timing.rst
+23_views,views,25.7,0.0,-69.0,,,,18_views.rst
+24_power_grid,grid,,,,,,,16_power_grid.rst

@@ -86,30 +86,40 @@ stage = "layout"
 reason = "scan chains are stitched after synthesis, and functional mode holds scan_en low"
 
 [power]
-# Bump feed points, written by flow/bumps.tcl (make bumps): a VDD and a VSS bump row at 40 um over
-# the macro row, each bump as points on the M9 straps under its 16 um pad.
+# Bump feed points, written by flow/bumps.tcl (make bumps): the chip's bump field, VDD and VSS
+# alternating on a 40 um grid in both directions (three rows over the die), each bump as points
+# on the M9 straps of its rail under its 16 um pad.
 sources.VDD = [
-  ["M9", 5.350, 19.092], ["M9", 5.350, 23.092], ["M9", 5.350, 27.092], ["M9", 5.350, 31.092], ["M9", 15.350, 19.092], ["M9", 15.350, 23.092], ["M9", 15.350, 27.092], ["M9", 15.350, 31.092],  # 10.88 25.09
-  ["M9", 45.350, 19.092], ["M9", 45.350, 23.092], ["M9", 45.350, 27.092], ["M9", 45.350, 31.092], ["M9", 55.350, 19.092], ["M9", 55.350, 23.092], ["M9", 55.350, 27.092], ["M9", 55.350, 31.092],  # 50.88 25.09
-  ["M9", 85.350, 19.092], ["M9", 85.350, 23.092], ["M9", 85.350, 27.092], ["M9", 85.350, 31.092], ["M9", 95.350, 19.092], ["M9", 95.350, 23.092], ["M9", 95.350, 27.092], ["M9", 95.350, 31.092],  # 90.88 25.09
-  ["M9", 125.350, 19.092], ["M9", 125.350, 23.092], ["M9", 125.350, 27.092], ["M9", 125.350, 31.092], ["M9", 135.350, 19.092], ["M9", 135.350, 23.092], ["M9", 135.350, 27.092], ["M9", 135.350, 31.092],  # 130.88 25.09
-  ["M9", 165.350, 19.092], ["M9", 165.350, 23.092], ["M9", 165.350, 27.092], ["M9", 165.350, 31.092], ["M9", 175.350, 19.092], ["M9", 175.350, 23.092], ["M9", 175.350, 27.092], ["M9", 175.350, 31.092],  # 170.88 25.09
-  ["M9", 205.350, 19.092], ["M9", 205.350, 23.092], ["M9", 205.350, 27.092], ["M9", 205.350, 31.092], ["M9", 215.350, 19.092], ["M9", 215.350, 23.092], ["M9", 215.350, 27.092], ["M9", 215.350, 31.092],  # 210.88 25.09
-  ["M9", 245.350, 19.092], ["M9", 245.350, 23.092], ["M9", 245.350, 27.092], ["M9", 245.350, 31.092], ["M9", 255.350, 19.092], ["M9", 255.350, 23.092], ["M9", 255.350, 27.092], ["M9", 255.350, 31.092],  # 250.88 25.09
-  ["M9", 285.350, 19.092], ["M9", 285.350, 23.092], ["M9", 285.350, 27.092], ["M9", 285.350, 31.092], ["M9", 295.350, 19.092], ["M9", 295.350, 23.092], ["M9", 295.350, 27.092], ["M9", 295.350, 31.092],  # 290.88 25.09
-  ["M9", 325.350, 19.092], ["M9", 325.350, 23.092], ["M9", 325.350, 27.092], ["M9", 325.350, 31.092], ["M9", 335.350, 19.092], ["M9", 335.350, 23.092], ["M9", 335.350, 27.092], ["M9", 335.350, 31.092],  # 330.88 25.09
-  ["M9", 365.350, 19.092], ["M9", 365.350, 23.092], ["M9", 365.350, 27.092], ["M9", 365.350, 31.092], ["M9", 375.350, 19.092], ["M9", 375.350, 23.092], ["M9", 375.350, 27.092], ["M9", 375.350, 31.092],  # 370.88 25.09
+  ["M9", 17.880, 5.300], ["M9", 17.880, 9.300], ["M9", 17.880, 13.300], ["M9", 17.880, 17.300], ["M9", 23.880, 5.300], ["M9", 23.880, 9.300], ["M9", 23.880, 13.300], ["M9", 23.880, 17.300],  # 20.88 11.30
+  ["M9", 95.880, 5.300], ["M9", 95.880, 9.300], ["M9", 95.880, 13.300], ["M9", 95.880, 17.300], ["M9", 101.880, 5.300], ["M9", 101.880, 9.300], ["M9", 101.880, 13.300], ["M9", 101.880, 17.300], ["M9", 107.880, 5.300], ["M9", 107.880, 9.300], ["M9", 107.880, 13.300], ["M9", 107.880, 17.300],  # 100.88 11.30
+  ["M9", 173.880, 5.300], ["M9", 173.880, 9.300], ["M9", 173.880, 13.300], ["M9", 173.880, 17.300], ["M9", 179.880, 5.300], ["M9", 179.880, 9.300], ["M9", 179.880, 13.300], ["M9", 179.880, 17.300], ["M9", 185.880, 5.300], ["M9", 185.880, 9.300], ["M9", 185.880, 13.300], ["M9", 185.880, 17.300],  # 180.88 11.30
+  ["M9", 257.880, 5.300], ["M9", 257.880, 9.300], ["M9", 257.880, 13.300], ["M9", 257.880, 17.300], ["M9", 263.880, 5.300], ["M9", 263.880, 9.300], ["M9", 263.880, 13.300], ["M9", 263.880, 17.300],  # 260.88 11.30
+  ["M9", 335.880, 5.300], ["M9", 335.880, 9.300], ["M9", 335.880, 13.300], ["M9", 335.880, 17.300], ["M9", 341.880, 5.300], ["M9", 341.880, 9.300], ["M9", 341.880, 13.300], ["M9", 341.880, 17.300], ["M9", 347.880, 5.300], ["M9", 347.880, 9.300], ["M9", 347.880, 13.300], ["M9", 347.880, 17.300],  # 340.88 11.30
+  ["M9", 53.880, 45.300], ["M9", 53.880, 49.300], ["M9", 53.880, 53.300], ["M9", 53.880, 57.300], ["M9", 59.880, 45.300], ["M9", 59.880, 49.300], ["M9", 59.880, 53.300], ["M9", 59.880, 57.300], ["M9", 65.880, 45.300], ["M9", 65.880, 49.300], ["M9", 65.880, 53.300], ["M9", 65.880, 57.300],  # 60.88 51.30
+  ["M9", 137.880, 45.300], ["M9", 137.880, 49.300], ["M9", 137.880, 53.300], ["M9", 137.880, 57.300], ["M9", 143.880, 45.300], ["M9", 143.880, 49.300], ["M9", 143.880, 53.300], ["M9", 143.880, 57.300],  # 140.88 51.30
+  ["M9", 215.880, 45.300], ["M9", 215.880, 49.300], ["M9", 215.880, 53.300], ["M9", 215.880, 57.300], ["M9", 221.880, 45.300], ["M9", 221.880, 49.300], ["M9", 221.880, 53.300], ["M9", 221.880, 57.300], ["M9", 227.880, 45.300], ["M9", 227.880, 49.300], ["M9", 227.880, 53.300], ["M9", 227.880, 57.300],  # 220.88 51.30
+  ["M9", 293.880, 45.300], ["M9", 293.880, 49.300], ["M9", 293.880, 53.300], ["M9", 293.880, 57.300], ["M9", 299.880, 45.300], ["M9", 299.880, 49.300], ["M9", 299.880, 53.300], ["M9", 299.880, 57.300], ["M9", 305.880, 45.300], ["M9", 305.880, 49.300], ["M9", 305.880, 53.300], ["M9", 305.880, 57.300],  # 300.88 51.30
+  ["M9", 377.880, 45.300], ["M9", 377.880, 49.300], ["M9", 377.880, 53.300], ["M9", 377.880, 57.300], ["M9", 383.880, 45.300], ["M9", 383.880, 49.300], ["M9", 383.880, 53.300], ["M9", 383.880, 57.300],  # 380.88 51.30
+  ["M9", 17.880, 85.300], ["M9", 17.880, 89.300], ["M9", 17.880, 93.300], ["M9", 17.880, 97.300], ["M9", 23.880, 85.300], ["M9", 23.880, 89.300], ["M9", 23.880, 93.300], ["M9", 23.880, 97.300],  # 20.88 91.30
+  ["M9", 95.880, 85.300], ["M9", 95.880, 89.300], ["M9", 95.880, 93.300], ["M9", 95.880, 97.300], ["M9", 101.880, 85.300], ["M9", 101.880, 89.300], ["M9", 101.880, 93.300], ["M9", 101.880, 97.300], ["M9", 107.880, 85.300], ["M9", 107.880, 89.300], ["M9", 107.880, 93.300], ["M9", 107.880, 97.300],  # 100.88 91.30
+  ["M9", 173.880, 85.300], ["M9", 173.880, 89.300], ["M9", 173.880, 93.300], ["M9", 173.880, 97.300], ["M9", 179.880, 85.300], ["M9", 179.880, 89.300], ["M9", 179.880, 93.300], ["M9", 179.880, 97.300], ["M9", 185.880, 85.300], ["M9", 185.880, 89.300], ["M9", 185.880, 93.300], ["M9", 185.880, 97.300],  # 180.88 91.30
+  ["M9", 257.880, 85.300], ["M9", 257.880, 89.300], ["M9", 257.880, 93.300], ["M9", 257.880, 97.300], ["M9", 263.880, 85.300], ["M9", 263.880, 89.300], ["M9", 263.880, 93.300], ["M9", 263.880, 97.300],  # 260.88 91.30
+  ["M9", 335.880, 85.300], ["M9", 335.880, 89.300], ["M9", 335.880, 93.300], ["M9", 335.880, 97.300], ["M9", 341.880, 85.300], ["M9", 341.880, 89.300], ["M9", 341.880, 93.300], ["M9", 341.880, 97.300], ["M9", 347.880, 85.300], ["M9", 347.880, 89.300], ["M9", 347.880, 93.300], ["M9", 347.880, 97.300],  # 340.88 91.30
 ]
 sources.VSS = [
-  ["M9", 23.350, 42.492], ["M9", 23.350, 46.492], ["M9", 23.350, 50.492], ["M9", 23.350, 54.492], ["M9", 33.350, 42.492], ["M9", 33.350, 46.492], ["M9", 33.350, 50.492], ["M9", 33.350, 54.492],  # 30.88 48.49
-  ["M9", 63.350, 42.492], ["M9", 63.350, 46.492], ["M9", 63.350, 50.492], ["M9", 63.350, 54.492], ["M9", 73.350, 42.492], ["M9", 73.350, 46.492], ["M9", 73.350, 50.492], ["M9", 73.350, 54.492],  # 70.88 48.49
-  ["M9", 103.350, 42.492], ["M9", 103.350, 46.492], ["M9", 103.350, 50.492], ["M9", 103.350, 54.492], ["M9", 113.350, 42.492], ["M9", 113.350, 46.492], ["M9", 113.350, 50.492], ["M9", 113.350, 54.492],  # 110.88 48.49
-  ["M9", 143.350, 42.492], ["M9", 143.350, 46.492], ["M9", 143.350, 50.492], ["M9", 143.350, 54.492], ["M9", 153.350, 42.492], ["M9", 153.350, 46.492], ["M9", 153.350, 50.492], ["M9", 153.350, 54.492],  # 150.88 48.49
-  ["M9", 183.350, 42.492], ["M9", 183.350, 46.492], ["M9", 183.350, 50.492], ["M9", 183.350, 54.492], ["M9", 193.350, 42.492], ["M9", 193.350, 46.492], ["M9", 193.350, 50.492], ["M9", 193.350, 54.492],  # 190.88 48.49
-  ["M9", 223.350, 42.492], ["M9", 223.350, 46.492], ["M9", 223.350, 50.492], ["M9", 223.350, 54.492], ["M9", 233.350, 42.492], ["M9", 233.350, 46.492], ["M9", 233.350, 50.492], ["M9", 233.350, 54.492],  # 230.88 48.49
-  ["M9", 263.350, 42.492], ["M9", 263.350, 46.492], ["M9", 263.350, 50.492], ["M9", 263.350, 54.492], ["M9", 273.350, 42.492], ["M9", 273.350, 46.492], ["M9", 273.350, 50.492], ["M9", 273.350, 54.492],  # 270.88 48.49
-  ["M9", 303.350, 42.492], ["M9", 303.350, 46.492], ["M9", 303.350, 50.492], ["M9", 303.350, 54.492], ["M9", 313.350, 42.492], ["M9", 313.350, 46.492], ["M9", 313.350, 50.492], ["M9", 313.350, 54.492],  # 310.88 48.49
-  ["M9", 343.350, 42.492], ["M9", 343.350, 46.492], ["M9", 343.350, 50.492], ["M9", 343.350, 54.492], ["M9", 353.350, 42.492], ["M9", 353.350, 46.492], ["M9", 353.350, 50.492], ["M9", 353.350, 54.492],  # 350.88 48.49
-  ["M9", 383.350, 42.492], ["M9", 383.350, 46.492], ["M9", 383.350, 50.492], ["M9", 383.350, 54.492], ["M9", 393.350, 42.492], ["M9", 393.350, 46.492], ["M9", 393.350, 50.492], ["M9", 393.350, 54.492],  # 390.88 48.49
+  ["M9", 56.880, 5.300], ["M9", 56.880, 9.300], ["M9", 56.880, 13.300], ["M9", 56.880, 17.300], ["M9", 62.880, 5.300], ["M9", 62.880, 9.300], ["M9", 62.880, 13.300], ["M9", 62.880, 17.300], ["M9", 68.880, 5.300], ["M9", 68.880, 9.300], ["M9", 68.880, 13.300], ["M9", 68.880, 17.300],  # 60.88 11.30
+  ["M9", 134.880, 5.300], ["M9", 134.880, 9.300], ["M9", 134.880, 13.300], ["M9", 134.880, 17.300], ["M9", 140.880, 5.300], ["M9", 140.880, 9.300], ["M9", 140.880, 13.300], ["M9", 140.880, 17.300], ["M9", 146.880, 5.300], ["M9", 146.880, 9.300], ["M9", 146.880, 13.300], ["M9", 146.880, 17.300],  # 140.88 11.30
+  ["M9", 212.880, 5.300], ["M9", 212.880, 9.300], ["M9", 212.880, 13.300], ["M9", 212.880, 17.300], ["M9", 218.880, 5.300], ["M9", 218.880, 9.300], ["M9", 218.880, 13.300], ["M9", 218.880, 17.300], ["M9", 224.880, 5.300], ["M9", 224.880, 9.300], ["M9", 224.880, 13.300], ["M9", 224.880, 17.300],  # 220.88 11.30
+  ["M9", 296.880, 5.300], ["M9", 296.880, 9.300], ["M9", 296.880, 13.300], ["M9", 296.880, 17.300], ["M9", 302.880, 5.300], ["M9", 302.880, 9.300], ["M9", 302.880, 13.300], ["M9", 302.880, 17.300], ["M9", 308.880, 5.300], ["M9", 308.880, 9.300], ["M9", 308.880, 13.300], ["M9", 308.880, 17.300],  # 300.88 11.30
+  ["M9", 374.880, 5.300], ["M9", 374.880, 9.300], ["M9", 374.880, 13.300], ["M9", 374.880, 17.300], ["M9", 380.880, 5.300], ["M9", 380.880, 9.300], ["M9", 380.880, 13.300], ["M9", 380.880, 17.300], ["M9", 386.880, 5.300], ["M9", 386.880, 9.300], ["M9", 386.880, 13.300], ["M9", 386.880, 17.300],  # 380.88 11.30
+  ["M9", 14.880, 45.300], ["M9", 14.880, 49.300], ["M9", 14.880, 53.300], ["M9", 14.880, 57.300], ["M9", 20.880, 45.300], ["M9", 20.880, 49.300], ["M9", 20.880, 53.300], ["M9", 20.880, 57.300], ["M9", 26.880, 45.300], ["M9", 26.880, 49.300], ["M9", 26.880, 53.300], ["M9", 26.880, 57.300],  # 20.88 51.30
+  ["M9", 92.880, 45.300], ["M9", 92.880, 49.300], ["M9", 92.880, 53.300], ["M9", 92.880, 57.300], ["M9", 98.880, 45.300], ["M9", 98.880, 49.300], ["M9", 98.880, 53.300], ["M9", 98.880, 57.300], ["M9", 104.880, 45.300], ["M9", 104.880, 49.300], ["M9", 104.880, 53.300], ["M9", 104.880, 57.300],  # 100.88 51.30
+  ["M9", 176.880, 45.300], ["M9", 176.880, 49.300], ["M9", 176.880, 53.300], ["M9", 176.880, 57.300], ["M9", 182.880, 45.300], ["M9", 182.880, 49.300], ["M9", 182.880, 53.300], ["M9", 182.880, 57.300], ["M9", 188.880, 45.300], ["M9", 188.880, 49.300], ["M9", 188.880, 53.300], ["M9", 188.880, 57.300],  # 180.88 51.30
+  ["M9", 254.880, 45.300], ["M9", 254.880, 49.300], ["M9", 254.880, 53.300], ["M9", 254.880, 57.300], ["M9", 260.880, 45.300], ["M9", 260.880, 49.300], ["M9", 260.880, 53.300], ["M9", 260.880, 57.300], ["M9", 266.880, 45.300], ["M9", 266.880, 49.300], ["M9", 266.880, 53.300], ["M9", 266.880, 57.300],  # 260.88 51.30
+  ["M9", 332.880, 45.300], ["M9", 332.880, 49.300], ["M9", 332.880, 53.300], ["M9", 332.880, 57.300], ["M9", 338.880, 45.300], ["M9", 338.880, 49.300], ["M9", 338.880, 53.300], ["M9", 338.880, 57.300], ["M9", 344.880, 45.300], ["M9", 344.880, 49.300], ["M9", 344.880, 53.300], ["M9", 344.880, 57.300],  # 340.88 51.30
+  ["M9", 56.880, 85.300], ["M9", 56.880, 89.300], ["M9", 56.880, 93.300], ["M9", 56.880, 97.300], ["M9", 62.880, 85.300], ["M9", 62.880, 89.300], ["M9", 62.880, 93.300], ["M9", 62.880, 97.300], ["M9", 68.880, 85.300], ["M9", 68.880, 89.300], ["M9", 68.880, 93.300], ["M9", 68.880, 97.300],  # 60.88 91.30
+  ["M9", 134.880, 85.300], ["M9", 134.880, 89.300], ["M9", 134.880, 93.300], ["M9", 134.880, 97.300], ["M9", 140.880, 85.300], ["M9", 140.880, 89.300], ["M9", 140.880, 93.300], ["M9", 140.880, 97.300], ["M9", 146.880, 85.300], ["M9", 146.880, 89.300], ["M9", 146.880, 93.300], ["M9", 146.880, 97.300],  # 140.88 91.30
+  ["M9", 212.880, 85.300], ["M9", 212.880, 89.300], ["M9", 212.880, 93.300], ["M9", 212.880, 97.300], ["M9", 218.880, 85.300], ["M9", 218.880, 89.300], ["M9", 218.880, 93.300], ["M9", 218.880, 97.300], ["M9", 224.880, 85.300], ["M9", 224.880, 89.300], ["M9", 224.880, 93.300], ["M9", 224.880, 97.300],  # 220.88 91.30
+  ["M9", 296.880, 85.300], ["M9", 296.880, 89.300], ["M9", 296.880, 93.300], ["M9", 296.880, 97.300], ["M9", 302.880, 85.300], ["M9", 302.880, 89.300], ["M9", 302.880, 93.300], ["M9", 302.880, 97.300], ["M9", 308.880, 85.300], ["M9", 308.880, 89.300], ["M9", 308.880, 93.300], ["M9", 308.880, 97.300],  # 300.88 91.30
+  ["M9", 374.880, 85.300], ["M9", 374.880, 89.300], ["M9", 374.880, 93.300], ["M9", 374.880, 97.300], ["M9", 380.880, 85.300], ["M9", 380.880, 89.300], ["M9", 380.880, 93.300], ["M9", 380.880, 97.300], ["M9", 386.880, 85.300], ["M9", 386.880, 89.300], ["M9", 386.880, 93.300], ["M9", 386.880, 97.300],  # 380.88 91.30
 ]
-
