@@ -1,3 +1,13 @@
+set step $env(ECO_STEP)
+set mode [dict get {func func shift shift report ""} $step]
+if {$step eq "report"} {
+  set mode $env(ECO_MODE)
+}
+set sdc [expr {$mode eq "func" ? $env(SDC_FILE) : $env(SHIFT_SDC_FILE)}]
+set cells $env(BUILD)/6_eco_cells.txt
+set input_spef $env(BUILD)/6_eco_input.spef
+
+# LIBRARIES AND DATABASE
 define_corners slow fast
 foreach lib $env(LIB_FILES) {
   read_liberty -corner slow $lib
@@ -5,128 +15,238 @@ foreach lib $env(LIB_FILES) {
 foreach lib $env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $env(BUILD)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $env(SDC_FILE)
-source $env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M1-M7 -clock M4-M7
-set block [ord::get_db_block]
-
-# The shift paths need hold repair too, so scan_en is released from its case.
-# test_mode stays at 0, because its reset bypass would time the raw reset pins
-# to the outputs as functional paths (700 ps short at hreadyout).
-unset_case_analysis [get_ports scan_en]
-
-# PARASITICS
-# Sign-off's extraction when ECO_PARASITICS names its folder (SS.spef and
-# FF.spef), else the flow's own views.
-foreach {corner name} {slow SS fast FF} {
-  if {[info exists env(ECO_PARASITICS)] && $env(ECO_PARASITICS) ne ""} {
-    set spef $env(ECO_PARASITICS)/$name.spef
-  } else {
-    set spef $env(BUILD)/views/rate_transcoder_$name.spef
-  }
-  read_spef -corner $corner $spef
+switch $step {
+  func {read_db $env(ECO_INPUT)}
+  shift {read_db $env(BUILD)/6_eco_func.odb}
+  report {read_db $env(ECO_DB)}
 }
+set block [ord::get_db_block]
+set_routing_layers -signal M1-M7 -clock M4-M7
+source $env(PLATFORM_DIR)/setRC.tcl
 
-proc violations {} {
-  set count 0
+proc read_parasitics {spef} {
   foreach corner {slow fast} {
-    if {[sta::worst_slack -scene $corner -max] < 0} { incr count }
-    if {[sta::worst_slack -scene $corner -min] < 0} { incr count }
+    read_spef -corner $corner $spef
   }
-  incr count [sta::max_slew_violation_count]
-  incr count [sta::max_capacitance_violation_count]
-  return $count
 }
 
 proc report_corners {title} {
   foreach corner {slow fast} {
-    puts [format "%s %s setup %.1f ps, hold %.1f ps" $title $corner \
+    puts [format "%s %s %s setup %.1f ps, hold %.1f ps" $title $::mode $corner \
       [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+  }
+  foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay max -group_path_count 1 -format end -digits 1
     report_checks -scenes $corner -path_delay min -group_path_count 1 -format end -digits 1
   }
-  report_check_types -max_slew -max_capacitance -violators -max_count 20
+  report_tns -digits 1
 }
 
-report_corners "BEFORE ECO"
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
-# A clean database passes through unchanged.
-if {[violations] == 0} {
-  puts "ECO nothing to repair"
-  write_db $env(BUILD)/6_eco.odb
-  write_def $env(BUILD)/6_eco.def
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $env(BUILD)/6_eco.spef
+# PARASITICS
+# The timer is annotated from a written SPEF, read once per corner, because
+# an extraction in the session is not what sign-off reads. The shift pass
+# reads the input's SPEF, so the nets of the func pass's cells have no
+# parasitics there.
+switch $step {
+  func {
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $input_spef
+    read_parasitics $input_spef
+  }
+  shift {
+    read_parasitics $input_spef
+  }
+  report {
+    read_parasitics $env(ECO_SPEF)
+  }
+}
+
+if {$step eq "report"} {
+  report_corners $env(ECO_TITLE)
+  if {$env(ECO_DB) eq "$env(BUILD)/6_eco.odb" && $mode eq "func" && [sta::worst_slack -scene slow -max] < 0} {
+    foreach suffix {odb def v spef} {
+      file rename -force $env(BUILD)/6_eco.$suffix $env(BUILD)/6_eco_failed.$suffix
+    }
+    error "ECO left setup at SS below zero, results renamed 6_eco_failed"
+  }
   exit
 }
 
-# REPAIR
-# Cells that keep their master and place are the ones whose wires stay.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
-detailed_placement
-check_placement -verbose
+report_corners [expr {$step eq "func" ? "BEFORE ECO" : "BEFORE SHIFT PASS"}]
 
-# WIRES OF TOUCHED NETS
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# HOLD REPAIR
+# A delay cell in front of each endpoint that repair_timing leaves behind
+# (RSZ-0064), unless it is a port or has under 50 ps of setup slack to give.
+# Pins are looked up again by name, because reading properties from the pin
+# of a found path crashes this OpenROAD.
+proc mend_hold {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set name [get_full_name [$path pin]]
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin slack_max] >= 50} {
+        dict set pins $name $pin
+      }
+    }
+    if {[dict size $pins] == 0} {
+      return
+    }
+    dict for {name pin} $pins {
+      set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      puts "ECO delay cell [get_full_name $buffer] before $name"
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+if {$step eq "func"} {
+  remove_fillers
+  set channel [open $cells w]
+  foreach inst [$block getInsts] {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  close $channel
+
+  repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
+  mend_hold
+  report_corners "AFTER FUNC PASS"
+  write_db $env(BUILD)/6_eco_func.odb
+  exit
+}
+
+# CELLS OF THE FUNC PASS
+# Cells added or resized in the func pass are nudged by one site inside the
+# incremental window, so that the global router takes their nets as changed.
+set before {}
+set channel [open $cells]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $channel
+
+proc changed_insts {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+global_route -start_incremental
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [changed_insts] {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+}
+
+repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
+mend_hold
+
+# PLACEMENT
+# Unchanged cells are locked, so that legalizing moves only new and resized
+# cells and every other net keeps a guide that fits it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# WIRES TO REROUTE
+# The router rips up routed nets that the ECO never touched wherever its
+# repair reaches, and such a net can then stop it with a pin that has no
+# access point (DRT-1231). Every signal wire is therefore destroyed, and all
+# nets are routed again from their guides, which stay as they were except
+# for the nets of changed cells.
+set changed [changed_insts]
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+if {[llength $changed] > 0} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
 }
 global_route -end_incremental -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
-puts "ECO [dict size $touched] nets rerouted"
+puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
 
 # DETAILED ROUTE
 # The kit's technology file has no antenna rules, so repair only runs where
 # the check finds something.
-detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
-if {[check_antennas] > 0} {
-  repair_antennas -iterations 3 -ratio_margin 20
+set markers 0
+if {[llength $changed] > 0} {
   detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  if {[check_antennas -report_file $env(BUILD)/6_eco_antennas.rpt] > 0} {
+    repair_antennas -iterations 3 -ratio_margin 20
+    detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+  }
 }
-set markers [drt::detailed_route_num_drvs]
+puts "ECO route markers $markers"
 if {$markers > 0 || ![design_is_routed -verbose]} {
   write_db $env(BUILD)/6_eco_failed.odb
-  error "ECO route left $markers violations or open nets, see 6_eco_drc.rpt"
+  error "ECO route left $markers markers or open nets, see 6_eco_drc.rpt"
 }
 
 # FILL AND SUPPLIES
 set fillers {}
+set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
-      lappend fillers [$master getName]
+    set name [$master getName]
+    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} $name]} {
+      lappend fillers $name
+    }
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+      lappend physical $name
     }
   }
 }
 filler_placement $fillers
 check_placement -verbose
 global_connect
+
+# RESULTS
+# The database and the DEF come before extraction, which drops the router's
+# patches.
 write_db $env(BUILD)/6_eco.odb
 write_def $env(BUILD)/6_eco.def
-
+write_verilog -remove_cells $physical $env(BUILD)/6_eco.v
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $env(BUILD)/6_eco.spef
+read_parasitics $env(BUILD)/6_eco.spef
 report_corners "AFTER ECO"

@@ -1,4 +1,3 @@
-VIEWS         := $(BUILD)/views
 ROUTE_THREADS ?= $(THREADS)
 SHIFT_SDC     ?= constraints/shift.sdc
 GDS_FILES     := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -8,36 +7,33 @@ export PLATFORM_DIR
 # The router's thread count is part of its key, because the result depends on it.
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: route final views eco bumps
+.PHONY: route final eco bumps
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.v
-views: $(foreach corner,SS TT FF,$(VIEWS)/rate_transcoder_$(corner).lib $(VIEWS)/rate_transcoder_$(corner).spef) \
-       $(VIEWS)/rate_transcoder_func.sdc $(VIEWS)/rate_transcoder_shift.sdc \
-       $(VIEWS)/rate_transcoder.lef $(VIEWS)/rate_transcoder.v
 eco: $(BUILD)/6_eco.gds
 bumps: $(BUILD)/bumps.toml
 
 $(eval $(call stage_key,global_route,flow/route.tcl $(SDC),$(LIB_FILES)))
 $(eval $(call stage_key,detailed_route,flow/route.tcl,$(ROUTE_THREADS)))
 $(eval $(call stage_key,final,flow/finish.tcl,))
-$(eval $(call stage_key,views,flow/finish.tcl $(SDC) $(SHIFT_SDC),$(LIB_FILES)))
-$(eval $(call stage_key,eco,flow/eco.tcl $(SDC),$(ROUTE_THREADS) $(ECO_PARASITICS)))
 
 # GLOBAL ROUTE
 # Detailed routing restarts from the saved global route.
-$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.key $(BUILD)/4_cts.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.key $(BUILD)/4_grid.odb
 	ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl > $(BUILD)/global_route.log 2>&1
 
 # DETAILED ROUTE
 $(BUILD)/5_route.odb: $(BUILD)/detailed_route.key $(BUILD)/5_1_grt.odb
 	ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl > $(BUILD)/detailed_route.log 2>&1
+	REPORT_ODB=$@ REPORT_SPEF=$(BUILD)/5_route.spef REPORT_SDC=$(abspath $(SHIFT_SDC)) \
+	    $(ROUTE_OPENROAD) flow/report.tcl > $(BUILD)/detailed_route_shift.log 2>&1
 
 # FILL, NETLIST AND PARASITICS
 # The SPEF is written last, so it stands for the whole step.
 $(BUILD)/6_final.spef: $(BUILD)/final.key $(BUILD)/5_route.odb
 	FINISH_STEP=final $(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(VIEWS)/rate_transcoder.lef: $(BUILD)/6_final.spef ;
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.spef ;
 
 # GDS
 # KLayout resolves the technology file's LEF paths from the DEF's folder, and
@@ -53,34 +49,29 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt Makefile flow/route.mk
 define stream
 GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=rate_transcoder -rd in_def=$(1) \
     -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt \
-    -rd out_file=$(basename $(2)).new.gds -r /opt/orfs/flow/util/def2stream.py > $(basename $(2))_gds.log 2>&1
+    -rd out_file=$(basename $(2)).new.gds -r $(FLOW_HOME)/util/def2stream.py > $(basename $(2))_gds.log 2>&1
 mv $(basename $(2)).new.gds $(2)
 endef
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 	$(call stream,$<,$@)
 
-# HAND-OFF VIEWS
-# One session for each corner and each mode.
-$(VIEWS)/rate_transcoder_%.lib: $(BUILD)/views.key $(BUILD)/6_final.spef
-	FINISH_STEP=view VIEW_CORNER=$* VIEW_LIB_FILES="$(subst _SS_,_$*_,$(LIB_FILES))" \
-	    $(OPENROAD) flow/finish.tcl > $(BUILD)/views_$*.log 2>&1
-
-$(VIEWS)/rate_transcoder_%.spef: $(VIEWS)/rate_transcoder_%.lib ;
-
-$(VIEWS)/rate_transcoder_func.sdc $(VIEWS)/rate_transcoder_shift.sdc: $(VIEWS)/rate_transcoder_%.sdc: \
-    $(BUILD)/views.key $(BUILD)/6_final.spef
-	FINISH_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(if $(filter func,$*),$(SDC),$(SHIFT_SDC)) VIEW_LIB_FILES="$(LIB_FILES)" \
-	    $(OPENROAD) flow/finish.tcl > $(BUILD)/views_$*.log 2>&1
-
-$(VIEWS)/rate_transcoder.v: $(BUILD)/6_final.v
-	cp $< $@
-
 # ECO
-# Without ECO_PARASITICS the flow's own SPEF is read.
-export ECO_PARASITICS
-$(BUILD)/6_eco.def: $(BUILD)/eco.key $(BUILD)/6_final.spef $(VIEWS)/rate_transcoder_SS.spef $(VIEWS)/rate_transcoder_FF.spef
-	$(ROUTE_OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1
+# Hold repair in func, then in shift with the route, each mode in a session
+# of its own, and a report of each mode before and after. The input's content
+# is part of the key, and it is built only when missing, so that an edit
+# upstream does not rerun the whole flow under an ECO.
+ECO_INPUT ?= $(BUILD)/6_final.odb
+$(eval $(call stage_key,eco,flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ROUTE_THREADS) $(LIB_FILES)))
+ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) $(ROUTE_OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1
+$(BUILD)/6_eco.spef: $(BUILD)/eco.key $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT)) | $(SEQ_LIBS)
+	rm -f $(BUILD)/eco.log $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco_failed.*
+	ECO_STEP=func $(ECO_RUN)
+	ECO_STEP=report ECO_MODE=shift ECO_DB=$(ECO_INPUT) ECO_SPEF=$(BUILD)/6_eco_input.spef ECO_TITLE="BEFORE ECO" $(ECO_RUN)
+	ECO_STEP=shift $(ECO_RUN)
+	ECO_STEP=report ECO_MODE=func ECO_DB=$(BUILD)/6_eco.odb ECO_SPEF=$@ ECO_TITLE="AFTER ECO" $(ECO_RUN)
+
+$(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v: $(BUILD)/6_eco.spef ;
 
 $(BUILD)/6_eco.gds: $(BUILD)/6_eco.def $(BUILD)/klayout.lyt
 	$(call stream,$<,$@)
