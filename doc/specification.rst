@@ -486,11 +486,13 @@ Scan and clock gating
 Every functional flop is a mux-D scan flop. Chains stay inside one clock domain, so no lockup latch
 is needed, no chain exceeds 700 flops, and no chain ends on a synchroniser's first stage. The
 synchroniser flops are the only flops outside the chains. Shift runs at 100 MHz on every clock pin
-with ``scan_en`` and ``test_mode`` high.
+with ``scan_en`` and ``test_mode`` high. The kit's scan flop (SDFHx) has only QN, so every stage
+inverts the shifted data.
 
 The top declares 23 chains (``scan_in[22:0]``, ``scan_out[22:0]``). The count is the sum over clock
 domains of registers divided by 700, rounded up, taken from the first synthesis at FIFO_DEPTH = 10,
-so the port list holds for every accepted depth:
+so the port list holds for every accepted depth. The chains are then cut to equal lengths within
+each domain:
 
 .. list-table::
    :header-rows: 1
@@ -498,31 +500,67 @@ so the port list holds for every accepted depth:
    * - clock
      - registers
      - chains
+     - scan flops
+     - flops per chain
    * - ``core_clk``
      - 6,990
      - 10
+     - 6,804
+     - 680 or 681
    * - ``rx_fclk0`` to ``rx_fclk3``
      - 1,497 each
      - 3 each
+     - 1,483 each
+     - 494 or 495
    * - ``hclk``
      - 115
      - 1
+     - 109
+     - 109
    * - total
      -
      - 23
+     - 12,845
+     -
 
-Clock gates are the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as its test
-enable. They sit on every FIFO entry, the transcoder stages, the staging write registers and the
-counters.
+The core chains are 19 flops below the limit, so about 190 more core flops would need a 24th pair
+of scan ports.
+
+Clock gates are the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. They sit on every
+FIFO entry, the transcoder stages, the staging write registers and the counters, 40 in the core and
+10 in each lane. The RTL instantiates ``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps every
+gate for ``ICGx4_ASAP7_75t_L`` (see Clock trees).
+
+Chain order
+~~~~~~~~~~~
 
 The chains are stitched by location after placement and stitched again in clock tree order once the
-tree is built, before hold repair. Each domain's scan flops are taken depth first down its tree, so
-that neighbours in a chain share a leaf buffer wherever possible, and the leaves and the flops on a
-leaf are taken nearest first. Every port pair keeps the clock and length it had, and the breaks
-between chains fall on the hops whose clock paths part earliest. A core chain passes from one tap
-region (a tap with the clock gates beside it) to another only between the two taps of one branch,
-with one exception. The west branch holds more scan flops than five balanced chains and fewer than
-six, so one core chain crosses between the branches at a single hop.
+tree is built and balanced, before timing repair. Each domain's scan flops are taken depth first
+down its tree, so that neighbours in a chain share a leaf buffer wherever possible, and the leaves
+and the flops on a leaf are taken nearest first. Every port pair keeps the clock and length it had,
+and the breaks between chains fall on the hops whose clock paths part earliest.
+
+The west branch holds 3,511 core scan flops and the east 3,293, which no split into chains of 680
+and 681 divides, so one core chain must cross between the branches (*Hold in both modes and chains
+ordered by clock leaf*). In the routed database before the ECO stage (6_final) that is chain 1, the port
+counters, which crosses from quarter 1 to quarter 2 at a single hop. Chains 4 and 9 each cross once
+between the two quarters of one branch, and chains 2, 3, 4 and 9 each pass once between a north
+and a south tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain links
+     - count
+   * - between neighbouring flops
+     - 12,822
+   * - on one leaf buffer
+     - 11,478 (core 6,180, receive 5,205, ``hclk`` 93)
+   * - carrying a buffer
+     - 152 buffers in all, 150 of them hold buffers
+
+Of the block's 2,103 hold buffers, 150 serve scan inputs alone. The first tree, with the chains
+still ordered by location, needed 6,739 on scan inputs (*Clock trees and timing repair*).
 
 Floorplan
 ---------
@@ -533,9 +571,11 @@ Utilization is counted as standard cells with taps plus macros over the core are
 placement and before the clock tree, because only that definition leaves room for one row of
 sixteen macros. The target is 52%.
 
-The RTL is frozen, and the outline is set from the frozen netlist (47,132 cells at FIFO_DEPTH = 10,
-7,693.9 um2 of cells with scan flops counted, 64.2 um2 of taps and end caps and 12,942.5 um2 of
-macros, as the floorplan stage prints them). At 52% and 4:1 this gives:
+The RTL is frozen, and the outline was set from the frozen netlist at FIFO_DEPTH = 10. The
+floorplan stage counts 7,693.9 um2 of cells, with every flop outside the synchronisers counted as
+its scan flop, 64.6 um2 of taps and end caps and 12,942.5 um2 of macros, 20,701.0 um2 in all. At
+52% this needs 39,810 um2 of core, and at 4:1 a core of 399.05 x 99.76 um. On the site grid
+(0.054 um) and the row grid (0.27 um) this becomes:
 
 .. list-table::
    :header-rows: 1
@@ -543,55 +583,51 @@ macros, as the floorplan stage prints them). At 52% and 4:1 this gives:
    * - item
      - value
    * - core
-     - 399.06 x 99.90 um (39,866 um2), on the site and row grid
+     - 399.06 x 99.90 um (7,390 sites by 370 rows, 39,866 um2), 51.9% by the floorplan's count
    * - die
-     - 401.76 x 102.60 um, 1.35 um margin on every side (die_area_um2 = 41,220.6)
-   * - utilization after global placement
-     - 52.2% (run 08_slew_margin)
+     - 401.76 x 102.60 um, a margin of 25 sites and 5 rows (1.35 um) on every side
+       (die_area_um2 = 41,220.6)
+   * - utilization of the placed database, with port and repair buffers
+     - 52.6% in this release (the project's clock check)
 
-Later RTL changes need a reason from a report, a review or a failing test. The plan's estimate,
-for comparison:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area (um2)
-   * - 8 x ``fakeram7_64x256`` (33.25 x 46.8 um)
-     - 12,449
-   * - 8 x ``fakeram7_64x21`` (5.51 x 11.2 um)
-     - 494
-   * - standard cells with taps, about 48,000 cells (estimate)
-     - 7,600
-   * - core area at 52%
-     - 39,500
-   * - core at 4:1 (estimate)
-     - 397 x 99 um
+The outline is fixed in the floorplan script and checked by the floorplan check, so added buffers
+and a new synthesis do not move it. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Bands
 ~~~~~
 
+The floorplan fixes only the south band and the macro row. The placer fills the rest, and the
+table gives where the units landed in the routed database before the ECO stage (6_final).
+
 .. list-table::
    :header-rows: 1
+   :widths: 14 24 62
 
    * - band
-     - size (estimate)
+     - y (um)
      - holds
-   * - west end
-     - 15 um wide, full height
-     - AHB slave, register handshake, register file, counters' read mux, ``hclk`` tree
-   * - north
-     - 40 um high
-     - per lane from the pins down: capture bank, FIFO, read mux, transcoder, write buffer at the
-       channel's north mouth
-   * - macro row
-     - 47 um high
-     - per port, four macros around one channel
    * - south
-     - 12 um high
-     - bank mux at the channel's south mouth, GMP mapper, sequencer, output and strobe registers
+     - 1.35 to 13.39 (12 um)
+     - the ``tx_dataP`` registers (982 of the 1,028), the core clock root, trunk, branch buffers and
+       south taps, and a few registers of the write buffers and transcoders
+   * - macro row
+     - 13.39 to 60.19 (46.8 um)
+     - per port four macros around one channel. A soft blockage keeps logic out of the channels,
+       and the channels and the gaps between groups hold about 40% of the write buffers' registers
+   * - north
+     - 60.19 to 101.25 (41.1 um)
+     - per lane from the pins down the capture bank and FIFO, then most of the transcoder and the
+       write buffer, the mapper, the sequencer and the ``tx_validP`` and ``tx_stuffP`` registers.
+       The register file and the bus-to-core bridge lie along the band's south edge (y = 65 to
+       76 um), and the AHB slave sits at the west end beside its pins
 
-Lane and port L take quarter L of the strip east of the west end, about 95 um each, west to east.
+Note that the placer put each port's mapper and its ``tx_validP`` and ``tx_stuffP`` registers in
+the north band, about 60 um from their pins, and not at the south mouth of the channel as Strobe to
+answer assumes.
+
+Each port group stands in the middle of its quarter of the core (99.77 um), so the groups leave
+6.63 um at each end of the row and gaps of 13.27 um between them.
 
 Macro groups and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,71 +637,186 @@ at 0 to 12.3 um, ``wd_in`` at 19.5 to 31.8 um, and address, ``we_in``, ``ce_in``
 to 46.8 um, near the north edge. The ``fakeram7_64x21`` has the same order on its west edge (read
 data at the bottom, write data in the middle, address, enables and clock near the top).
 
-In each port group the two payload macros face each other across a channel of about 20 um:
+In each port group the two payload macros face each other across a channel of 20 um:
 
 - bank 0's payload macro is mirrored (MY), so its pins are on its east edge,
 - bank 1's payload macro is in R0, with its pins on its west edge,
-- the two side macros stand side by side in the north half of the channel, each facing its own
-  bank's payload macro across a lane of about 3.5 um (bank 0's in R0, bank 1's mirrored MY), so that
-  each bank's wires stay on its own side of the channel.
+- the two side macros stand on the channel's centre line, one above the other with 1 um between
+  them around the middle of the row (bank 1's at y = 25.06 to 36.26 um, mirrored MY, and bank 0's
+  at y = 37.30 to 48.50 um, in R0). Each faces its own bank's payload macro across a lane of
+  7.2 um, so that each bank's wires stay on its own side of the channel.
 
 Both kept orientations leave the read pins at the south end. R90 and MX are not used, because they
-would move the read pins away from the south or off the channel. Write data, addresses and enables
-therefore enter from the north mouth, only the mapper's read enable and 6-bit read address run north
-up the channel, and the south mouth carries read data alone. A group is 2 x 33.25 + 20 = 86.5 um
-wide, which leaves gaps of about 8.7 um between groups for the north-south wires that do not pass
-over the macros and for the core tree's first branch points. M5 to M7 cross the macros, whose
-blockage covers M1 to M4.
+would move the read pins away from the south or off the channel. Every macro has a halo of 1.08 um,
+and a soft placement blockage keeps logic out of the channels, while leaving room for repair
+buffers. A group is 2 x 33.25 + 20 = 86.5 um wide. M5 to M7 cross the macros, whose blockage covers
+M1 to M4.
 
 Pins
 ~~~~
 
 Pins are placed by script from the port list, and the pin order for each neighbour is a generated
-table. On the north edge each lane's data and valid lie in its quarter in bit order west to east,
-with ``rx_fclkL`` and ``rx_rst_nL`` in the middle of the group. On the south edge each port's outputs
-and strobe lie in its quarter, and ``core_clk`` and ``core_rst_n`` sit at the root of the core tree.
-The west edge carries the bus, ``hclk``, ``hresetn`` and the test ports.
+table. The north and south pins are on M5 and the west pins on M4. Each lane's pins lie in its
+quarter of the north edge, with 5% of the quarter left free at each end: ``rx_dataL[65:0]`` west to
+east, then ``rx_fclkL`` and ``rx_rst_nL`` in the middle, then ``rx_dataL[131:66]`` and
+``rx_validL``. Each port's pins lie in its quarter of the south edge in the same way, with
+``tx_strobeP``, ``tx_validP`` and ``tx_stuffP`` between ``tx_dataP[127]`` and ``tx_dataP[128]``.
+``core_rst_n`` and ``core_clk`` sit 1 um apart at the middle of the south edge, at the root of the
+core tree. The west edge carries the bus with ``hclk`` and ``hresetn`` in its upper half and the
+test ports in its lower half. Every signal pin has a ``BUFx2_ASAP7_75t_L`` of its own.
 
 Clock trees
 -----------
 
-The core tree is an H-tree of placed buffers. Its root is the ``core_clk`` pin on the south edge,
-midway between the first branch points (about x = 206 um, east of the edge's middle by half the west
-end). The trunk runs east and west on M6 to first branch points in the gaps between port groups 0
-and 1 and between 2 and 3 (about x = 110 and 301 um), and from each to the two channel taps, so every
-tap is about 143 um from the root (estimate). Branches run north and south on M7, which is vertical.
-Trunk and branches use doubled width and spacing, and the power grid keeps their tracks free. Below
-the taps the tree builder works with every gated net listed, and gated leaves are balanced against
-free ones afterwards. The SRAM clock pins are hung on the register tree after it is built.
+Core tree
+~~~~~~~~~
+
+The top of the core tree is built from placed buffers, so that every quarter is the same distance
+from the root. The tree builder makes the levels below each tap.
+
+- The root buffer (``BUFx16f``) stands at the ``core_clk`` pin in the middle of the south edge
+  (x = 202 um).
+- The trunk runs east and west along the middle of the south band (y = 7.4 um) to a branch buffer
+  (``BUFx16f``) in each gap between port groups 0 and 1 and between 2 and 3 (x = 101.7 and
+  301.3 um), 100 um from the root.
+- Each branch net has four loads. Up each of its two channels a quarter buffer (``BUFx16f``)
+  stands between the upper side macro and the top of the row (y = 54.4 um), 50 um east or west and
+  47 um north of the branch buffer, so the wire from the pin to each quarter buffer is about
+  200 um. At each channel's south mouth a south tap (``BUFx12f``) on the trunk line takes the
+  quarter's registers in the south band.
+- A quarter buffer drives the quarter's north tap (``BUFx12f``, 2 um above it), one feed buffer
+  (``BUFx16f``) for every group of at most six clock gates, placed at the group's centre, and a
+  ``BUFx8`` beside each of the quarter's four macro clock pins.
+- Every core register that no gate drives goes to a tap of its nearest channel, the south tap
+  below the macro row and the north tap elsewhere. In this release the north taps of quarters 0 to
+  3 take 273, 577, 508 and 135 registers directly and the south taps 278, 265, 273 and 253. The
+  quarters' 5, 15, 15 and 5 core clock gates hang on 1, 3, 3 and 1 feeds. With the gated registers
+  and the macros, the quarters hold 1,503, 2,114, 2,053 and 1,340 clock pins.
+
+The pin net, trunk, branch, quarter and tap nets carry a rule of twice the spacing on every layer
+and twice the width on M6 and M7 only. A doubled width on M4 and M5 left 62 markers where the wide
+wires met vias and pins, because those layers allow only rectangles. Clock nets are routed on M4 to
+M7, and the grid keeps the M6 trunk track in the south band and an M7 track at every channel
+centre and gap free. The router kept these nets mostly on M4 and M5, though. In the routed
+database of this release they have 1,090 um of wire, of which 627 um lie on M4, 335 um on M5 and
+110 um on M6 and M7, all but 14 um of it on the east branch. The trunk runs on M4 (200 of its
+210 um), so the doubled width covers about a tenth of the top of the tree.
+
+Every clock gate is an ``ICGx4_ASAP7_75t_L``. The RTL's RVT ICGx1 took about 80 ps at SS into a
+gated tree's 10 fF, with a slow edge, so the gated registers arrived last and balancing pulled every
+other register to them.
+
+Below the taps, the tree builder is given every tap, every gated net and the lanes' branches, with
+``BUFx4``, ``BUFx8`` and ``BUFx12f``, leaf clusters of at most 16 sinks within 20 um and its levels
+balanced (1,911 buffers in this release). Its own nets keep the default rule, because its rule can
+stop timing repair after the tree. Afterwards each of its leaf buffers that drives registers only
+and stands more than 10 um from their centre is moved there (103 in this release), because the
+builder left some 50 to 90 um away, with over 100 ps of slew at their clock pins.
+
+The macros' clock pins are left off while the builder runs, because it would clock them on a tree
+of their own well ahead of the registers. Each is then driven by its own ``BUFx8`` fed from its
+quarter buffer, so that delay added to a tap does not reach it.
+
+Balancing
+~~~~~~~~~
+
+The builder balances each net on its own, so the trees below the taps, the gate feeds, the macro
+buffers and the lanes' branches are levelled against each other afterwards. At placement parasitics,
+each tree that arrives early against the latest tree of its clock gets ``BUFx2`` delay buffers ahead
+of its driver, one for each 16 ps. The target is the latest tree at the first measurement and stays
+fixed over the passes, so that an overshoot does not drag the whole clock later. In this release the
+targets were 349.7 ps for ``core_clk``, 190.4 to 193.0 ps for the receive clocks and 112.2 ps for
+``hclk``, and three passes placed 367 delay buffers. Each macro buffer took 8 or 9 of them (134 to
+146 ps early), each south tap 8 (about 132 ps), each north tap 4 or 5 (64 to 85 ps), each lane's
+capture branch 4 and its FIFO branch 5 or 6.
+
+Receive and bus trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``rx_fclkL`` pin sits in the middle of its quarter of the north edge and drives only its lane.
+A ``BUFx12f`` below the pin drives three branches, each from a ``BUFx12f`` at the centre of its
+loads: the capture bank (133 flops), the lane's 44 other ungated flops (pointers, drop count and
+synchronisers) and the ten clock gates of the FIFO entries. The tree builder makes the levels below,
+and balancing then delays the capture branch to the lane's latest tree. ``hclk`` has a small tree of
+the builder's at the west end. Every clock buffer is LVT.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The project's clock check and sessions of our own timed the routed database before the ECO stage (6_final) with
+its extracted parasitics and the functional constraints, one corner per session. Insertion is the
+latest late arrival at a clock pin, counted from the clock's port, and a mean is taken midway
+between early and late arrival. Figures in ps:
 
 .. list-table::
    :header-rows: 1
+   :widths: 46 18 18 18
 
-   * - core tree at SS
+   * - figure
      - budget
-   * - skew between taps
-     - 15 ps
-   * - skew below a tap
-     - 50 ps
-   * - insertion
-     - about 275 ps (estimate), limit 350 ps
-   * - skew over every core register and macro clock pin
-     - 80 ps
-   * - output and strobe registers on the south edge
-     - within 5% of the period of their mean arrival
+     - SS
+     - FF
+   * - ``core_clk`` insertion over its 6,994 registers and 16 macro clock pins
+     - 350
+     - 374.9 (missed)
+     - 247.6
+   * - ``core_clk`` skew over the same pins
+     - 80
+     - 84.8 (missed)
+     - 62.3
+   * - ``core_clk`` mean arrival at the registers, from which the port budgets count
+     -
+     - 328.0
+     - 207.6
+   * - spread of the quarters' means of free, gated and macro pins
+     - 15
+     - 342.1 to 368.6
+     - 210.8 to 225.9
+   * - skew within one quarter
+     - 50
+     - 46.3 to 84.7
+     - 28.7 to 59.6
+   * - output registers of the south edge, midway arrival around their mean
+     - +/-47 (5% of the period)
+     - -39.5 to +6.2
+     - -19.1 to +6.5
+   * - strobe registers, midway arrival around their mean
+     - +/-47
+     - -7.9 to +9.1
+     - -7.2 to +8.1
+   * - capture bank insertion, each lane
+     - 280
+     - 213.3 to 223.4
+     - 125.4 to 132.1
+   * - capture bank skew over its 133 flops
+     - 80
+     - 7.4 to 9.2
+     - 6.5 to 7.3
+   * - ``hclk`` insertion and skew
+     -
+     - 135.4 and 23.6
+     - 88.1 and 18.5
 
-Each ``rx_fclkL`` pin sits in the middle of its quarter and drives only its lane. The capture bank
-has its own branch right after the pin buffer, with at most 280 ps of insertion at SS and at most
-80 ps of skew over its 133 flops. The FIFO entries and the write pointer hang on a second branch.
-``hclk`` has a small tree at the west end. Clock buffers are LVT.
+At TT the check finds 34 of 13,193 clock pins over the kit's 60 ps slew, the worst at 75.9 ps.
+
+The core tree misses insertion and skew at SS. The latest pins are registers of quarters 1 and 2
+(374.9 ps) and the earliest are gated registers of quarter 2 (290.1 ps). Both the spread between
+the quarters (26.5 ps against 15) and the spread within them (up to 84.7 ps against 50) exceed
+their budgets. Skew at FF is 0.73 of the skew at SS.
 
 Capture bank margins
 ~~~~~~~~~~~~~~~~~~~~
 
-The input budget is counted from the clock edge at the pin, so insertion I helps setup and costs
-hold. With data path delay d, 5% OCV and 8 ps hold uncertainty, the hold slack is
+The north input budget is counted from the clock edge at the pin, so insertion I helps setup and
+costs hold. With data path delay d, 5% OCV and 8 ps hold uncertainty, the hold slack is
 
    330 + 0.95 d - 1.05 I - t_hold - 8 ps
+
+The plan capped I at 280 ps, with d = 30 ps and t_hold = 5 ps estimated, which gave 52 ps at SS.
+With 350 ps of insertion the SS slack would have been -22 ps, which is why the capture bank has its
+own branch. In the routed database before the ECO stage (6_final) the worst input at both corners is lane 0's
+valid flop, whose data path is the port buffer and the reset gate. I and d are given as timed,
+with their derates:
 
 .. list-table::
    :header-rows: 1
@@ -676,20 +827,20 @@ hold. With data path delay d, 5% OCV and 8 ps hold uncertainty, the hold slack i
      - t_hold
      - hold slack
    * - SS
-     - 280 ps (cap)
-     - 30 ps
-     - 5 ps
-     - 52 ps
-   * - FF, tree about 0.6 times as slow
-     - 168 ps
-     - 18 ps
-     - 5 ps
-     - 158 ps
+     - 222.2 ps
+     - 64.7 ps
+     - 4.8 ps
+     - 159.6 ps
+   * - FF
+     - 129.8 ps
+     - 33.8 ps
+     - 5.1 ps
+     - 220.9 ps
 
-d and t_hold are estimates. Hold is tightest at SS, where the tree is slowest. With 350 ps of
-insertion the SS slack would be -22 ps, which is why the capture bank has its own short branch. Setup
-has 1280 - 640 - 40 = 600 ps plus 0.95 times the smallest insertion in the bank, far above any path
-from the pin to the bank.
+The capture branch passes four delay buffers of the balancing, about 90 ps at SS, and hold still
+keeps 159.6 ps. Setup has 1280 - 640 - 40 = 600 ps plus 0.95 times the smallest insertion in the
+bank, far above any path from the pin to the bank, and the worst input setup slack is 594.1 ps
+(lane 1, SS).
 
 Power grid
 ----------

@@ -113,6 +113,56 @@ if {$step eq "func"} {
   }
   close $channel
 
+  # CLOCK SLEW
+  # A clock net with more than 55 ps of slew at a clock pin at SS, which is
+  # close to its slew at TT, is split. A copy of its driver takes the eastern
+  # half of its loads, and each driver moves to the centre of its own loads.
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+  set slow_nets {}
+  foreach pin $pins {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 55.0} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  set split 0
+  dict for {name net} $slow_nets {
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$split]
+    set output [odb::dbNet_create $block eco_clock_split_net_$split]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach load [lrange $loads $half end] {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach {inst part} [list $driver [lrange $loads 0 [expr {$half - 1}]] $copy [lrange $loads $half end]] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]))}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+    }
+    puts "ECO clock net $name split, [llength $loads] loads"
+    incr split
+  }
+  global_connect
+
   repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
   mend_hold
   report_corners "AFTER FUNC PASS"
