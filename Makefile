@@ -121,9 +121,11 @@ ci:
 # sign-off run, then the project's own checks. It takes hours.
 .PHONY: signoff
 signoff:
-	$(MAKE) final views
+	$(MAKE) eco views
 	status=0; \
-	signoff run signoff/rate_transcoder.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rate_transcoder.toml -j $(THREADS) --record --out build/signoff/release || status=1; \
 	$(MAKE) check-xprop check-scan check-clocks lane-table pin-order || status=1; \
 	$(MAKE) check-clocks CLOCKS_CORNER=FF || status=1; \
+	$(MAKE) check-clocks CLOCKS_CORNER=TT || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status

@@ -3,12 +3,15 @@ CHECKS_BUILD  := build/checks
 SELFTEST      := $(CHECKS_BUILD)/selftest
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
-SCAN_DB       ?= $(BUILD)/6_final.odb
-CLOCKS_DB     ?= $(BUILD)/6_final.odb
+# The signed-off database is the ECO stage's.
+FINAL_DB      ?= $(BUILD)/6_eco.odb
+FINAL_SPEF    ?= $(BUILD)/6_eco.spef
+SCAN_DB       ?= $(FINAL_DB)
+CLOCKS_DB     ?= $(FINAL_DB)
 CLOCKS_CORNER ?= SS
-LANES_DB      ?= $(BUILD)/6_final.odb
-SPEF_SS       := $(BUILD)/6_final.spef
-SPEF_FF       := $(BUILD)/6_final.spef
+LANES_DB      ?= $(FINAL_DB)
+SPEF_SS       := $(FINAL_SPEF)
+SPEF_FF       := $(FINAL_SPEF)
 PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv doc/pins/west_bus_and_test.csv
 
 .PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
@@ -29,7 +32,7 @@ check-xprop:
 check-clocks: $(CLOCKS_DB) $(BUILD)/3_place.odb
 	@mkdir -p $(CHECKS_BUILD)
 	@ODB=$(CLOCKS_DB) PLACED=$(BUILD)/3_place.odb CORNER=$(CLOCKS_CORNER) \
-	    $(if $(wildcard $(BUILD)/6_final.spef),SPEF=$(BUILD)/6_final.spef) \
+	    $(if $(wildcard $(FINAL_SPEF)),SPEF=$(FINAL_SPEF)) \
 	    $(CHECK_OPENROAD) checks/clocks.tcl > $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log 2>&1; \
 	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log; exit $$status
 
@@ -39,7 +42,7 @@ check-lanes lane-table: $(LANES_DB)
 
 # PIN ORDERS
 pin-order: $(PIN_TABLES)
-$(PIN_TABLES) &: $(BUILD)/3_place.odb checks/pin_order.tcl
+$(PIN_TABLES) &: $(FINAL_DB) checks/pin_order.tcl
 	@mkdir -p $(CHECKS_BUILD)
 	@ODB=$< PINS=doc/pins $(CHECK_OPENROAD) checks/pin_order.tcl > $(CHECKS_BUILD)/pin_order.log 2>&1; \
 	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/pin_order.log; exit $$status
