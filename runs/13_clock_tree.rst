@@ -51,3 +51,54 @@ What the paths showed
   spread the arrivals by about 60 ps, and the branch and quarter nets take about 55 ps each at the
   M5 wire estimate of this stage. These nets carry the doubled rule on M6 and M7, where the wire
   has about a third of M5's resistance, so the routed figures are the ones that decide.
+
+Routed
+------
+
+``checks/clocks.tcl`` on the routed database before the ECO stage (6_final, with 6_final.spef):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed tree (record 10)
+     - this tree
+     - limit
+   * - core_clk insertion / skew, SS
+     - 379.6 / 98.4 ps
+     - 374.9 / 84.8 ps
+     - 350 / 80 ps
+   * - core_clk insertion / skew, TT
+     - not measured
+     - 293.7 / 70.6 ps
+     -
+   * - core_clk insertion / skew, FF
+     - 250.3 / 74.7 ps
+     - 247.6 / 62.3 ps
+     - 350 / 80 ps
+   * - clock pins over 60 ps of slew at TT
+     - 46 (97.5 ps)
+     - 34 (75.9 ps)
+     - 0
+   * - capture-bank insertion / skew per lane, SS
+     - 231.3 to 239.6 / 6.2 to 9.3 ps
+     - 213.3 to 223.4 / 7.4 to 9.2 ps
+     - 350 / 80 ps
+
+Per tap at SS the free registers arrive at a mean of 356.8 to 363.6 ps and the gated ones at 342.1
+to 352.9 ps, so LVT gates behind their own feeds now arrive with the free registers. What remains
+is the spread inside the tree builder's trees below the taps (up to 65 ps within one tap's free
+registers) and the top of the tree. The top nets carry the doubled rule, but the router took them
+mostly on M4 and M5: ``report_wire_length`` on the routed database gives the west branch net 108 um
+on M4 and 98 um on M5 and nothing on M6 or M7, and of the trunk, branch, quarter and tap nets only
+the east branch and one quarter net reach M6 and M7. M4 and M5 have about three times the
+resistance of the doubled M6 and M7 wire, which the plan's 120 ps from root to tap assumed.
+
+The 34 slow pins at TT were 33 clock gate inputs on the four receive lanes' gate feeds (10, 10, 10
+and 3), now LVT ICGx4 with a larger clock pin, and one register on a leaf of lane 2's staging head
+gate. The ECO stage splits those nets (record 17).
+
+This is the third tree that misses the SS insertion and skew limits (the stock tree, the H-tree of
+records 07 to 10, and this one), so the limits stay open in ``signoff/pending`` with these figures.
+The next step is to hold the top nets to M6 and M7 in global routing and to build the tap trees to
+a fixed depth of our own instead of the builder's.
