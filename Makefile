@@ -36,7 +36,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
-picture: doc/placed_layout.png
+picture: doc/placed_layout.png doc/routed_layout.png
 
 # STAGE KEYS
 # A key file is rewritten only when the hash of its stage's inputs changes, so
@@ -86,6 +86,10 @@ $(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/2_floorplan.odb
 doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	BOXES=$(BUILD)/3_place.boxes PNG=$@ klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
+
+# The routed picture shows the signal metals of the signed-off GDS.
+doc/routed_layout.png: $(BUILD)/6_eco.gds flow/routed_picture.py
+	GDS=$< PNG=$@ klayout -zz -r flow/routed_picture.py > $(BUILD)/routed_picture.log 2>&1
 
 # LATER STAGES AND OWN CHECKS
 -include flow/backend.mk

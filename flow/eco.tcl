@@ -1,5 +1,5 @@
 set step $env(ECO_STEP)
-set mode [dict get {func func shift shift report ""} $step]
+set mode [dict get {func func shift shift complete shift report ""} $step]
 if {$step eq "report"} {
   set mode $env(ECO_MODE)
 }
@@ -18,6 +18,7 @@ foreach lib $env(FAST_LIB_FILES) {
 switch $step {
   func {read_db $env(ECO_INPUT)}
   shift {read_db $env(BUILD)/6_eco_func.odb}
+  complete {read_db $env(BUILD)/6_eco_routed.odb}
   report {read_db $env(ECO_DB)}
 }
 set block [ord::get_db_block]
@@ -58,7 +59,7 @@ switch $step {
     write_spef $input_spef
     read_parasitics $input_spef
   }
-  shift {
+  shift - complete {
     read_parasitics $input_spef
   }
   report {
@@ -170,103 +171,159 @@ if {$step eq "func"} {
   exit
 }
 
-# CELLS OF THE FUNC PASS
-# Cells added or resized in the func pass are nudged by one site inside the
-# incremental window, so that the global router takes their nets as changed.
-set before {}
-set channel [open $cells]
-foreach line [split [read $channel] \n] {
-  if {$line ne ""} {
-    dict set before [lindex $line 0] [lrange $line 1 end]
+if {$step eq "shift"} {
+  # CELLS OF THE FUNC PASS
+  # Cells added or resized in the func pass are nudged by one site inside the
+  # incremental window, so that the global router takes their nets as changed.
+  set before {}
+  set channel [open $cells]
+  foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+      dict set before [lindex $line 0] [lrange $line 1 end]
+    }
   }
-}
-close $channel
+  close $channel
 
-proc changed_insts {} {
-  set changed {}
-  foreach inst [$::block getInsts] {
+  proc changed_insts {} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
+        lappend changed $inst
+      }
+    }
+    return $changed
+  }
+
+  global_route -start_incremental
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [changed_insts] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site_width}] $y
+  }
+
+  repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
+  mend_hold
+
+  # PLACEMENT
+  # Unchanged cells are locked, so that legalizing moves only new and resized
+  # cells and every other net keeps a guide that fits it.
+  set locked {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
-      lappend changed $inst
+    if {[dict get $before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  return $changed
-}
-
-global_route -start_incremental
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach inst [changed_insts] {
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $site_width}] $y
-}
-
-repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
-mend_hold
-
-# PLACEMENT
-# Unchanged cells are locked, so that legalizing moves only new and resized
-# cells and every other net keeps a guide that fits it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict get $before $name] eq $now} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+  check_placement -verbose
+  global_connect
 
-# WIRES TO REROUTE
-# The router rips up routed nets that the ECO never touched wherever its
-# repair reaches, and such a net can then stop it with a pin that has no
-# access point (DRT-1231). Every signal wire is therefore destroyed, and all
-# nets are routed again from their guides, which stay as they were except
-# for the nets of changed cells.
-set changed [changed_insts]
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+  # WIRES TO REROUTE
+  # The router rips up routed nets that the ECO never touched wherever its
+  # repair reaches, and such a net can then stop it with a pin that has no
+  # access point (DRT-1231). Every signal wire is therefore destroyed, and all
+  # nets are routed again from their guides, which stay as they were except
+  # for the nets of changed cells.
+  set changed [changed_insts]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
     }
   }
-}
-set rerouted 0
-if {[llength $changed] > 0} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  set rerouted 0
+  if {[llength $changed] > 0} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
   }
-}
-global_route -end_incremental -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
-puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
+  global_route -end_incremental -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
+  puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
 
-# DETAILED ROUTE
-# The kit's technology file has no antenna rules, so repair only runs where
-# the check finds something.
-set markers 0
-if {[llength $changed] > 0} {
-  detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  if {[check_antennas -report_file $env(BUILD)/6_eco_antennas.rpt] > 0} {
-    repair_antennas -iterations 3 -ratio_margin 20
+  # DETAILED ROUTE
+  # The kit's technology file has no antenna rules, so repair only runs where
+  # the check finds something.
+  set markers 0
+  if {[llength $changed] > 0} {
     detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
     set markers [drt::detailed_route_num_drvs]
+    if {[check_antennas -report_file $env(BUILD)/6_eco_antennas.rpt] > 0} {
+      repair_antennas -iterations 3 -ratio_margin 20
+      detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
+      set markers [drt::detailed_route_num_drvs]
+    }
+  }
+  puts "ECO route markers $markers"
+  write_db $env(BUILD)/6_eco_routed.odb
+  exit
+}
+
+# ROUTE COMPLETION
+# The nets of buffers that the shift pass adds can come out of the incremental
+# global route without a guide, and detailed routing then leaves them open.
+# Each such buffer moves by one site inside a new incremental window, the
+# wires of its other nets go, and the router completes them.
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets $net
   }
 }
-puts "ECO route markers $markers"
+set markers 0
+if {[llength $open_nets] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved {}
+  foreach net $open_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![dict exists $moved [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $site_width}] $y
+        dict set moved [$inst getName] $inst
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [dict values $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+}
+puts "ECO [llength $open_nets] open nets completed, route markers $markers"
 if {$markers > 0 || ![design_is_routed -verbose]} {
   write_db $env(BUILD)/6_eco_failed.odb
   error "ECO route left $markers markers or open nets, see 6_eco_drc.rpt"

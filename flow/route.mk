@@ -65,10 +65,11 @@ ECO_INPUT ?= $(BUILD)/6_final.odb
 $(eval $(call stage_key,eco,flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ROUTE_THREADS) $(LIB_FILES)))
 ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) $(ROUTE_OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1
 $(BUILD)/6_eco.spef: $(BUILD)/eco.key $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT)) | $(SEQ_LIBS)
-	rm -f $(BUILD)/eco.log $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco_failed.*
+	rm -f $(BUILD)/eco.log $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco_failed.* $(BUILD)/6_eco_routed.odb
 	ECO_STEP=func $(ECO_RUN)
 	ECO_STEP=report ECO_MODE=shift ECO_DB=$(ECO_INPUT) ECO_SPEF=$(BUILD)/6_eco_input.spef ECO_TITLE="BEFORE ECO" $(ECO_RUN)
 	ECO_STEP=shift $(ECO_RUN)
+	ECO_STEP=complete $(ECO_RUN)
 	ECO_STEP=report ECO_MODE=func ECO_DB=$(BUILD)/6_eco.odb ECO_SPEF=$@ ECO_TITLE="AFTER ECO" $(ECO_RUN)
 
 $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v: $(BUILD)/6_eco.spef ;
