@@ -23,3 +23,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 22_flow_timing,route,25.7,0.0,-1.6,,,,12_flow_timing.rst
 23_views,views,25.7,0.0,-69.0,,,,18_views.rst
 24_power_grid,grid,,,,,,,16_power_grid.rst
+25_eco_stage,eco,25.7,0.0,-69.4,,,,17_eco_stage.rst
+26_quarter_tree_cts,cts,7.4,0.0,4.8,,,21681,13_clock_tree.rst
+27_rebuilt_route,route,26.1,0.0,-2.3,0,0,21713,13_clock_tree.rst
+28_eco_rebuilt,eco,26.1,0.0,10.0,0,736,,17_eco_stage.rst
