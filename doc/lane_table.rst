@@ -5,12 +5,12 @@
    ====  ======  ================  ===============  ==================  ==================  =========  =================  ======
    Lane  Corner  Setup slack (ps)  Hold slack (ps)  Insertion max (ps)  Insertion min (ps)  Skew (ps)  Parasitics         Result
    ====  ======  ================  ===============  ==================  ==================  =========  =================  ======
-   0     SS      734.7             82.5             237.5               229.2               8.3        from 6_final.spef  met
-   0     FF      682.6             43.3             137.9               131.6               6.3        from 6_final.spef  met
-   1     SS      738.8             87.3             231.3               222.4               8.9        from 6_final.spef  met
-   1     FF      686.6             39.5             135.4               128.2               7.2        from 6_final.spef  met
-   2     SS      703.5             77.0             233.6               224.2               9.3        from 6_final.spef  met
-   2     FF      661.8             29.0             137.1               128.9               8.1        from 6_final.spef  met
-   3     SS      699.9             82.0             239.6               233.1               6.5        from 6_final.spef  met
-   3     FF      658.3             44.9             141.4               135.1               6.2        from 6_final.spef  met
+   0     SS      620.3             99.7             223.4               215.2               8.2        from 6_final.spef  met
+   0     FF      631.4             42.2             131.0               124.5               6.5        from 6_final.spef  met
+   1     SS      594.1             96.8             213.3               204.1               9.2        from 6_final.spef  met
+   1     FF      620.3             39.0             125.4               118.1               7.3        from 6_final.spef  met
+   2     SS      605.2             93.6             214.3               205.9               8.4        from 6_final.spef  met
+   2     FF      623.6             37.3             126.2               118.9               7.2        from 6_final.spef  met
+   3     SS      608.6             92.3             222.4               215.0               7.4        from 6_final.spef  met
+   3     FF      624.7             37.4             132.1               125.3               6.8        from 6_final.spef  met
    ====  ======  ================  ===============  ==================  ==================  =========  =================  ======

@@ -8,40 +8,68 @@ Cm of its container steps within the ramp limit of a hitless resize. The block i
 ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB-Lite clock, about
 47,000 cells and 16 SRAM macros.
 
-![placed layout](doc/placed_layout.png)
+![routed layout](doc/routed_layout.png)
 
 ## Status
 
-**Not signed off.** The full-size design is placed, clocked and routed with 0 router markers by
-the flow of commit e8ddefa (routed database 6_final). The ECO stage of commit 08870bd repairs it,
-and the whole `signoff run` on the ECO database has not yet been made. The last whole run
-(runs/11_eco_and_first_signoff.rst) was on the previous layout and ended in SIGNOFF FAIL.
+**Not signed off.** The whole `signoff run` with `--record` on the routed database 6_final
+(layout built by the flow of commit e8ddefa, configuration of commit 707321e) ended in
+**SIGNOFF FAIL with 24 checks passed**. Three checks failed only on rows of signoff/pending that
+nothing failed under any more (ir, electrical, record), which are now removed. What remains open:
 
-A partial sign-off run (electrical, clocks, slack, ir) on this layout's routed database before the
-ECO stage (6_final) read:
-
-- IR drop 1.72% on VDD and 1.41% on VSS against 3%, with the bump field over the whole die
-  (runs/16_power_grid.rst). Closed.
-- Every signal port buffered, electrical passed. Closed.
-- Setup +33.1 ps (func, SS) and +55.6 ps (shift, SS). Hold +16.1 ps (func, SS) and +0.8 ps (shift,
-  SS), but -2.3 ps at FF in both modes on 18 SRAM write-data pins, which the ECO stage repairs.
-- Clock slew 75.9 ps at TT on one register pin against 60 ps, whose net the ECO stage splits.
-
-Open (each in signoff/pending with its figure and cause):
-
-- core_clk insertion and skew at SS from the own check: 374.9 ps and 84.8 ps against 350 and 80 ps
-  on the routed database (FF 247.6 and 62.3 ps). Three trees have missed it
-  (runs/13_clock_tree.rst); the router kept the top clock nets on M4 and M5.
+- Hold at FF, func and shift: -2.3 ps on 18 SRAM write-data pins (setup +33.1 ps at SS in func).
+- Clock slew at TT: 75.9 ps against 60 ps on one register clock pin.
+- Both are repaired by the ECO stage, whose route on this layout was clean but left 125 nets open,
+  and whose completion step did not converge (runs/17_eco_stage.rst). Sign-off reads 6_final until
+  the ECO database routes clean.
+- core_clk insertion and skew at SS from the own clock check: 374.9 ps and 84.8 ps against 350 and
+  80 ps (FF 247.6 and 62.3 ps pass). Three trees have missed it (runs/13_clock_tree.rst): the
+  router kept the top clock nets on M4 and M5, and the tree builder spreads arrivals below a tap.
 - The hand-off Liberty models are optimistic at the ports against flat timing, and
   `make check-views` fails on it (runs/18_views.rst).
-- Release 1.0 has not been made: it needs a clean `make signoff` run, which takes about five hours.
+- Release 1.0 has not been made: it needs one clean `make signoff` run (about five hours).
 
-Weaknesses listed in doc/specification.rst (Known weaknesses): mutants 7 and 18 survive, and the
-write buffer's second entry is unreachable logic of 278 flops per port.
+Closed in this layout: static IR drop (1.72% VDD, 1.41% VSS against 3%, from 7.17% and 6.81%),
+port buffers on every signal port, shift hold at SS and TT (+0.8 and +1.4 ps, from -69.0 ps), the
+flow's own timing now equal to sign-off's (runs/12_flow_timing.rst), DRC, LVS, routing (0
+markers), equivalence, gate-level simulation, bench, coverage and mutants. The project's own
+checks on 6_final: scan shift through all 23 chains, the four-state run, the per-lane table (every
+lane within budget at SS and FF), pin orders, and the floorplan and scan targets in CI all pass.
+Every own check fails on its bad input (`make check-selftest`).
+
+Weaknesses (doc/specification.rst, Known weaknesses): mutants 7 and 18 survive with a derived
+reason, and the write buffer's second entry is unreachable logic of 278 flops per port.
 
 The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
 fixed in the floorplan stage.
+
+## Targets
+
+Figures from the whole sign-off run of this status (build/signoff/release, recorded in
+runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates; the
+SRAMs have a typical view only, so figures through them are estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
+| setup slack, func / shift, SS | >= 0 | +33.1 / +55.6 ps | signoff slack |
+| hold slack, func, SS / FF | >= 0 | +16.1 / -2.3 ps (missed at FF) | signoff slack |
+| hold slack, shift, SS / TT / FF | >= 0 | +0.8 / +1.4 / -2.3 ps (missed at FF) | signoff slack |
+| clock slew at TT | <= 60 ps | 75.9 ps on 1 of 13,097 pins (missed) | signoff clocks |
+| port skew | 5% of the period or 30 ps | 27.5 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 374.9 / 84.8 ps (missed) | checks/clocks.tcl, 6_final.spef |
+| core_clk insertion / skew, FF | <= 350 / 80 ps | 247.6 / 62.3 ps | checks/clocks.tcl, 6_final.spef |
+| rx_fclk insertion per lane, SS | <= 350 ps | 213.3 to 223.4 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 7.4 to 9.2 ps | doc/lane_table.rst |
+| static IR drop per rail, SS | <= 3% | 1.72% VDD, 1.41% VSS | signoff ir |
+| power at SS, workload | for IR | 124.0 mW (SRAMs 108.0 mW) | signoff power |
+| SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
+| outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
+| routing | M1 to M7, 0 markers | 0 markers, 462,329 um of signal wire | signoff routing, drc |
+| throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
+| hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (3 only on stale pending rows) | build/signoff/release |
 
 ## Using the repository
 
