@@ -15,7 +15,8 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 **Not signed off.** The whole `signoff run` with `--record` on the routed database 6_final
 (layout built by the flow of commit e8ddefa, configuration of commit 707321e) ended in
 **SIGNOFF FAIL with 24 checks passed**. Three checks failed only on rows of signoff/pending that
-nothing failed under any more (ir, electrical, record), which are now removed. What remains open:
+nothing failed under any more (ir, electrical, record), which are now removed; run alone afterwards,
+electrical and ir pass (runs/19_rebuilt_signoff.rst). What remains open:
 
 - Hold at FF, func and shift: -2.3 ps on 18 SRAM write-data pins (setup +33.1 ps at SS in func).
 - Clock slew at TT: 75.9 ps against 60 ps on one register clock pin.
