@@ -253,6 +253,20 @@ if {$step eq "shift"} {
     }
   }
   global_route -end_incremental -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
+
+  # The incremental route gave no guide to 125 nets that the func pass had
+  # made in its own session, and the router left them open. With every wire
+  # gone, a full global route with the route stage's settings guides them all.
+  if {$rerouted > 0} {
+    set_global_routing_layer_adjustment M1 0.8
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.3
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5 0.15
+    set_global_routing_layer_adjustment M6 0.15
+    set_global_routing_layer_adjustment M7 0.15
+    global_route -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
+  }
   puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
 
   # DETAILED ROUTE
