@@ -4,8 +4,8 @@ patience = 3                       # 58,000 placed cells and 16 macros
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/6_eco.odb"
+gds = "build/flow/6_eco.gds"
 
 # MODES
 [[mode]]
