@@ -160,6 +160,28 @@ The sign-off run of this session therefore reads the routed database before the 
 its hold miss of -2.3 ps at FF on 18 SRAM write-data pins and the one clock pin at 75.9 ps of
 slew at TT, both of which this stage repairs once it routes clean.
 
+A full global route
+-------------------
+
+The shift pass now runs a full global route with the route stage's settings once every wire is
+gone, so that every net has a guide. ``make eco`` with 8 threads on the same input:
+
+::
+
+    ECO 311 cells changed, 612 nets touched, 55538 wires destroyed
+    Number of violations = 18297, 2115, 1335, 17, 1, 1, 0
+    ECO route markers 0
+    ECO 0 open nets completed, route markers 0
+    AFTER ECO shift slow setup 27.3 ps, hold 12.7 ps
+    AFTER ECO shift fast setup 387.0 ps, hold -2.0 ps
+    AFTER ECO func slow setup 12.3 ps, hold 12.7 ps
+    AFTER ECO func fast setup 198.5 ps, hold 5.8 ps
+
+The stage now ends in a clean route with no open net, in about 70 minutes from the input. Func
+hold at FF went from -2.3 to +5.8 ps, at the cost of 13.8 ps of setup at SS (+26.1 to +12.3 ps),
+because the whole design was routed again. Shift hold at FF is still -2.0 ps: the shift pass
+repaired it to +10.0 ps at the input's parasitics, and the new route took that margin back.
+
 Stage key
 ---------
 
@@ -171,8 +193,9 @@ thread count and the library list. Checked on the key alone: ``touch flow/eco.tc
 Open points
 -----------
 
-- The stage has not yet ended in a clean route: on the rebuilt layout the main route was clean but
-  left 125 nets open, and the completion step did not converge.
+- Shift hold at FF stays -2.0 ps after the stage, because its repair is judged at the input's
+  parasitics and the new route moves them. A margin above 10 ps in the shift pass, or a second
+  round on the routed result, is the next step.
 - The last step of the DRT-1231 cause is inferred, not seen.
 - The shift pass times the func pass's new nets without parasitics, and setup in func is checked
   only after the route, by the closing report.
