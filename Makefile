@@ -88,7 +88,7 @@ doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	BOXES=$(BUILD)/3_place.boxes PNG=$@ klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
 
 # The routed picture shows the signal metals of the signed-off GDS.
-doc/routed_layout.png: $(BUILD)/6_final.gds flow/routed_picture.py
+doc/routed_layout.png: $(BUILD)/6_eco.gds flow/routed_picture.py
 	GDS=$< PNG=$@ klayout -zz -r flow/routed_picture.py > $(BUILD)/routed_picture.log 2>&1
 
 # LATER STAGES AND OWN CHECKS
@@ -125,7 +125,7 @@ ci:
 # sign-off run, then the project's own checks. It takes hours.
 .PHONY: signoff
 signoff:
-	$(MAKE) final views
+	$(MAKE) eco views
 	status=0; \
 	signoff run signoff/rate_transcoder.toml -j $(THREADS) --record --out build/signoff/release || status=1; \
 	$(MAKE) check-xprop check-scan check-clocks lane-table pin-order || status=1; \

@@ -1,5 +1,5 @@
 VIEWS          := $(BUILD)/views
-VIEWS_ODB      ?= $(BUILD)/6_final.odb
+VIEWS_ODB      ?= $(BUILD)/6_eco.odb
 VIEWS_SPEF     := $(VIEWS_ODB:.odb=.spef)
 VIEW_MODES     := func shift
 VIEW_CORNERS   := SS FF
