@@ -58,3 +58,26 @@ failed on that; the whole run had written runs/signoff.csv.
 The hold misses are 18 SRAM write-data pins of lane 2's payload bank, 21.1 ps in all, and the slew
 miss is one register on a leaf of lane 2's staging head gate. The ECO stage repairs both but does
 not yet end in a clean route (record 17).
+
+On the ECO database
+-------------------
+
+Once the ECO stage routed clean (record 17), the whole run was repeated on 6_eco at commit 02798e0
+(``--out build/signoff/eco``, 27 minutes), and it rewrote runs/signoff.csv:
+
+::
+
+    FAIL  drc          3 of 4 items passed
+        fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its
+        minimum width'
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst _71180_/A1 0.3254 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed
+        fail hold/shift/FF: -0.000762 ns, rx_data3[124] to g_lane[3].u_lane.u_capture.data[124]
+    PASS  clocks       40 of 40 items passed
+    SIGNOFF FAIL rate_transcoder (not signed off): 25 passed; failed: drc, electrical; open: slack
+
+The ECO closed func hold at FF (+5.8 ps) and clock slew (47.9 ps at TT), and left setup at +26.6 ps
+in func at SS. Its route of every net brought three new misses: the DRC rule and the slew above,
+and shift hold at FF moved from its repaired +10 ps to -0.8 ps. Both failures are in
+signoff/pending now, added after the run had read the file.

@@ -12,31 +12,39 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Not signed off.** The whole `signoff run` with `--record` on the routed database 6_final
-(layout built by the flow of commit e8ddefa, configuration of commit 707321e) ended in
-**SIGNOFF FAIL with 24 checks passed**. Three checks failed only on rows of signoff/pending that
-nothing failed under any more (ir, electrical, record), which are now removed; run alone afterwards,
-electrical and ir pass (runs/19_rebuilt_signoff.rst). What remains open:
+**Not signed off.** The last whole `signoff run` with `--record` was on the ECO database 6_eco
+(layout by the flow of commit 1dc4895, configuration of commit 02798e0) and ended in
+**SIGNOFF FAIL with 25 checks passed**; failed: drc, electrical; open:
+slack (runs/19_rebuilt_signoff.rst, build/signoff/eco). What remains:
 
-- Hold at FF, func and shift: -2.3 ps on 18 SRAM write-data pins (setup +33.1 ps at SS in func).
-- Clock slew at TT: 75.9 ps against 60 ps on one register clock pin.
-- Both are repaired by the ECO stage, whose route on this layout was clean but left 125 nets open,
-  and whose completion step did not converge (runs/17_eco_stage.rst). Sign-off reads 6_final until
-  the ECO database routes clean.
-- core_clk insertion and skew at SS from the own clock check: 374.9 ps and 84.8 ps against 350 and
-  80 ps (FF 247.6 and 62.3 ps pass). Three trees have missed it (runs/13_clock_tree.rst): the
-  router kept the top clock nets on M4 and M5, and the tree builder spreads arrivals below a tap.
+- Hold at FF in shift: -0.8 ps on one capture-flop input (rx_data3[124]) after the
+  ECO stage, which had repaired it to +10 ps at its input's parasitics before routing every net
+  again (runs/17_eco_stage.rst). Func hold at FF is +5.8 ps, from -2.3 ps before the ECO.
+- DRC: 4 markers of rule M6.W.3 (an M6 vertical width that is an even multiple of the minimum),
+  where the ECO's full reroute ran clock nets with the doubled rule vertically on M6. The routed
+  database before the ECO had none.
+- Slew at SS on one net after the ECO's reroute: 4 pins at up to 325.4 ps against 320 ps. The ECO
+  stage runs no repair_design after its route. Listed in signoff/pending after the run, as is the
+  DRC rule above, so this run counts both as failed.
+- core_clk insertion and skew at SS from the own clock check: 374.2 ps and 81.8 ps against 350 and
+  80 ps (TT 292.5 and 67.4 ps, FF on 6_final 247.6 and 62.3 ps). Three trees have missed it
+  (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the tree builder
+  spreads arrivals below a tap.
 - The hand-off Liberty models are optimistic at the ports against flat timing, and
   `make check-views` fails on it (runs/18_views.rst).
 - Release 1.0 has not been made: it needs one clean `make signoff` run (about five hours).
 
-Closed in this layout: static IR drop (1.72% VDD, 1.41% VSS against 3%, from 7.17% and 6.81%),
-port buffers on every signal port, shift hold at SS and TT (+0.8 and +1.4 ps, from -69.0 ps), the
-flow's own timing now equal to sign-off's (runs/12_flow_timing.rst), DRC, LVS, routing (0
+Closed in this layout: static IR drop (1.72% VDD against 3%, from 7.17%), port buffers on
+every signal port, clock slew at TT (47.9 ps worst, from 97.5 ps), shift hold at SS and TT,
+the flow's own timing equal to sign-off's (runs/12_flow_timing.rst), LVS, routing (0 router
 markers), equivalence, gate-level simulation, bench, coverage and mutants. The project's own
-checks on 6_final: scan shift through all 23 chains, the four-state run, the per-lane table (every
-lane within budget at SS and FF), pin orders, and the floorplan and scan targets in CI all pass.
-Every own check fails on its bad input (`make check-selftest`).
+checks on 6_eco: scan shift through all 23 chains, the per-lane table (every lane within budget at
+SS and FF), pin orders and clock slew at TT pass; the four-state run and the floorplan and scan
+targets in CI pass. Every own check fails on its bad input (`make check-selftest`).
+
+The run before the ECO, on 6_final, read setup +33.1 ps and hold -2.3 ps at FF in both modes, and
+one clock pin at 75.9 ps of slew at TT; its electrical, ir and record checks failed only on stale
+pending rows (runs/19_rebuilt_signoff.rst).
 
 Weaknesses (doc/specification.rst, Known weaknesses): mutants 7 and 18 survive with a derived
 reason, and the write buffer's second entry is unreachable logic of 278 flops per port.
@@ -47,30 +55,30 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the whole sign-off run of this status (build/signoff/release, recorded in
-runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates; the
-SRAMs have a typical view only, so figures through them are estimates.
+Figures from the whole sign-off run on 6_eco (build/signoff/eco, recorded in runs/signoff.csv)
+unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates; the SRAMs have a
+typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= 0 | +33.1 / +55.6 ps | signoff slack |
-| hold slack, func, SS / FF | >= 0 | +16.1 / -2.3 ps (missed at FF) | signoff slack |
-| hold slack, shift, SS / TT / FF | >= 0 | +0.8 / +1.4 / -2.3 ps (missed at FF) | signoff slack |
-| clock slew at TT | <= 60 ps | 75.9 ps on 1 of 13,097 pins (missed) | signoff clocks |
-| port skew | 5% of the period or 30 ps | 27.5 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 374.9 / 84.8 ps (missed) | checks/clocks.tcl, 6_final.spef |
-| core_clk insertion / skew, FF | <= 350 / 80 ps | 247.6 / 62.3 ps | checks/clocks.tcl, 6_final.spef |
-| rx_fclk insertion per lane, SS | <= 350 ps | 213.3 to 223.4 ps | doc/lane_table.rst |
-| rx_fclk skew over 133 capture flops | <= 80 ps | 7.4 to 9.2 ps | doc/lane_table.rst |
-| static IR drop per rail, SS | <= 3% | 1.72% VDD, 1.41% VSS | signoff ir |
+| setup slack, func / shift, SS | >= 0 | +26.6 / +27.3 ps | signoff slack |
+| hold slack, func, SS / FF | >= 0 | +22.6 / +5.8 ps | signoff slack |
+| hold slack, shift, SS / TT / FF | >= 0 | +16.6 / +7.0 / -0.8 ps | signoff slack |
+| clock slew at TT | <= 60 ps | 47.9 ps | signoff clocks |
+| port skew | 5% of the period or 30 ps | 52.5 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 374.2 / 81.8 ps (missed) | checks/clocks.tcl, 6_eco.spef |
+| core_clk insertion / skew, TT | | 292.5 / 67.4 ps | checks/clocks.tcl, 6_eco.spef |
+| rx_fclk insertion per lane, SS | <= 350 ps | 217.4 to 225.1 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 8.0 to 9.3 ps | doc/lane_table.rst |
+| static IR drop per rail, SS | <= 3% | 1.72% (worst rail) | signoff ir |
 | power at SS, workload | for IR | 124.0 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 markers, 462,329 um of signal wire | signoff routing, drc |
+| routing | M1 to M7, 0 markers | 0 markers, 462,527 um of signal wire | signoff routing, drc |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (3 only on stale pending rows) | build/signoff/release |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed | build/signoff/eco |
 
 ## Using the repository
 
