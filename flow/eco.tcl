@@ -69,6 +69,7 @@ switch $step {
 
 if {$step eq "report"} {
   report_corners $env(ECO_TITLE)
+  report_check_types -max_slew -max_capacitance -violators -digits 1
   if {$env(ECO_DB) eq "$env(BUILD)/6_eco.odb" && $mode eq "func" && [sta::worst_slack -scene slow -max] < 0} {
     foreach suffix {odb def v spef} {
       file rename -force $env(BUILD)/6_eco.$suffix $env(BUILD)/6_eco_failed.$suffix
@@ -203,8 +204,12 @@ if {$step eq "shift"} {
     $inst setLocation [expr {$x + $site_width}] $y
   }
 
-  repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
+  # The full reroute below moved shift hold at FF by up to 12 ps and the
+  # slew of a long scan hop by 2%, so this pass repairs with 20 ps of hold
+  # margin and 15% of slew margin.
+  repair_timing -hold -setup_margin 5 -hold_margin 20 -max_buffer_percent 5
   mend_hold
+  repair_design -slew_margin 15 -cap_margin 10
 
   # PLACEMENT
   # Unchanged cells are locked, so that legalizing moves only new and resized
@@ -231,7 +236,9 @@ if {$step eq "shift"} {
   # repair reaches, and such a net can then stop it with a pin that has no
   # access point (DRT-1231). Every signal wire is therefore destroyed, and all
   # nets are routed again from their guides, which stay as they were except
-  # for the nets of changed cells.
+  # for the nets of changed cells. Clock nets that no changed cell touches
+  # keep their wires, because the doubled rule rerouted on M6 left short
+  # wrong-way pieces of twice the minimum width (M6.W.3).
   set changed [changed_insts]
   set touched {}
   foreach inst $changed {
@@ -243,20 +250,25 @@ if {$step eq "shift"} {
     }
   }
   set rerouted 0
+  set kept 0
   if {[llength $changed] > 0} {
     foreach net [$block getNets] {
       set wire [$net getWire]
-      if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+      if {[$net isSpecial] || $wire eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+        incr kept
+        continue
       }
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
   global_route -end_incremental -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
 
   # The incremental route gave no guide to 125 nets that the func pass had
-  # made in its own session, and the router left them open. With every wire
-  # gone, a full global route with the route stage's settings guides them all.
+  # made in its own session, and the router left them open. With the signal
+  # wires gone, a full global route with the route stage's settings guides
+  # them all.
   if {$rerouted > 0} {
     set_global_routing_layer_adjustment M1 0.8
     set_global_routing_layer_adjustment M2 0.5
@@ -267,7 +279,7 @@ if {$step eq "shift"} {
     set_global_routing_layer_adjustment M7 0.15
     global_route -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
   }
-  puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
+  puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed, $kept clock wires kept"
 
   # DETAILED ROUTE
   # The kit's technology file has no antenna rules, so repair only runs where
