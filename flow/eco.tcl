@@ -204,11 +204,28 @@ if {$step eq "shift"} {
     $inst setLocation [expr {$x + $site_width}] $y
   }
 
-  # The full reroute below moved shift hold at FF by up to 12 ps and the
-  # slew of a long scan hop by 2%, so this pass repairs with 20 ps of hold
-  # margin and 15% of slew margin.
-  repair_timing -hold -setup_margin 5 -hold_margin 20 -max_buffer_percent 5
+  repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
   mend_hold
+
+  # MARGINS FOR THE REROUTE
+  # The reroute below took up to 11 ps of shift hold at FF from capture
+  # inputs, whose port budgets follow the rerouted clock nets, and raised the
+  # slew of a long scan hop by 2%. Capture inputs under 15 ps get a delay
+  # cell, and slew is repaired with a 15% margin.
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports rx_data*] -path_delay min -slack_max 15 \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    set name [get_full_name [$path pin]]
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin slack_max] >= 50} {
+      dict set pins $name $pin
+    }
+  }
+  dict for {name pin} $pins {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_port_hold -net_name eco_port_hold_net
+  }
+  puts "ECO [dict size $pins] capture inputs under 15 ps took a delay cell"
   repair_design -slew_margin 15 -cap_margin 10
 
   # PLACEMENT
