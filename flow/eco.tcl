@@ -43,11 +43,6 @@ proc report_corners {title} {
   report_tns -digits 1
 }
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # The timer is annotated from a written SPEF, read once per corner, because
 # an extraction in the session is not what sign-off reads. The shift pass
@@ -66,6 +61,14 @@ switch $step {
     read_parasitics $env(ECO_SPEF)
   }
 }
+
+# CONSTRAINTS
+# The SDC is read after the parasitics, because its mean clock arrivals pick
+# their reference pins from the arrivals at read time, as sign-off does.
+# Read before, they chose pins from clock nets without parasitics.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 if {$step eq "report"} {
   report_corners $env(ECO_TITLE)

@@ -6,11 +6,11 @@ foreach lib $env(LIB_FILES) {
 foreach lib $env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $env(REPORT_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $env(REPORT_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $env(REPORT_SDC)
 
 # SLACK BY CORNER
 set mode [file rootname [file tail $env(REPORT_SDC)]]

@@ -53,13 +53,19 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS)/rate_transcoder_$(mode).sdc): $(VIEWS)/rat
 # TIMING MODELS
 # The models are written without the input drivers, because
 # write_timing_model counts the clock port's driving cell into every arc and
-# so hides hold at the level above.
+# so hides hold at the level above. The drivers come back for the fit.
 $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/views_$(mode)_model.sdc): $(VIEWS_WORK)/views_%_model.sdc: $(SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_WORK)
 	sed '/^set_driving_cell/d' $(call view_sdc,$*) > $@
 
+$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/views_$(mode)_drivers.sdc): $(VIEWS_WORK)/views_%_drivers.sdc: $(SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_WORK)
+	grep '^set_driving_cell' $(call view_sdc,$*) > $@
+
 $(VIEWS)/rate_transcoder_%.lib: $(VIEWS_WORK)/views.key $(VIEWS_ODB) $(VIEWS_SPEF) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/views_$(mode)_model.sdc) | $(SEQ_LIBS)
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/views_$(mode)_model.sdc $(VIEWS_WORK)/views_$(mode)_drivers.sdc) | $(SEQ_LIBS)
 	VIEW_STEP=model VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_SDC=$(VIEWS_WORK)/views_$(view_mode)_model.sdc \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/views_$(view_mode)_drivers.sdc VIEW_RAW=$(VIEWS_WORK)/views_$*_raw.lib \
 	    VIEW_LIB_FILES="$(subst _SS_,_$(view_corner)_,$(LIB_FILES))" \
 	    $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/views_$*.log 2>&1
 

@@ -68,8 +68,11 @@ if {$env(VIEW_STEP) eq "sdc"} {
 }
 
 # TIMING MODEL
-# write_timing_model leaves the derates out of the arcs and gives each output
-# one clock-to-output table, from the late path. The chip must derate the
-# model as any cell and time hold at the outputs from the flat netlist.
+# write_timing_model leaves the derates out of the check arcs and gives each
+# output one clock-to-output table, from the late path, so its model is fitted
+# to the flat block before it becomes the view.
 set name rate_transcoder_$env(VIEW_MODE)_$env(VIEW_CORNER)
-write_timing_model -library_name $name -cell_name rate_transcoder $views/$name.lib
+set raw $env(VIEW_RAW)
+set fitted $views/$name.lib
+write_timing_model -library_name $name -cell_name rate_transcoder $raw
+source [file join [file dirname [info script]] fit_model.tcl]
