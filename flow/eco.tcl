@@ -87,13 +87,15 @@ report_corners [expr {$step eq "func" ? "BEFORE ECO" : "BEFORE SHIFT PASS"}]
 # HOLD REPAIR
 # A delay cell in front of each endpoint that repair_timing leaves behind
 # (RSZ-0064), unless it is a port or has under 50 ps of setup slack to give.
-# Pins are looked up again by name, because reading properties from the pin
-# of a found path crashes this OpenROAD.
+# All names are taken before any pin is looked up again, because a property
+# read updates the timer and the remaining found paths then crash this
+# OpenROAD.
 proc mend_hold {} {
   for {set round 0} {$round < 3} {incr round} {
+    set names [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                            -endpoint_path_count 1] {get_full_name [$path pin]}]
     set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-      set name [get_full_name [$path pin]]
+    foreach name $names {
       set pin [get_pins -quiet $name]
       if {$pin ne "" && [get_property $pin slack_max] >= 50} {
         dict set pins $name $pin
@@ -216,12 +218,12 @@ if {$step eq "shift"} {
   # slew of a long scan hop by 2%. Capture inputs under 15 ps get a delay
   # cell, and slew is repaired with a 15% margin.
   set pins {}
-  foreach path [find_timing_paths -from [get_ports rx_data*] -path_delay min -slack_max 15 \
-                  -group_path_count 2000 -endpoint_path_count 1] {
-    set name [get_full_name [$path pin]]
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_property $pin slack_max] >= 50} {
-      dict set pins $name $pin
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^g_lane\[\d\]\.u_lane\.u_capture\.} $name]} continue
+    set pin [sta::find_pin $name/D]
+    if {$pin ne "" && $pin ne "NULL" && [get_property $pin slack_min] < 15 && [get_property $pin slack_max] >= 50} {
+      dict set pins $name/D $pin
     }
   }
   dict for {name pin} $pins {
