@@ -220,7 +220,7 @@ if {$step eq "shift"} {
   set pins {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^g_lane\[\d\]\.u_lane\.u_capture\.} $name]} continue
+    if {![regexp {^g_lane\\?\[\d\\?\]\.u_lane\.u_capture\.} $name]} continue
     set pin [sta::find_pin $name/D]
     if {$pin ne "" && $pin ne "NULL" && [get_property $pin slack_min] < 15 && [get_property $pin slack_max] >= 50} {
       dict set pins $name/D $pin
