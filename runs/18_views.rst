@@ -159,3 +159,41 @@ Open
   database was built in this run.
 - ``make selftest-views`` fails the check on an abstract with the supply pins moved to M8, as it
   must (``FAIL abstract: VDD pin on M8, M9 expected``). No bad input was run for the west pin table.
+
+Fitted models
+-------------
+
+``flow/fit_model.tcl`` now corrects the model that ``write_timing_model`` writes (kept as
+``views_MODE_CORNER_raw.lib`` in the work folder) in the same session, against the flat block:
+
+- Setup and hold at each input are taken from the flat block with the SDC's derates, as the worst
+  over the registers of each clock, for a rising and a falling input apart, counted from the
+  clock pin. The chip's derates do not reach a check arc, so the derate must be inside the figure.
+- Each output gets two clock-to-output arcs, the latest and the earliest (``mode`` values
+  ``latest`` and ``earliest`` of a ``clock_to_output`` mode definition), without derates, because
+  the chip derates the model's delay arcs as any cell. Each table is moved so that it gives the
+  flat block's arrival at the SDC's load, and keeps the writer's dependence on load. A timer
+  without modes sees both arcs and takes the later for setup and the earlier for hold.
+- The clock port's driver is read back for the fit and its delay taken out, so that every figure
+  counts from the clock pin, where the chip adds its own driver.
+
+``make views`` and ``make check-views`` ran from main on the release build's 6_final (commit
+b241077, copied with a GDS streamed beside it to ``/var/cache/fit_test/db``), with views in a
+scratch folder. Each model session took about 8 minutes on three threads, against under two
+before, because every output and input is timed once more. From the check:
+
+::
+
+    FIT 2440 setup and hold figures, 2440 check values replaced
+    FIT 4372 clock-to-output figures, 1093 outputs with a latest and an earliest arc
+    func  SS     north hold                  532     +0.4     +0.2      0  rx_data0[10]
+    func  SS     west  clock_to_output_min    34     +1.7     +1.7      0  hrdata[15]
+    shift FF     west  hold                   51     -1.5     -1.6      0  hwdata[16]
+    VIEWS PASS
+
+Every figure of the four mode and corner pairs now lies within 1.7 ps of the flat block, against up
+to 329.4 ps before. Note that the comparison is made at the SDC's driver and load, where the fit
+places each table, so it shows that the fit holds at the operating point and says nothing about
+the model at other loads. There the slope of each table is still the writer's, which was not
+compared with the flat block. The other open points above (supply pins without arcs, the reset
+pins' false paths in shift, the reset pins without an input delay) stand.
