@@ -14,7 +14,7 @@ SPEF_SS       := $(FINAL_SPEF)
 SPEF_FF       := $(FINAL_SPEF)
 PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv doc/pins/west_bus_and_test.csv
 
-.PHONY: checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
+.PHONY: clock-table checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
 checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
@@ -35,6 +35,12 @@ check-clocks: $(CLOCKS_DB) $(BUILD)/3_place.odb
 	    $(if $(wildcard $(FINAL_SPEF)),SPEF=$(FINAL_SPEF)) \
 	    $(CHECK_OPENROAD) checks/clocks.tcl > $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log 2>&1; \
 	    status=$$?; grep -v '^\[WARNING' $(CHECKS_BUILD)/clocks_$(CLOCKS_CORNER).log; exit $$status
+
+# CLOCK ARRIVALS FOR THE INTEGRATION NOTES
+clock-table: $(FINAL_DB)
+	@for corner in SS FF; do \
+	    ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$$corner $(CHECK_OPENROAD) checks/clock_table.tcl | grep -E '^(TABLE|FAIL)'; \
+	done
 
 # LANE TABLE
 check-lanes lane-table: $(LANES_DB)
