@@ -258,9 +258,9 @@ if {$step eq "shift"} {
   # repair reaches, and such a net can then stop it with a pin that has no
   # access point (DRT-1231). Every signal wire is therefore destroyed, and all
   # nets are routed again from their guides, which stay as they were except
-  # for the nets of changed cells. Clock nets that no changed cell touches
-  # keep their wires, because the doubled rule rerouted on M6 left short
-  # wrong-way pieces of twice the minimum width (M6.W.3).
+  # for the nets of changed cells. Clock wires go too, because kept ones got
+  # new guides from the full global route below, and the router laid a
+  # second route over them and stopped on DRT-0206.
   set changed [changed_insts]
   set touched {}
   foreach inst $changed {
@@ -272,15 +272,10 @@ if {$step eq "shift"} {
     }
   }
   set rerouted 0
-  set kept 0
   if {[llength $changed] > 0} {
     foreach net [$block getNets] {
       set wire [$net getWire]
       if {[$net isSpecial] || $wire eq "NULL"} continue
-      if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-        incr kept
-        continue
-      }
       odb::dbWire_destroy $wire
       incr rerouted
     }
@@ -301,7 +296,7 @@ if {$step eq "shift"} {
     set_global_routing_layer_adjustment M7 0.15
     global_route -congestion_report_file $env(BUILD)/6_eco_congestion.rpt
   }
-  puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed, $kept clock wires kept"
+  puts "ECO [llength $changed] cells changed, [dict size $touched] nets touched, $rerouted wires destroyed"
 
   # DETAILED ROUTE
   # The kit's technology file has no antenna rules, so repair only runs where

@@ -7,6 +7,10 @@ export PLATFORM_DIR
 # The router's thread count is part of its key, because the result depends on it.
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
+# The ECO stage runs alone in make signoff, and its full reroute is the
+# longest step, so it takes every core but one.
+ECO_THREADS ?= 14
+
 .PHONY: route final eco bumps
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.v
@@ -62,8 +66,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 # is part of the key, and it is built only when missing, so that an edit
 # upstream does not rerun the whole flow under an ECO.
 ECO_INPUT ?= $(BUILD)/6_final.odb
-$(eval $(call stage_key,eco,flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ROUTE_THREADS) $(LIB_FILES)))
-ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) $(ROUTE_OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1
+$(eval $(call stage_key,eco,flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ECO_THREADS) $(LIB_FILES)))
+ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl >> $(BUILD)/eco.log 2>&1
 $(BUILD)/6_eco.spef: $(BUILD)/eco.key $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT)) | $(SEQ_LIBS)
 	rm -f $(BUILD)/eco.log $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco_failed.* $(BUILD)/6_eco_routed.odb
 	ECO_STEP=func $(ECO_RUN)
