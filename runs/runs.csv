@@ -30,3 +30,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 29_rebuilt_signoff,signoff,33.1,0.0,-2.3,0,0,,19_rebuilt_signoff.rst
 30_eco_full_groute,eco,12.3,0.0,-2.0,0,0,,17_eco_stage.rst
 31_eco_signoff,signoff,26.6,0.0,-0.8,0,4,,19_rebuilt_signoff.rst
+32_release_route,route,26.1,0.0,-2.3,0,0,21713,20_eco_margins.rst
+33_eco_clock_wires_kept,eco_failed,33.1,0.0,10.0,0,,,20_eco_margins.rst

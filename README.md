@@ -30,9 +30,18 @@ slack (runs/19_rebuilt_signoff.rst, build/signoff/eco). What remains:
   80 ps (TT 292.5 and 67.4 ps, FF on 6_final 247.6 and 62.3 ps). Three trees have missed it
   (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the tree builder
   spreads arrivals below a tap.
-- The hand-off Liberty models are optimistic at the ports against flat timing, and
-  `make check-views` fails on it (runs/18_views.rst).
-- Release 1.0 has not been made: it needs one clean `make signoff` run (about five hours).
+- The ECO stage has margins for its own reroute since that run (a delay cell on capture inputs
+  under 15 ps of shift hold, slew repair with a 15% margin, the SDC read after the parasitics).
+  A try that kept the clock wires through the reroute stopped in detailed routing on DRT-0206, so
+  the stage destroys every wire again as in the run above (runs/20_eco_margins.rst). The changed
+  stage has not yet routed to the end, so none of the three failures above is known to be closed.
+- The hand-off Liberty models are now fitted to the flat block at the ports, and
+  `make check-views` passes on views of 6_final within 1.7 ps (runs/18_views.rst). It has not run
+  on views of an ECO database with the fitted models.
+- Release 1.0 has not been made. A clean-checkout build on the present machine (8 cores for the
+  flow) reached 6_final in 3 h 10 min, of which the detailed route took 2 h 10 min, with the same
+  figures as before (+26.1 ps setup at SS, -2.3 ps hold at FF, 0 markers). Its ECO stage is the
+  failed try above.
 
 Closed in this layout: static IR drop (1.72% VDD against 3%, from 7.17%), port buffers on
 every signal port, clock slew at TT (47.9 ps worst, from 97.5 ps), shift hold at SS and TT,
