@@ -99,4 +99,5 @@ alone and its route is the longest step of ``make signoff``. On this machine the
 Route with every wire destroyed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ROUTE2
+The stage was started again at commit 4f81441 on the same 6_final, with 14 threads. No result of
+that run is in this record.
