@@ -231,7 +231,13 @@ if {$step eq "shift"} {
       -buffer_name eco_port_hold -net_name eco_port_hold_net
   }
   puts "ECO [dict size $pins] capture inputs under 15 ps took a delay cell"
+
+  # The delay cells are buffers to the resizer, and it strung two HB1xp67 as
+  # repeaters on the scan_in[3] net, which cost 75 ps of func setup at SS.
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
   repair_design -slew_margin 15 -cap_margin 10
+  unset_dont_use $delay_cells
 
   # PLACEMENT
   # Unchanged cells are locked, so that legalizing moves only new and resized
@@ -398,5 +404,3 @@ write_def $env(BUILD)/6_eco.def
 write_verilog -remove_cells $physical $env(BUILD)/6_eco.v
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $env(BUILD)/6_eco.spef
-read_parasitics $env(BUILD)/6_eco.spef
-report_corners "AFTER ECO"

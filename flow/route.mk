@@ -74,6 +74,7 @@ $(BUILD)/6_eco.spef: $(BUILD)/eco.key $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT
 	ECO_STEP=report ECO_MODE=shift ECO_DB=$(ECO_INPUT) ECO_SPEF=$(BUILD)/6_eco_input.spef ECO_TITLE="BEFORE ECO" $(ECO_RUN)
 	ECO_STEP=shift $(ECO_RUN)
 	ECO_STEP=complete $(ECO_RUN)
+	ECO_STEP=report ECO_MODE=shift ECO_DB=$(BUILD)/6_eco.odb ECO_SPEF=$@ ECO_TITLE="AFTER ECO" $(ECO_RUN)
 	ECO_STEP=report ECO_MODE=func ECO_DB=$(BUILD)/6_eco.odb ECO_SPEF=$@ ECO_TITLE="AFTER ECO" $(ECO_RUN)
 
 $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v: $(BUILD)/6_eco.spef ;

@@ -99,5 +99,52 @@ alone and its route is the longest step of ``make signoff``. On this machine the
 Route with every wire destroyed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage was started again at commit 4f81441 on the same 6_final, with 14 threads. No result of
-that run is in this record.
+The stage ran again at commit 4f81441 on the same 6_final, with 14 threads, in 1 h 53 min (13:05
+to 14:58). The func and shift passes gave the same figures as above. The route went through eight
+iterations (18,576 and 2,269 markers after the first two, 0 at the end), about 1.7 times as fast as
+on 8 threads, and left no open net. The report after the route then stopped the stage, because
+func setup at SS was below zero, and the results were renamed 6_eco_failed:
+
+::
+
+    ECO route markers 0
+    ECO 0 open nets completed, route markers 0
+    AFTER ECO shift slow setup 43.2 ps, hold 7.3 ps
+    AFTER ECO shift fast setup 398.5 ps, hold -6.6 ps
+    AFTER ECO func slow setup -74.8 ps, hold 21.8 ps
+    AFTER ECO func fast setup 209.8 ps, hold 3.0 ps
+
+The setup miss is one path from ``scan_in[3]`` to the SI pin of lane 2's
+``u_staging.head_payload[152]``, which func times as well:
+
+::
+
+     1    7.9   53.6   38.2  863.4 ^ scan_in_buf_3/Y (BUFx2_ASAP7_75t_L)
+     1   15.5  358.0  190.2 1053.6 ^ wire9084/Y (HB1xp67_ASAP7_75t_R)
+     1    9.9  231.9  195.0 1248.7 ^ wire9083/Y (HB1xp67_ASAP7_75t_R)
+               232.4    7.0 1255.7 ^ g_lane[2].u_port.u_staging.head_payload[152]$_DFF_P_/SI
+                             -74.8   slack (VIOLATED)
+
+``repair_design`` treats the delay cells as buffers. With the 15% slew margin it found 13 nets
+over 272 ps, and 12 of the 18 repeaters that it put on them are ``HB1xp67`` (``wireNNNN`` and
+``load_slewNNNN`` cells). Two of them on the scan-in hop cost 385 ps where the net alone had met
+setup. They also took 12.4 ps of shift setup at SS (55.6 to 43.2 ps).
+
+The shift figures of the report came from a session that read the SDC on the input's parasitics
+and the ECO's SPEF only afterwards, so the input and output delays kept their reference pins from
+before the route. A scratch session on 6_eco_failed that read the SDC after the ECO's SPEF, as
+sign-off does, read shift hold of +1.1 ps at FF and +16.1 ps at SS, where the report read -6.6 ps
+at FF.
+
+Fixes, not yet run
+~~~~~~~~~~~~~~~~~~
+
+- The delay cells are ``set_dont_use`` during ``repair_design`` in the ECO, and free again
+  afterwards for the hold repair.
+- The route completion step no longer reports timing. ``make eco`` runs the report step in shift
+  as well as in func on 6_eco, so both read the SDC after the ECO's SPEF.
+
+Both are in ``flow/eco.tcl`` and ``flow/route.mk`` after this run, and the stage has not run with
+them. The next run needs about two hours on this machine. The other figures of 6_eco_failed (0
+router markers, shift hold at FF +1.1 ps, func hold at FF +3.0 ps) suggest that the stage's
+margins serve, but sign-off was not run on it, so neither slew nor M6.W.3 is known.

@@ -32,3 +32,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 31_eco_signoff,signoff,26.6,0.0,-0.8,0,4,,19_rebuilt_signoff.rst
 32_release_route,route,26.1,0.0,-2.3,0,0,21713,20_eco_margins.rst
 33_eco_clock_wires_kept,eco_failed,33.1,0.0,10.0,0,,,20_eco_margins.rst
+34_eco_every_wire,eco_failed,-74.8,,1.1,0,0,,20_eco_margins.rst

@@ -33,15 +33,19 @@ slack (runs/19_rebuilt_signoff.rst, build/signoff/eco). What remains:
 - The ECO stage has margins for its own reroute since that run (a delay cell on capture inputs
   under 15 ps of shift hold, slew repair with a 15% margin, the SDC read after the parasitics).
   A try that kept the clock wires through the reroute stopped in detailed routing on DRT-0206, so
-  the stage destroys every wire again as in the run above (runs/20_eco_margins.rst). The changed
-  stage has not yet routed to the end, so none of the three failures above is known to be closed.
+  the stage destroys every wire again as in the run above. The next try routed clean (0 markers)
+  and met hold in both modes at FF (+3.0 ps func, +1.1 ps shift), but `repair_design` had used
+  delay cells as repeaters, and two of them on a scan-in net left func setup at SS at -74.8 ps, so
+  the stage rejected its result (runs/20_eco_margins.rst, commit 4f81441). The stage now bars the
+  delay cells from that repair. It has not run since, and sign-off has not run on an ECO database
+  with these margins, so none of the three failures above is known to be closed.
 - The hand-off Liberty models are now fitted to the flat block at the ports, and
   `make check-views` passes on views of 6_final within 1.7 ps (runs/18_views.rst). It has not run
   on views of an ECO database with the fitted models.
 - Release 1.0 has not been made. A clean-checkout build on the present machine (8 cores for the
   flow) reached 6_final in 3 h 10 min, of which the detailed route took 2 h 10 min, with the same
   figures as before (+26.1 ps setup at SS, -2.3 ps hold at FF, 0 markers). Its ECO stage is the
-  failed try above.
+  pair of failed tries above, and the ECO stage takes about two hours on 14 threads here.
 
 Closed in this layout: static IR drop (1.72% VDD against 3%, from 7.17%), port buffers on
 every signal port, clock slew at TT (47.9 ps worst, from 97.5 ps), shift hold at SS and TT,
