@@ -144,7 +144,10 @@ Fixes, not yet run
 - The route completion step no longer reports timing. ``make eco`` runs the report step in shift
   as well as in func on 6_eco, so both read the SDC after the ECO's SPEF.
 
-Both are in ``flow/eco.tcl`` and ``flow/route.mk`` after this run, and the stage has not run with
-them. The next run needs about two hours on this machine. The other figures of 6_eco_failed (0
+Both are in ``flow/eco.tcl`` and ``flow/route.mk`` after this run. A scratch copy of the shift
+pass with the first fix, stopped right after ``repair_design`` (6 threads, on this run's
+6_eco_func.odb and input SPEF), inserted the same 18 buffers in 12 nets, none of them a delay
+cell, and read shift setup at SS of +55.6 ps there. The stage as a whole has not run with the
+fixes. The next run needs about two hours on this machine. The other figures of 6_eco_failed (0
 router markers, shift hold at FF +1.1 ps, func hold at FF +3.0 ps) suggest that the stage's
 margins serve, but sign-off was not run on it, so neither slew nor M6.W.3 is known.
