@@ -103,6 +103,7 @@ typical view only, so figures through them are estimates.
 | `make synth floorplan place scan cts grid route final eco views` | one flow stage and the stages it needs; each restarts when the content of its inputs changes |
 | `make picture` | the placed and routed layout pictures in doc/ |
 | `make checks` | the project's own checks on the ECO database: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views |
+| `make clock-table` | the mean clock arrivals at SS and FF for the integration notes' table |
 | `make check-selftest` | each own check on a bad input from tests/cases, where it must fail |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
