@@ -1,10 +1,13 @@
-ROUTE_THREADS ?= $(THREADS)
+# The detailed route runs alone in make signoff and is its longest step after
+# the ECO's, so it takes every core but one.
+ROUTE_THREADS ?= 14
 SHIFT_SDC     ?= constraints/shift.sdc
 GDS_FILES     := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
 export PLATFORM_DIR
 
-# The router's thread count is part of its key, because the result depends on it.
+# The detailed router's thread count is part of its key, because the result
+# depends on it. The global route keeps the flow's thread count.
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # The ECO stage runs alone in make signoff, and its full reroute is the
@@ -24,7 +27,7 @@ $(eval $(call stage_key,final,flow/finish.tcl,))
 # GLOBAL ROUTE
 # Detailed routing restarts from the saved global route.
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.key $(BUILD)/4_grid.odb
-	ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl > $(BUILD)/global_route.log 2>&1
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl > $(BUILD)/global_route.log 2>&1
 
 # DETAILED ROUTE
 $(BUILD)/5_route.odb: $(BUILD)/detailed_route.key $(BUILD)/5_1_grt.odb
