@@ -121,15 +121,18 @@ ci:
 	ODB=$(BUILD)/3_grid.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl
 
 # SIGN-OFF
-# Every stage from the netlist to GDS and the hand-off views, the whole
-# sign-off run, then the project's own checks. It takes hours.
-.PHONY: signoff
+# Every stage from the netlist to GDS, then the whole sign-off run beside the
+# hand-off views (neither reads the other), then the project's own checks, two
+# at a time. It takes hours.
+.PHONY: signoff signoff-whole
 signoff:
-	$(MAKE) eco views
+	$(MAKE) eco
 	status=0; \
-	signoff run signoff/rate_transcoder.toml -j $(THREADS) --record --out build/signoff/release || status=1; \
-	$(MAKE) check-xprop check-scan check-clocks lane-table pin-order || status=1; \
+	$(MAKE) -k -j3 signoff-whole views VIEWS_THREADS=3 || status=1; \
+	$(MAKE) -k -j2 check-xprop check-scan check-clocks lane-table pin-order check-views || status=1; \
 	$(MAKE) check-clocks CLOCKS_CORNER=FF || status=1; \
 	$(MAKE) check-clocks CLOCKS_CORNER=TT || status=1; \
-	$(MAKE) check-views || status=1; \
 	exit $$status
+
+signoff-whole:
+	signoff run signoff/rate_transcoder.toml -j $(THREADS) --record --out build/signoff/release
