@@ -6,9 +6,9 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the routed database before the ECO stage (6_final), timed in OpenROAD
-with its extracted parasitics and the functional constraints, one corner per session. SS is 0.63 V
-and 100 C. One extraction is read for both corners.
+Measured figures in these notes come from the ECO database 6_eco of runs/21_eco_run_and_signoff.rst
+(commit a79631e), timed in OpenROAD with its extracted parasitics and the functional constraints,
+one corner per session. SS is 0.63 V and 100 C. One extraction is read for both corners.
 
 Pins
 ----
@@ -105,53 +105,53 @@ mean arrival.
      - FF earliest to latest
    * - ``core_clk``
      - 6,994
-     - 328.0
-     - 269.5 to 349.4
-     - 207.6
-     - 172.5 to 230.2
+     - 331.6
+     - 275.9 to 353.9
+     - 210.9
+     - 178.0 to 236.6
    * - ``rx_fclk0``
      - 1,497
-     - 189.0
-     - 182.3 to 216.4
-     - 121.9
-     - 116.3 to 127.8
+     - 162.4
+     - 152.2 to 215.6
+     - 98.5
+     - 92.0 to 126.7
    * - ``rx_fclk1``
      - 1,497
-     - 185.8
-     - 179.4 to 208.9
-     - 120.2
-     - 110.2 to 125.8
+     - 162.2
+     - 151.3 to 213.1
+     - 98.1
+     - 90.7 to 125.7
    * - ``rx_fclk2``
      - 1,497
-     - 181.2
-     - 173.7 to 209.2
-     - 116.4
-     - 110.9 to 123.0
+     - 159.7
+     - 148.3 to 212.2
+     - 96.6
+     - 89.1 to 124.9
    * - ``rx_fclk3``
      - 1,497
-     - 186.2
-     - 178.2 to 205.9
-     - 119.9
-     - 115.3 to 124.3
+     - 162.9
+     - 151.7 to 207.9
+     - 99.4
+     - 91.9 to 124.5
    * - ``hclk``
      - 115
-     - 109.0
-     - 103.6 to 125.5
-     - 68.9
-     - 64.7 to 81.9
+     - 107.9
+     - 102.7 to 123.5
+     - 67.9
+     - 63.3 to 80.4
 
-The 16 SRAM clock pins arrive at 325.9 to 348.0 ps at SS and 197.1 to 211.1 ps at FF. The capture
-bank of each lane, which takes the north inputs, has a mean arrival of 192.8 to 203.4 ps at SS and
-113.1 to 119.8 ps at FF.
+The 16 SRAM clock pins arrive at 329.5 to 350.2 ps at SS and 198.5 to 213.6 ps at FF. The capture
+bank of each lane, which takes the north inputs, has a mean arrival of 195.7 to 203.4 ps at SS and
+114.7 to 120.7 ps at FF.
 
 The forwarded receive clocks are not balanced by the chip, because each travels with its own lane's
 data, and the north budget in functional mode counts from the ``rx_fclkL`` pin. Their mean arrivals
 matter for the shift budgets.
 
 The project's clock check counts insertion as the latest late arrival at any register or SRAM
-clock pin. For ``core_clk`` it reads 374.9 ps of insertion and 84.8 ps of skew at SS, above the
-specification's 350 ps and 80 ps, and 247.6 ps and 62.3 ps at FF. The capture banks read at most
-223.4 ps of insertion and 9.2 ps of skew at SS.
+clock pin. For ``core_clk`` it reads 381.3 ps of insertion and 84.3 ps of skew at SS, above the
+specification's 350 ps and 80 ps, and 254.3 ps and 63.0 ps at FF. The capture banks read at most
+224.7 ps of insertion and 9.9 ps of skew at SS.
 
 Port timing
 -----------
