@@ -1062,3 +1062,13 @@ We also note two weaknesses of the design and its verification:
   loads. The frozen RTL keeps it.
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
+
+The layout of runs/21_eco_run_and_signoff.rst adds three:
+
+- Shift hold at FF is met by +0.04 ps on lane 0's capture flop of ``rx_data0[12]``. Any later change
+  on that net can take it below zero, so a further ECO must read it again.
+- The ECO stage destroys and reroutes every wire, clock nets included. Its reroute left one M6 piece
+  of a doubled-rule clock net twice the minimum width across (M6.W.3), and moved core_clk insertion
+  at SS from 374.9 to 381.3 ps.
+- Sign-off's DRC deck runs on 91 of the die's 451 windows, so M6.W.3 pieces outside them are not
+  known.

@@ -96,3 +96,101 @@ record 20 read -74.8 ps with two delay cells on the ``scan_in[3]`` hop.
      - 0
      - 0
      - 0
+
+Sign-off
+--------
+
+A probe of drc, electrical and slack (``--only``, ``build/signoff/probe``, 16 minutes) showed that
+two rows of signoff/pending now had nothing under them (slew and shift hold at FF) and that
+M6.W.3 came back. The rows were updated at commit a9fcc81, and the whole run with ``--record``
+then ran on 6_eco in the same build (``--out build/signoff/eco``, -j 8, 19:49 to 20:25):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 883 s
+    PASS  slack        36 of 36 items passed, 888 s
+    PASS  ir           2 of 2 items passed, 1524 s
+    OPEN  drc          3 of 4 items passed
+            fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its
+            minimum width' at (144.51, 70.42) in rate_transcoder, (144.72, 70.42) in rate_transcoder
+            note: the deck ran on 91 of the die's 451 windows; --seed draws others
+    SIGNOFF OPEN rate_transcoder (not signed off): 27 passed; open: drc; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+.. list-table:: Whole sign-off runs on the two ECO databases
+   :header-rows: 1
+
+   * - figure
+     - 6_eco of record 19
+     - 6_eco of this record
+   * - verdict
+     - SIGNOFF FAIL, 25 passed
+     - SIGNOFF OPEN, 27 passed
+   * - setup at SS, func / shift
+     - +26.6 / +27.3 ps
+     - +27.3 / +41.4 ps
+   * - hold func, SS / FF
+     - +22.6 / +5.8 ps
+     - +23.2 / +5.6 ps
+   * - hold shift, SS / TT / FF
+     - +16.6 / +7.0 / -0.8 ps
+     - +15.8 / +6.3 / +0.04 ps
+   * - worst slew at SS against 320 ps
+     - 325.4 ps on 4 pins
+     - met (electrical passes)
+   * - M6.W.3 markers in the drawn windows
+     - 4
+     - 2
+   * - clock slew at TT
+     - 47.9 ps
+     - 37.8 ps
+   * - port skew, worst clock
+     - 52.5 ps
+     - 51.9 ps on rx_fclk2 (limit 64 ps), 29.8 ps on core_clk (limit 47.1 ps)
+   * - IR drop VDD / VSS
+     - 1.72 / 1.41%
+     - 1.72 / 1.41%
+   * - signal wire
+     - 462,527 um
+     - 462,953 um, 566,998 vias
+
+The worst shift hold at FF, +0.04 ps, is lane 0's capture flop of ``rx_data0[12]``. The stage's own
+report read +0.7 ps there. It is met with almost no margin, and any later change on that net can
+take it below zero. The delay cells of the shift pass went to capture inputs under 15 ps before the
+route, and this input was above that then.
+
+The two markers are the ends of one short M6 piece of ``core_clk_quarter_1``, a net of the doubled
+rule (``NEW M6 ( 144540 70416 32 ) ( 144684 * 32 )`` in 6_eco.def, 0.144 um long between two vias,
+extended by 0.032 um at each end). The rule's M6 width on that net is 0.064 um, twice the minimum,
+and the deck reads the piece at its via ends as a vertical width of 0.064 um. 6_final had no marker
+there, because the ECO's reroute of every net gave this net the jog. Fixes that remain open: a
+width for the doubled rule on M6 that is an odd multiple of 0.032 um (it takes a new clock tree and
+route), or an ECO step that reroutes the doubled-rule nets whose M6 pieces are shorter than their
+own width. Until then the rule stays in signoff/pending, and the deck reads only the drawn windows,
+so other such pieces may exist outside them.
+
+The project's own checks on the same 6_eco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-views`` (views of 6_eco, fitted models)
+     - VIEWS PASS, model against flat within 1.7 ps at every port, both modes, SS and FF
+   * - ``make check-clocks``, core_clk at SS
+     - FAIL, 381.3 ps insertion and 84.3 ps skew against 350 and 80 ps (374.9 and 84.8 ps on 6_final)
+   * - ``make check-clocks``, FF and TT
+     - PASS (core_clk 254.3 / 63.0 ps at FF, 300.3 / 70.9 ps at TT, clock slew 37.8 ps at TT)
+   * - ``make lane-table``
+     - every lane met at SS and FF, rx_fclk insertion 216.5 to 224.7 ps, skew 7.5 to 9.9 ps at SS
+   * - ``make pin-order``, ``make check-scan``, ``make check-xprop``
+     - pass, pin tables unchanged
+
+The ECO's reroute moved core_clk insertion from 374.9 to 381.3 ps, and it split the gate nets of
+the four ``rx_fclkL`` trees, which brought their mean register arrival at SS from about 186 ps to
+about 162 ps. The integration notes' clock table is now taken from this 6_eco.
+
+A clean ``make signoff`` with these settings needs about four and a half hours here: 48 minutes to
+the global route, 1 h 15 min for the detailed route and the final stage, 1 h 29 min for the ECO
+stage, 36 minutes for the sign-off run beside the views, and about 20 minutes of own checks.

@@ -33,3 +33,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 32_release_route,route,26.1,0.0,-2.3,0,0,21713,20_eco_margins.rst
 33_eco_clock_wires_kept,eco_failed,33.1,0.0,10.0,0,,,20_eco_margins.rst
 34_eco_every_wire,eco_failed,-74.8,,1.1,0,0,,20_eco_margins.rst
+35_route_14_threads,route,26.1,0.0,-2.3,0,0,21713,21_eco_run_and_signoff.rst
+36_eco_signoff,signoff,27.3,0.0,0.04,0,2,,21_eco_run_and_signoff.rst

@@ -12,55 +12,37 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Not signed off.** The last whole `signoff run` with `--record` was on the ECO database 6_eco
-(layout by the flow of commit 1dc4895, configuration of commit 02798e0) and ended in
-**SIGNOFF FAIL with 25 checks passed**; failed: drc, electrical; open:
-slack (runs/19_rebuilt_signoff.rst, build/signoff/eco). What remains:
+**Not signed off.** The last whole `signoff run` with `--record` was on the ECO database 6_eco of
+runs/21_eco_run_and_signoff.rst (layout by the flow of commit a79631e, open items of commit
+a9fcc81, `--out build/signoff/eco`) and ended in **SIGNOFF OPEN with 27 checks passed**; open:
+drc. What remains:
 
-- Hold at FF in shift: -0.8 ps on one capture-flop input (rx_data3[124]) after the
-  ECO stage, which had repaired it to +10 ps at its input's parasitics before routing every net
-  again (runs/17_eco_stage.rst). Func hold at FF is +5.8 ps, from -2.3 ps before the ECO.
-- DRC: 4 markers of rule M6.W.3 (an M6 vertical width that is an even multiple of the minimum),
-  where the ECO's full reroute ran clock nets with the doubled rule vertically on M6. The routed
-  database before the ECO had none.
-- Slew at SS on one net after the ECO's reroute: 4 pins at up to 325.4 ps against 320 ps. The ECO
-  stage runs no repair_design after its route. Listed in signoff/pending after the run, as is the
-  DRC rule above, so this run counts both as failed.
-- core_clk insertion and skew at SS from the own clock check: 374.2 ps and 81.8 ps against 350 and
-  80 ps (TT 292.5 and 67.4 ps, FF on 6_final 247.6 and 62.3 ps). Three trees have missed it
-  (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the tree builder
-  spreads arrivals below a tap.
-- The ECO stage has margins for its own reroute since that run (a delay cell on capture inputs
-  under 15 ps of shift hold, slew repair with a 15% margin, the SDC read after the parasitics).
-  A try that kept the clock wires through the reroute stopped in detailed routing on DRT-0206, so
-  the stage destroys every wire again as in the run above. The next try routed clean (0 markers)
-  and met hold in both modes at FF (+3.0 ps func, +1.1 ps shift), but `repair_design` had used
-  delay cells as repeaters, and two of them on a scan-in net left func setup at SS at -74.8 ps, so
-  the stage rejected its result (runs/20_eco_margins.rst, commit 4f81441). The stage now bars the
-  delay cells from that repair. It has not run since, and sign-off has not run on an ECO database
-  with these margins, so none of the three failures above is known to be closed.
-- The hand-off Liberty models are now fitted to the flat block at the ports, and
-  `make check-views` passes on views of 6_final within 1.7 ps (runs/18_views.rst). It has not run
-  on views of an ECO database with the fitted models.
-- Release 1.0 has not been made. A clean-checkout build on the present machine (8 cores for the
-  flow) reached 6_final in 3 h 10 min, of which the detailed route took 2 h 10 min, with the same
-  figures as before (+26.1 ps setup at SS, -2.3 ps hold at FF, 0 markers). Its ECO stage is the
-  pair of failed tries above, and the ECO stage takes about two hours on 14 threads here.
+- DRC: 2 markers of rule M6.W.3 (an M6 vertical width that is an even multiple of the minimum) at
+  the two ends of one short M6 piece of the clock net `core_clk_quarter_1`, where the ECO's reroute
+  of every net gave a net of the doubled rule a jog. The routed database before the ECO had none.
+  The deck runs on 91 of the die's 451 windows, so pieces outside them are not known.
+- core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
+  80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
+  have missed it (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the
+  tree builder spreads arrivals below a tap.
+- Release 1.0 has not been made. A clean `make signoff` needs about four and a half hours on this
+  machine, with the detailed route and the ECO stage on 14 threads. The build of record 21 ran the
+  detailed route, the ECO, the views, the whole sign-off and every own check, but its stages up to
+  the global route had been built at an earlier commit in the same clone.
 
-Closed in this layout: static IR drop (1.72% VDD against 3%, from 7.17%), port buffers on
-every signal port, clock slew at TT (47.9 ps worst, from 97.5 ps), shift hold at SS and TT,
-the flow's own timing equal to sign-off's (runs/12_flow_timing.rst), LVS, routing (0 router
-markers), equivalence, gate-level simulation, bench, coverage and mutants. The project's own
-checks on 6_eco: scan shift through all 23 chains, the per-lane table (every lane within budget at
-SS and FF), pin orders and clock slew at TT pass; the four-state run and the floorplan and scan
-targets in CI pass. Every own check fails on its bad input (`make check-selftest`).
-
-The run before the ECO, on 6_final, read setup +33.1 ps and hold -2.3 ps at FF in both modes, and
-one clock pin at 75.9 ps of slew at TT; its electrical, ir and record checks failed only on stale
-pending rows (runs/19_rebuilt_signoff.rst).
+Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
++0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
+against 3%), port buffers on every signal port, clock slew at TT (37.8 ps), port skew, the flow's own
+timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), equivalence, gate-level
+simulation, bench, coverage and mutants. The project's own checks on this 6_eco: the hand-off views
+(`make check-views`, model against flat within 1.7 ps at every port), scan shift through all 23
+chains, the per-lane table (every lane within budget at SS and FF), pin orders, the four-state run
+and the clock check at FF and TT pass; the floorplan and scan targets pass in CI. Every own check
+fails on its bad input (`make check-selftest`).
 
 Weaknesses (doc/specification.rst, Known weaknesses): mutants 7 and 18 survive with a derived
-reason, and the write buffer's second entry is unreachable logic of 278 flops per port.
+reason, the write buffer's second entry is unreachable logic of 278 flops per port, and shift hold
+at FF has no margin left on one capture input.
 
 The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
@@ -68,30 +50,33 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the whole sign-off run on 6_eco (build/signoff/eco, recorded in runs/signoff.csv)
-unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates; the SRAMs have a
-typical view only, so figures through them are estimates.
+Figures from the whole sign-off run on the 6_eco of record 21 (build/signoff/eco, recorded in
+runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
+the SRAMs have a typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= 0 | +26.6 / +27.3 ps | signoff slack |
-| hold slack, func, SS / FF | >= 0 | +22.6 / +5.8 ps | signoff slack |
-| hold slack, shift, SS / TT / FF | >= 0 | +16.6 / +7.0 / -0.8 ps | signoff slack |
-| clock slew at TT | <= 60 ps | 47.9 ps | signoff clocks |
-| port skew | 5% of the period or 30 ps | 52.5 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 374.2 / 81.8 ps (missed) | checks/clocks.tcl, 6_eco.spef |
-| core_clk insertion / skew, TT | | 292.5 / 67.4 ps | checks/clocks.tcl, 6_eco.spef |
-| rx_fclk insertion per lane, SS | <= 350 ps | 217.4 to 225.1 ps | doc/lane_table.rst |
-| rx_fclk skew over 133 capture flops | <= 80 ps | 8.0 to 9.3 ps | doc/lane_table.rst |
+| setup slack, func / shift, SS | >= 0 | +27.3 / +41.4 ps | signoff slack |
+| hold slack, func, SS / FF | >= 0 | +23.2 / +5.6 ps | signoff slack |
+| hold slack, shift, SS / TT / FF | >= 0 | +15.8 / +6.3 / +0.04 ps | signoff slack |
+| slew at SS | <= 320 ps | met | signoff electrical |
+| clock slew at TT | <= 60 ps | 37.8 ps | signoff clocks |
+| port skew | 5% of the period | core_clk 29.8 of 47.1 ps, rx_fclk2 51.9 of 64 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 381.3 / 84.3 ps (missed) | checks/clocks.tcl, 6_eco.spef |
+| core_clk insertion / skew, TT | | 300.3 / 70.9 ps | checks/clocks.tcl, 6_eco.spef |
+| rx_fclk insertion per lane, SS | <= 350 ps | 216.5 to 224.7 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 7.5 to 9.9 ps | doc/lane_table.rst |
 | static IR drop per rail, SS | <= 3% | 1.72% (worst rail) | signoff ir |
 | power at SS, workload | for IR | 124.0 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 markers, 462,527 um of signal wire | signoff routing, drc |
+| routing | M1 to M7, 0 markers | 0 router markers, 462,953 um of signal wire | signoff routing |
+| DRC | 0 markers | 2 (M6.W.3, open) | signoff drc |
+| hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed | build/signoff/eco |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed | build/signoff/eco |
 
 ## Using the repository
 
