@@ -160,14 +160,38 @@ take it below zero. The delay cells of the shift pass went to capture inputs und
 route, and this input was above that then.
 
 The two markers are the ends of one short M6 piece of ``core_clk_quarter_1``, a net of the doubled
-rule (``NEW M6 ( 144540 70416 32 ) ( 144684 * 32 )`` in 6_eco.def, 0.144 um long between two vias,
-extended by 0.032 um at each end). The rule's M6 width on that net is 0.064 um, twice the minimum,
-and the deck reads the piece at its via ends as a vertical width of 0.064 um. 6_final had no marker
-there, because the ECO's reroute of every net gave this net the jog. Fixes that remain open: a
-width for the doubled rule on M6 that is an odd multiple of 0.032 um (it takes a new clock tree and
-route), or an ECO step that reroutes the doubled-rule nets whose M6 pieces are shorter than their
-own width. Until then the rule stays in signoff/pending, and the deck reads only the drawn windows,
-so other such pieces may exist outside them.
+rule (``NEW M6 ( 144540 70416 32 ) ( 144684 * 32 )`` in 6_eco.def, an M5 to M6 to M5 hop between
+two vias, 0.208 um long with its extensions and 0.064 um wide). The deck codes M6.W.3 as
+``m6.width(641.nm, projection).edges.with_angle(90)`` kept where the edge is 64, 128, ... 640 nm
+long: any M6 shape whose vertical edges are an even multiple of the minimum width long and less than
+641 nm apart is flagged. A horizontal M6 wire of the doubled rule (0.064 um) is therefore legal
+only when it is at least 641 nm long. The doubled rule puts 5 M6 pieces in the design, and two of
+them are short: the piece above and one of ``core_clk_branch_1`` at (350.38, 54.19) to
+(350.58, 54.26) um, which is also in 6_final. The deck draws 91 of the die's 451 windows, and that
+window was drawn in neither run, so "6_final had none" in record 19 was a matter of the windows.
+
+The fix is a step at the end of the ECO stage (``flow/eco_pieces.tcl``, sourced before the results
+are written, commit bc6f33b). It finds every M6 shape of a doubled-rule net that is an even multiple
+of 64 nm wide and shorter than 641 nm, and adds a patch of the same width, 704 nm long and centred
+on it, to the net's own wire (a ``RECT`` in the DEF). Nothing else on M6 lies within 130 nm of
+either patch (a scan of every wire, via and special wire); the nearest is ``net2210`` 80 nm below
+the first, as beside the piece before. Extraction drops such patches, so the SPEF does not change.
+
+The step has not yet run inside ``make eco``. To judge it without a second ECO run of 1.5 hours,
+its code was applied by hand to this 6_eco in the release build (read 6_eco.odb, source the step,
+write the database, DEF, netlist and SPEF as the stage does, stream the GDS):
+
+::
+
+    ECO M6 piece of core_clk_quarter_1 from (144508 70384) to (144716 70448) patched
+    ECO M6 piece of core_clk_branch_1 from (350380 54192) to (350576 54256) patched
+    ECO 2 short M6 pieces patched
+
+The netlist and the SPEF came out byte for byte equal to the unpatched ones. The GDS holds one
+M6 shape of 704 x 64 nm at each site. The kit's deck was then run in a scratch session on
+6 x 4 um clips of the GDS around both sites, before and after. The only difference is M6.W.3,
+2 markers at each site before and none after. Every other rule reads the same count in both
+clips, and those markers come from cutting the clip.
 
 The project's own checks on the same 6_eco:
 
