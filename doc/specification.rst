@@ -1067,8 +1067,11 @@ The layout of runs/21_eco_run_and_signoff.rst adds three:
 
 - Shift hold at FF is met by +0.04 ps on lane 0's capture flop of ``rx_data0[12]``. Any later change
   on that net can take it below zero, so a further ECO must read it again.
-- The ECO stage destroys and reroutes every wire, clock nets included. Its reroute left one M6 piece
-  of a doubled-rule clock net twice the minimum width across (M6.W.3), and moved core_clk insertion
-  at SS from 374.9 to 381.3 ps.
-- Sign-off's DRC deck runs on 91 of the die's 451 windows, so M6.W.3 pieces outside them are not
-  known.
+- The ECO stage destroys and reroutes every wire, clock nets included. Its reroute moved core_clk
+  insertion at SS from 374.9 to 381.3 ps, and it can leave short M6 hops on nets of the doubled
+  rule, which M6.W.3 forbids below 641 nm. A step at the end of the stage patches every such hop
+  that the database holds. The step has been applied by hand to the ECO database and has not yet
+  run inside the stage.
+- Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
+  are not known. Two short M6 hops were found from the database, and one of them lay outside the
+  drawn windows.

@@ -4,7 +4,8 @@ ECO stage run with its margins, and sign-off on it
 Record 20 left the ECO stage with two fixes that had not run through its route: the delay cells
 barred from ``repair_design``, and the shift figures after the ECO read with the SDC after the
 ECO's SPEF. This record covers the run of the stage with both, on a main route that now takes 14
-threads, and the whole sign-off run on its database.
+threads, the whole sign-off run on its database (SIGNOFF OPEN, M6.W.3 open), the cause and fix of
+M6.W.3, and the whole run after the fix (SIGNOFF PASS).
 
 Main route on 14 threads
 ------------------------
@@ -218,3 +219,31 @@ about 162 ps. The integration notes' clock table is now taken from this 6_eco.
 A clean ``make signoff`` with these settings needs about four and a half hours here: 48 minutes to
 the global route, 1 h 15 min for the detailed route and the final stage, 1 h 29 min for the ECO
 stage, 36 minutes for the sign-off run beside the views, and about 20 minutes of own checks.
+
+Sign-off with the M6 step
+-------------------------
+
+With the M6.W.3 row out of signoff/pending (commit bffa8d6), the whole run with ``--record`` was
+repeated on the patched 6_eco in the same build (``--out build/signoff/patched``, -j 8, 20:51 to
+21:23):
+
+::
+
+    PASS  slack        36 of 36 items passed, 504 s
+    PASS  clocks       40 of 40 items passed, 1561 s
+    PASS  routing      6 of 6 items passed, 1690 s
+    PASS  drc          3 of 3 items passed, 1726 s
+    PASS  mutants      2 of 2 items passed, 1772 s
+    SIGNOFF PASS rate_transcoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+Every figure of runs/signoff.csv is the same as in the run before, and the deck's markers in the
+rules that stock blocks also break are unchanged (116,800). The views were built again from the
+patched database, and ``make check-views`` passed again (VIEWS PASS, within 1.7 ps). The pin
+tables came out unchanged.
+
+What this run does not show: the M6 step ran by hand on the database, not inside ``make eco``, and
+the build's stages up to the global route date from an earlier commit in the same clone. The
+project's own clock check still fails on core_clk at SS (381.3 and 84.3 ps against 350 and 80 ps),
+which signoff/pending carries. A clean ``make signoff`` is the next run, and it is release 1.0's
+run.

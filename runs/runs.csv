@@ -35,3 +35,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 34_eco_every_wire,eco_failed,-74.8,,1.1,0,0,,20_eco_margins.rst
 35_route_14_threads,route,26.1,0.0,-2.3,0,0,21713,21_eco_run_and_signoff.rst
 36_eco_signoff,signoff,27.3,0.0,0.04,0,2,,21_eco_run_and_signoff.rst
+37_eco_m6_patch_signoff,signoff,27.3,0.0,0.04,0,0,,21_eco_run_and_signoff.rst

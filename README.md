@@ -12,19 +12,21 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Not signed off.** The last whole `signoff run` with `--record` was on the ECO database 6_eco of
-runs/21_eco_run_and_signoff.rst (layout by the flow of commit a79631e, open items of commit
-a9fcc81, `--out build/signoff/eco`) and ended in **SIGNOFF OPEN with 27 checks passed**; open:
-drc. What remains:
+**SIGNOFF PASS on the ECO database of runs/21_eco_run_and_signoff.rst, with 28 checks passed, but
+release 1.0 is not made and the project's own core_clk check still misses.** The whole
+`signoff run` with `--record` ran on 6_eco (layout by the flow of commit a79631e, the M6 step of
+commit bc6f33b applied by hand, open items of commit bffa8d6, `--out build/signoff/patched`).
+What remains:
 
-- DRC: 2 markers of rule M6.W.3 (an M6 vertical width that is an even multiple of the minimum) at
-  the two ends of one short M6 piece of the clock net `core_clk_quarter_1`, where the ECO's reroute
-  of every net gave a net of the doubled rule a jog. The routed database before the ECO had none.
-  The deck runs on 91 of the die's 451 windows, so pieces outside them are not known.
+- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) has not run inside `make eco`. It
+  was applied by hand to the ECO database, with the stage's own code, and cleared M6.W.3 (two
+  doubled-rule M6 hops shorter than the 641 nm that the rule needs). The netlist and SPEF did not
+  change. The run before it, on the same database unpatched, ended in SIGNOFF OPEN with only
+  M6.W.3 open.
 - core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
   80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
   have missed it (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the
-  tree builder spreads arrivals below a tap.
+  tree builder spreads arrivals below a tap. Carried in signoff/pending as a project row.
 - Release 1.0 has not been made. A clean `make signoff` needs about four and a half hours on this
   machine, with the detailed route and the ECO stage on 14 threads. The build of record 21 ran the
   detailed route, the ECO, the views, the whole sign-off and every own check, but its stages up to
@@ -33,7 +35,7 @@ drc. What remains:
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
 +0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
 against 3%), port buffers on every signal port, clock slew at TT (37.8 ps), port skew, the flow's own
-timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), equivalence, gate-level
+timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), DRC (M6.W.3 cleared by the M6 step), equivalence, gate-level
 simulation, bench, coverage and mutants. The project's own checks on this 6_eco: the hand-off views
 (`make check-views`, model against flat within 1.7 ps at every port), scan shift through all 23
 chains, the per-lane table (every lane within budget at SS and FF), pin orders, the four-state run
@@ -50,8 +52,8 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the whole sign-off run on the 6_eco of record 21 (build/signoff/eco, recorded in
-runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
+Figures from the whole sign-off run on the patched 6_eco of record 21 (build/signoff/patched,
+recorded in runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
 the SRAMs have a typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
@@ -72,11 +74,11 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
 | routing | M1 to M7, 0 markers | 0 router markers, 462,953 um of signal wire | signoff routing |
-| DRC | 0 markers | 2 (M6.W.3, open) | signoff drc |
+| DRC | 0 markers | 0 in the drawn windows (91 of 451) | signoff drc |
 | hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed | build/signoff/eco |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/patched |
 
 ## Using the repository
 
