@@ -242,8 +242,14 @@ rules that stock blocks also break are unchanged (116,800). The views were built
 patched database, and ``make check-views`` passed again (VIEWS PASS, within 1.7 ps). The pin
 tables came out unchanged.
 
-What this run does not show: the M6 step ran by hand on the database, not inside ``make eco``, and
-the build's stages up to the global route date from an earlier commit in the same clone. The
+The stage's completion step (``ECO_STEP=complete``, the command of ``flow/route.mk`` through
+make, with the build folder pointed at a scratch copy of this run's 6_eco_routed.odb, input SPEF
+and libraries, 4 threads) was then rerun with the step inside it. It found no open net, patched the
+same two pieces, and wrote a 6_eco.odb, 6_eco.def and 6_eco.v byte for byte equal to the
+hand-patched ones, and the same SPEF.
+
+What this run does not show: the ECO stage has not run end to end with the step, and the build's
+stages up to the global route date from an earlier commit in the same clone. The
 project's own clock check still fails on core_clk at SS (381.3 and 84.3 ps against 350 and 80 ps),
 which signoff/pending carries. A clean ``make signoff`` is the next run, and it is release 1.0's
 run.

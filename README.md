@@ -18,11 +18,12 @@ release 1.0 is not made and the project's own core_clk check still misses.** The
 commit bc6f33b applied by hand, open items of commit bffa8d6, `--out build/signoff/patched`).
 What remains:
 
-- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) has not run inside `make eco`. It
-  was applied by hand to the ECO database, with the stage's own code, and cleared M6.W.3 (two
-  doubled-rule M6 hops shorter than the 641 nm that the rule needs). The netlist and SPEF did not
-  change. The run before it, on the same database unpatched, ended in SIGNOFF OPEN with only
-  M6.W.3 open.
+- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) has not run in a whole
+  `make eco`. It was applied by hand to the ECO database with the stage's own code, and cleared
+  M6.W.3 (two doubled-rule M6 hops shorter than the 641 nm that the rule needs). The stage's last
+  step, rerun through make's command on the same routed database, then wrote a database, DEF and
+  netlist byte for byte equal to the hand-patched ones. The run before the step, on the unpatched
+  database, ended in SIGNOFF OPEN with only M6.W.3 open.
 - core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
   80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
   have missed it (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the
