@@ -248,8 +248,15 @@ and libraries, 4 threads) was then rerun with the step inside it. It found no op
 same two pieces, and wrote a 6_eco.odb, 6_eco.def and 6_eco.v byte for byte equal to the
 hand-patched ones, and the same SPEF.
 
-What this run does not show: the ECO stage has not run end to end with the step, and the build's
-stages up to the global route date from an earlier commit in the same clone. The
+``make eco`` then ran the whole stage again at commit 3aa7567 with the step inside it, on the same
+6_final with 14 threads (21:29 to 22:40). It gave the same figures as above (0 markers, func setup
+at SS +27.3 ps, shift hold at FF +0.7 ps in its own report), patched the same two pieces, and wrote
+a 6_eco.odb, 6_eco.def and 6_eco.v byte for byte equal to the hand-patched ones and the same SPEF.
+Its GDS differs only in the date records of the stream (KLayout's layout comparison finds the two
+equal). The database that the passing run judged is therefore the stage's own result.
+
+What this run does not show: the build's stages up to the global route date from an earlier commit
+in the same clone, so this is not a clean ``make signoff``. The
 project's own clock check still fails on core_clk at SS (381.3 and 84.3 ps against 350 and 80 ps),
 which signoff/pending carries. A clean ``make signoff`` is the next run, and it is release 1.0's
 run.

@@ -14,16 +14,15 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 **SIGNOFF PASS on the ECO database of runs/21_eco_run_and_signoff.rst, with 28 checks passed, but
 release 1.0 is not made and the project's own core_clk check still misses.** The whole
-`signoff run` with `--record` ran on 6_eco (layout by the flow of commit a79631e, the M6 step of
-commit bc6f33b applied by hand, open items of commit bffa8d6, `--out build/signoff/patched`).
+`signoff run` with `--record` ran on 6_eco (layout by the flow of commit a79631e with the M6 step
+of commit bc6f33b, open items of commit bffa8d6, `--out build/signoff/patched`).
 What remains:
 
-- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) has not run in a whole
-  `make eco`. It was applied by hand to the ECO database with the stage's own code, and cleared
-  M6.W.3 (two doubled-rule M6 hops shorter than the 641 nm that the rule needs). The stage's last
-  step, rerun through make's command on the same routed database, then wrote a database, DEF and
-  netlist byte for byte equal to the hand-patched ones. The run before the step, on the unpatched
-  database, ended in SIGNOFF OPEN with only M6.W.3 open.
+- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
+  M6 hops shorter than the 641 nm that the rule needs). It was first applied by hand to the ECO
+  database, and that database was signed off. A whole `make eco` with the step (commit 3aa7567)
+  then wrote a database, DEF and netlist byte for byte equal to it. The run before the step, on
+  the unpatched database, ended in SIGNOFF OPEN with only M6.W.3 open.
 - core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
   80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
   have missed it (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the
