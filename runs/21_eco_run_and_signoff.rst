@@ -178,8 +178,9 @@ on it, to the net's own wire (a ``RECT`` in the DEF). Nothing else on M6 lies wi
 either patch (a scan of every wire, via and special wire); the nearest is ``net2210`` 80 nm below
 the first, as beside the piece before. Extraction drops such patches, so the SPEF does not change.
 
-To judge the step before a second ECO run of 1.5 hours, its code was first applied by hand to this 6_eco in the release build (read 6_eco.odb, source the step,
-write the database, DEF, netlist and SPEF as the stage does, stream the GDS):
+To judge the step before a second ECO run of 1.5 hours, its code was first applied by hand to this
+6_eco in the release build (read 6_eco.odb, source the step, write the database, DEF, netlist and
+SPEF as the stage does, stream the GDS):
 
 ::
 
