@@ -41,9 +41,12 @@ picture: doc/placed_layout.png doc/routed_layout.png
 # STAGE KEYS
 # A key file is rewritten only when the hash of its stage's inputs changes, so
 # a stage restarts on a change of content and never on a touched file alone.
+# A missing input stops the key, since a hash without it would differ from
+# the next run's and restart the stage there.
 define stage_key
 $(BUILD)/$(1).key: FORCE
 	@mkdir -p $(BUILD)
+	@cat $(2) > /dev/null
 	@{ cat $(2); echo '$(3)'; } | sha1sum > $$@.new
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 endef

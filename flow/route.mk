@@ -70,6 +70,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 # upstream does not rerun the whole flow under an ECO.
 ECO_INPUT ?= $(BUILD)/6_final.odb
 $(eval $(call stage_key,eco,flow/eco.tcl flow/eco_pieces.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ECO_THREADS) $(LIB_FILES)))
+# The key reads the input's content, so a missing input is built first.
+$(BUILD)/eco.key: | $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT))
 ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl >> $(BUILD)/eco.log 2>&1
 $(BUILD)/6_eco.spef: $(BUILD)/eco.key $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT)) | $(SEQ_LIBS)
 	rm -f $(BUILD)/eco.log $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco_failed.* $(BUILD)/6_eco_routed.odb
