@@ -36,3 +36,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 35_route_14_threads,route,26.1,0.0,-2.3,0,0,21713,21_eco_run_and_signoff.rst
 36_eco_signoff,signoff,27.3,0.0,0.04,0,2,,21_eco_run_and_signoff.rst
 37_eco_m6_patch_signoff,signoff,27.3,0.0,0.04,0,0,,21_eco_run_and_signoff.rst
+38_clean_make_signoff_stopped,final,33.1,,-2.3,0,0,21713,22_clean_signoff_run.rst
+39_clock_layers_grt_probe,route,,,,0,,,23_clock_tree_fourth_attempt.rst
+40_clock_layers_eco_only_grt,eco_failed,6.8,,-13.0,0,,,23_clock_tree_fourth_attempt.rst
+41_clock_layers_grt,route,5.3,0.0,10.0,0,,21725,23_clock_tree_fourth_attempt.rst

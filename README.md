@@ -18,19 +18,22 @@ release 1.0 is not made and the project's own core_clk check still misses.** The
 of commit bc6f33b, open items of commit bffa8d6, `--out build/signoff/patched`).
 What remains:
 
-- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
-  M6 hops shorter than the 641 nm that the rule needs). It was first applied by hand to the ECO
-  database, and that database was signed off. A whole `make eco` with the step (commit 3aa7567)
-  then wrote a database, DEF and netlist byte for byte equal to it. The run before the step, on
-  the unpatched database, ended in SIGNOFF OPEN with only M6.W.3 open.
+- Release 1.0 has not been made. The first clean `make signoff` (runs/22_clean_signoff_run.rst,
+  commit 33a5a1b, empty build folder) rebuilt this layout in 2 h 50 min: every database up to
+  6_final byte for byte, and the ECO stage's SPEF equal. Its second sub-make then restarted the
+  ECO stage beside the sign-off run, because the ECO key had been hashed before 6_final existed,
+  and the run was stopped. Commit 0547af2 fixes the key. The release run is the next clean
+  `make signoff`, about four hours here.
 - core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
   80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
-  have missed it (runs/13_clock_tree.rst): the router kept the top clock nets on M4 and M5, and the
-  tree builder spreads arrivals below a tap. Carried in signoff/pending as a project row.
-- Release 1.0 has not been made. A clean `make signoff` needs about four and a half hours on this
-  machine, with the detailed route and the ECO stage on 14 threads. The build of record 21 ran the
-  detailed route, the ECO, the views, the whole sign-off and every own check, but its stages up to
-  the global route had been built at an earlier commit in the same clone.
+  missed it (runs/13_clock_tree.rst). A fourth attempt (runs/23_clock_tree_fourth_attempt.rst, on
+  the branch `exp-clock-layers`, not in this flow) moved eight registers off inner tree nets and
+  held clock nets to M6 and M7: routed, before its ECO, skew is 60.8 ps but insertion 376.8 ps.
+  Insertion is set by the tree stage's padding chains and port 1's gate feeds, not by the top
+  wires. Carried in signoff/pending as project rows.
+- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
+  M6 hops shorter than the 641 nm that the rule needs). A whole `make eco` with the step (commit
+  3aa7567) wrote a database, DEF and netlist byte for byte equal to the signed-off ones.
 
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
 +0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
