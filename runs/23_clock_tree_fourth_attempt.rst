@@ -103,7 +103,7 @@ databases the clean run of record 22 reproduced byte for byte) ran through globa
    :header-rows: 1
 
    * - figure at global route
-     - release flow
+     - flow of record 21
      - fourth attempt
    * - core_clk latest / skew, SS (probe above)
      - 438.2 / 103.3 ps
@@ -128,15 +128,15 @@ Routed
 ------
 
 ``make final`` then routed it (14 threads, 02:04 to 03:08, 0 markers after the 6th iteration; the
-release flow's route went 17,752 / 2,188 / 1,292 / 52 / 1 / 1 / 0 markers, this one 18,366 /
+route of record 21 went 17,752 / 2,188 / 1,292 / 52 / 1 / 1 / 0 markers, this one 18,366 /
 2,070 / 1,433 / ... / 5 / 5 / 0). The probe on its 6_final and SPEF:
 
 .. list-table::
    :header-rows: 1
 
    * - figure, routed, SS
-     - release flow, 6_final
-     - release flow, 6_eco
+     - record 21, 6_final
+     - record 21, 6_eco
      - fourth attempt, 6_final
    * - core_clk insertion
      - 374.9 ps
@@ -204,16 +204,59 @@ the south taps and the macros, and the gated trees of port 1 come next:
      - none or 1
 
 The tree stage levels every tree to one target, its latest tree at placement (349.7 ps here and in
-the release flow), by chains of delay buffers ahead of the early ones: 4 for the north taps, 8 for
+record 21), by chains of delay buffers ahead of the early ones: 4 for the north taps, 8 for
 the south taps and 9 for the macros. After routing the trees behind the long chains arrive 16 to 21 ps
 after that target, and port 1's gated trees, behind a quarter of 577 north registers and
 15 gates on three feeds, arrive about 15 ps after the same trees of the other ports. Insertion is
-therefore set by the padding and by port 1's gate feeds, not by the top wires.
+therefore set by the padding and by port 1's gated trees, not by the top wires.
 
-What follows from it, for a fifth tree: speed up port 1's gate feeds (smaller groups or larger
-feed buffers), so that the target falls, and rebalance the padded trees on the routed parasitics
-in the ECO stage instead of the placement estimate. Skew then has room, but insertion below 350 ps
-after the ECO's reroute (+6 ps in record 21) needs port 1's gates near 340 ps.
+The late clock paths (``report_checks -from`` the register, ``-format full_clock_expanded``, on
+the same 6_final and SPEF at SS) show where the time goes, stage by stage (each figure is the wire
+into the cell and the cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - port 1 ``tail_payload[0]``
+     - port 0 ``tail_payload[0]``
+     - port 1 ``tx_data[249]`` (south tap)
+   * - port and root buffer
+     - 32.3 ps
+     - 32.3 ps
+     - 32.3 ps
+   * - branch buffer (4 loads)
+     - 51.1 ps
+     - 51.1 ps
+     - 51.1 ps
+   * - quarter buffer
+     - 56.8 ps (8 loads)
+     - 50.6 ps (6 loads)
+     - none
+   * - gate feed, padding, ICG
+     - 38.1, 35.1, 24.6 ps
+     - 32.8, 35.0, 24.5 ps
+     - 8 padding buffers 182.0 ps, tap buffer 20.5 ps
+   * - three levels of the tree builder
+     - 23.2, 30.7, 73.7 ps
+     - 22.1, 28.1, 58.2 ps
+     - 21.0 ps and two more
+   * - clock pin
+     - 367.5 ps
+     - 335.9 ps
+     - 376.8 ps
+
+Root to quarter takes 134 to 140 ps, against the plan's 120 ps to the tap. The branch and quarter
+stages drive long doubled-rule nets with BUFx16f, and each costs about twice a buffer's own
+delay. Below port 1's tail gate, the stage into the leaf buffers takes 73.7 ps, where the second
+level drives 11 leaf buffers over 31.5 fF.
+
+What follows from it, for a fifth tree: rebalance the padded trees on the routed parasitics in the
+ECO stage instead of the placement estimate (one BUFx2 of the south chains is about 19 ps), and
+make the slowest gated trees faster, since they set the target: shorter or stronger second levels
+below port 1's gates, and quarter buffers with fewer loads. Insertion below 350 ps after the ECO's
+reroute (+6 ps in record 21) needs the slowest gated tree near 340 ps, about 28 ps less than port
+1's now.
 
 ECO and sign-off
 ----------------
@@ -221,5 +264,5 @@ ECO and sign-off
 ``make signoff`` then started on the branch's build at 03:12: the ECO stage, the whole sign-off
 run, the views and the own checks. At the time of this record its ECO stage was routing. Its func
 pass moved no register (the tree stage had), and its shift pass gave 49 capture inputs a delay
-cell, against 4 in the release flow: the receive trees moved to M6 and M7 as well, and the capture
+cell, against 4 in record 21: the receive trees moved to M6 and M7 as well, and the capture
 inputs' port budgets follow them.

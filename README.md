@@ -29,7 +29,7 @@ What remains:
   missed it (runs/13_clock_tree.rst). A fourth attempt (runs/23_clock_tree_fourth_attempt.rst, on
   the branch `exp-clock-layers`, not in this flow) moved eight registers off inner tree nets and
   held clock nets to M6 and M7: routed, before its ECO, skew is 60.8 ps but insertion 376.8 ps.
-  Insertion is set by the tree stage's padding chains and port 1's gate feeds, not by the top
+  Insertion is set by the tree stage's padding chains and port 1's gated trees, not by the top
   wires. Carried in signoff/pending as project rows.
 - The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
   M6 hops shorter than the 641 nm that the rule needs). A whole `make eco` with the step (commit
