@@ -228,6 +228,12 @@ The budgets hold at chip level when the chip's tree brings the clock edge to the
 registers at the block's mean arrival. Any difference between the two goes against the hold
 budgets, whose minimum is 0, or against setup.
 
+Inside the block the least hold margin at FF is small: +5.6 ps in func and +0.04 ps in shift
+(lane 0's capture flop of ``rx_data0[12]``), from sign-off on the ECO database of
+runs/21_eco_run_and_signoff.rst. Chip-level timing that reads the block flat, with the chip's own
+clock arrival at the ports and its own wiring beside the edge, can read hold inside the block a few
+ps worse than the block alone, so those two endpoints are the first to read again there.
+
 Resets
 ------
 

@@ -1063,7 +1063,7 @@ We also note two weaknesses of the design and its verification:
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 
-The layout of runs/21_eco_run_and_signoff.rst adds three:
+The layout of runs/21_eco_run_and_signoff.rst adds four:
 
 - Shift hold at FF is met by +0.04 ps on lane 0's capture flop of ``rx_data0[12]``. Any later change
   on that net can take it below zero, so a further ECO must read it again.
@@ -1074,3 +1074,5 @@ The layout of runs/21_eco_run_and_signoff.rst adds three:
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. Two short M6 hops were found from the database, and one of them lay outside the
   drawn windows.
+- Hold at FF has +5.6 ps of margin in func and +0.04 ps in shift. Timing of the block inside the
+  chip, read flat, can come out a few ps worse than the block alone, and nothing here reads it so.
