@@ -261,8 +261,28 @@ reroute (+6 ps in record 21) needs the slowest gated tree near 340 ps, about 28 
 ECO and sign-off
 ----------------
 
-``make signoff`` then started on the branch's build at 03:12: the ECO stage, the whole sign-off
-run, the views and the own checks. At the time of this record its ECO stage was routing. Its func
-pass moved no register (the tree stage had), and its shift pass gave 49 capture inputs a delay
-cell, against 4 in record 21: the receive trees moved to M6 and M7 as well, and the capture
-inputs' port budgets follow them.
+``make signoff`` then ran on the branch's build from 03:12: the ECO stage (14 threads, to 04:34),
+then the whole sign-off run beside the views. The ECO's func pass moved no register (the tree stage
+had), and its shift pass gave 49 capture inputs a delay cell, against 4 in record 21: the receive
+trees moved to M6 and M7 as well, and the capture inputs' port budgets follow them. From
+``build/flow/eco.log``:
+
+::
+
+    ECO 126 cells changed, 244 nets touched, 55651 wires destroyed
+    ECO route markers 0
+    ECO 41 short M6 pieces patched
+    AFTER ECO shift slow setup 34.7 ps, hold 17.4 ps
+    AFTER ECO shift fast setup 397.8 ps, hold -2.4 ps
+    AFTER ECO func slow setup 20.3 ps, hold 17.4 ps
+    AFTER ECO func fast setup 201.0 ps, hold -2.4 ps
+
+The probe on its 6_eco reads core_clk at 374.9 ps with 60.3 ps of skew (earliest 314.6 ps). The
+hold miss at FF, -2.4 ps in both modes, is the write data of one SRAM,
+``g_lane[1].u_port.u_staging.g_bank[1].u_payload.u_macro/wd_in[60]``: the func pass repaired it to
+its 10 ps margin on the routed 6_final, and the reroute took 12 ps from it. With clock nets on M6
+and M7, the M6 step now patches 41 short doubled-rule hops instead of 2.
+
+So the fourth attempt meets skew after the ECO as well, and misses insertion by 24.9 ps. As it
+stands it would also take a hold miss at FF into sign-off, so it stays on its branch. The whole
+sign-off run on its 6_eco had not finished when this record was written.

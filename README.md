@@ -28,7 +28,8 @@ What remains:
   80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
   missed it (runs/13_clock_tree.rst). A fourth attempt (runs/23_clock_tree_fourth_attempt.rst, on
   the branch `exp-clock-layers`, not in this flow) moved eight registers off inner tree nets and
-  held clock nets to M6 and M7: routed, before its ECO, skew is 60.8 ps but insertion 376.8 ps.
+  held clock nets to M6 and M7: after its ECO, skew is 60.3 ps but insertion 374.9 ps, and its
+  ECO left one SRAM write-data pin at -2.4 ps of hold at FF.
   Insertion is set by the tree stage's padding chains and port 1's gated trees, not by the top
   wires. Carried in signoff/pending as project rows.
 - The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
