@@ -1070,7 +1070,9 @@ The layout of runs/21_eco_run_and_signoff.rst adds four:
 - The ECO stage destroys and reroutes every wire, clock nets included. Its reroute moved core_clk
   insertion at SS from 374.9 to 381.3 ps, and it can leave short M6 hops on nets of the doubled
   rule, which M6.W.3 forbids below 641 nm. A step at the end of the stage patches every such hop
-  that the database holds. The stage has run end to end with the step once, in that record.
+  that the database holds, keeping 64 nm from other nets, and stops the stage where no patch fits
+  (runs/23_clock_tree_fourth_attempt.rst). The stage has run end to end with the step once, in
+  that record, before the clearance test was added.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. Two short M6 hops were found from the database, and one of them lay outside the
   drawn windows.

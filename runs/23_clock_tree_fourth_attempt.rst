@@ -285,4 +285,34 @@ and M7, the M6 step now patches 41 short doubled-rule hops instead of 2.
 
 So the fourth attempt meets skew after the ECO as well, and misses insertion by 24.9 ps. As it
 stands it would also take a hold miss at FF into sign-off, so it stays on its branch. The whole
-sign-off run on its 6_eco had not finished when this record was written.
+sign-off run on its 6_eco (``--out build/signoff/release`` of the branch's build, -j 8) had
+passed lock, size, structure, design, bench, placement, coverage, crossings, equiv, grid, power,
+parasitics, electrical, corners, macros, ir and gatesim when this record was written, and failed
+two:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 489 s
+            fail shorts: 2 shorts: core_clk_quarter_1 to net2808, core_clk_quarter_2 to net2945
+    FAIL  slack        34 of 36 items passed, 801 s
+            fail hold/func/FF: -0.002426 ns (at least 0), g_lane[1].u_port.u_staging.head_payload[60]$_DFF_P_/QN
+            to g_lane[1].u_port.u_staging.g_bank[1].u_payload.u_macro/wd_in[60]; 2 of 28240 endpoints miss
+
+The hold miss is the one the ECO's report showed. The shorts come from the M6 step: it ran every
+short hop out to 704 nm without looking at its neighbours, and with 41 hops some patches reached
+another net's M6 wire. In record 21 its two patches happened to be clear (checked by hand there,
+and LVS passed).
+
+The M6 step now keeps a patch 64 nm (the doubled rule's spacing) from every M6 shape of another
+net: wire segments, the M6 ends of vias, and special wires. It tries the centred patch first, then
+one reaching east from the hop, then one reaching west, and stops the stage, naming the hop, when
+none fits (flow/eco_pieces.tcl, commit after eaa358c). Run alone on the routed databases before
+the step:
+
+- record 21's ``6_eco_routed.odb``: the same two hops patched, both centred, so the geometry and
+  the release flow's ECO database are as before (11 s);
+- this branch's ``6_eco_routed.odb``: the first hops patched, then it stops at a hop of
+  ``core_clk_trunk`` at (300.700, 6.832) um, whose every patch would run 16 nm above ``_10549_``,
+  a net that the router had taken around the hop on M5 (13 s).
+
+So on this branch the ECO stage would now stop, where before it wrote a layout with two shorts.

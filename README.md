@@ -34,7 +34,10 @@ What remains:
   wires. Carried in signoff/pending as project rows.
 - The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
   M6 hops shorter than the 641 nm that the rule needs). A whole `make eco` with the step (commit
-  3aa7567) wrote a database, DEF and netlist byte for byte equal to the signed-off ones.
+  3aa7567) wrote a database, DEF and netlist byte for byte equal to the signed-off ones. The step
+  now keeps each patch 64 nm from other nets and stops the stage where none fits, after blind
+  patches shorted two nets on the fourth attempt's layout (runs/23); on this layout it places the
+  same two patches.
 
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
 +0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
