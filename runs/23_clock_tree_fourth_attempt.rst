@@ -306,12 +306,12 @@ and LVS passed).
 The M6 step now keeps a patch 64 nm (the doubled rule's spacing) from every M6 shape of another
 net: wire segments, the M6 ends of vias, and special wires. It tries the centred patch first, then
 one reaching east from the hop, then one reaching west, and stops the stage, naming the hop, when
-none fits (flow/eco_pieces.tcl, commit after eaa358c). Run alone on the routed databases before
+none fits (flow/eco_pieces.tcl, commit 381f670). Run alone on the routed databases before
 the step:
 
 - record 21's ``6_eco_routed.odb``: the same two hops patched, both centred, so the geometry and
   the release flow's ECO database are as before (11 s);
-- this branch's ``6_eco_routed.odb``: the first hops patched, then it stops at a hop of
+- this branch's ``6_eco_routed.odb``: two hops of ``core_clk`` patched, then it stops at a hop of
   ``core_clk_trunk`` at (300.700, 6.832) um, whose every patch would run 16 nm above ``_10549_``,
   a net that the router had taken around the hop on M5 (13 s).
 
