@@ -1075,6 +1075,7 @@ The layout of runs/21_eco_run_and_signoff.rst adds four:
   that record, before the clearance test was added.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. Two short M6 hops were found from the database, and one of them lay outside the
-  drawn windows.
+  drawn windows. For this rule class a scan of the whole DEF finds those two and no short
+  doubled-rule hop on M7 (runs/23_clock_tree_fourth_attempt.rst).
 - Hold at FF has +5.6 ps of margin in func and +0.04 ps in shift. Timing of the block inside the
   chip, read flat, can come out a few ps worse than the block alone, and nothing here reads it so.

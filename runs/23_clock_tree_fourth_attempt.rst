@@ -336,3 +336,8 @@ patches' (the trunk hop beside ``_10549_`` among them, where the new step stops)
 same kind of rule on M7 for short doubled-rule hops, which the M4 to M7 layers of the release flow
 never made; the M6 step does not cover M7. A fifth attempt that keeps clock nets on M6 and M7 needs
 the router to avoid short doubled-rule hops on both layers, not patches after it.
+
+Since the deck draws only 91 windows, the DEFs were also scanned whole for doubled-rule pieces on
+M6 and M7 shorter than 641 nm (``runs/probes/short_ndr_pieces.py``; it lists the wire segments, so
+a patched hop still appears). Record 21's signed-off 6_eco.def has two, both on M6, the two hops
+that the step patches, and none on M7. This branch's 6_eco.def has 47, 6 of them on M7.
