@@ -6,8 +6,9 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the ECO database 6_eco of runs/21_eco_run_and_signoff.rst
-(commit a79631e), timed in OpenROAD with its extracted parasitics and the functional constraints,
+Measured figures in these notes come from the ECO database 6_eco of release 1.0, built by the
+clean ``make signoff`` of runs/24_release_run.rst at commit 5c66a2b (the same layout as that of
+runs/21_eco_run_and_signoff.rst), timed in OpenROAD with its extracted parasitics and the functional constraints,
 one corner per session. SS is 0.63 V and 100 C. One extraction is read for both corners.
 
 Pins
@@ -151,7 +152,9 @@ matter for the shift budgets.
 The project's clock check counts insertion as the latest late arrival at any register or SRAM
 clock pin. For ``core_clk`` it reads 381.3 ps of insertion and 84.3 ps of skew at SS, above the
 specification's 350 ps and 80 ps, and 254.3 ps and 63.0 ps at FF. The capture banks read at most
-224.7 ps of insertion and 9.9 ps of skew at SS.
+224.7 ps of insertion and 9.9 ps of skew at SS. The per-lane table, doc/lane_table.rst, gives each lane's
+capture-flop slack, insertion and skew at SS and FF. It was written by checks/lane_table.tcl in the
+release run (runs/24_release_run.rst, commit 5c66a2b), as were the pin orders in doc/pins/.
 
 Port timing
 -----------
@@ -230,7 +233,7 @@ budgets, whose minimum is 0, or against setup.
 
 Inside the block the least hold margin at FF is small: +5.6 ps in func and +0.04 ps in shift
 (lane 0's capture flop of ``rx_data0[12]``), from sign-off on the ECO database of
-runs/21_eco_run_and_signoff.rst. Chip-level timing that reads the block flat, with the chip's own
+runs/24_release_run.rst. Chip-level timing that reads the block flat, with the chip's own
 clock arrival at the ports and its own wiring beside the edge, can read hold inside the block a few
 ps worse than the block alone, so those two endpoints are the first to read again there.
 

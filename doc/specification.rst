@@ -1063,7 +1063,8 @@ We also note two weaknesses of the design and its verification:
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 
-The layout of runs/21_eco_run_and_signoff.rst adds four:
+The layout of release 1.0 (runs/24_release_run.rst, equal to that of
+runs/21_eco_run_and_signoff.rst) adds four:
 
 - Shift hold at FF is met by +0.04 ps on lane 0's capture flop of ``rx_data0[12]``. Any later change
   on that net can take it below zero, so a further ECO must read it again.
@@ -1071,8 +1072,8 @@ The layout of runs/21_eco_run_and_signoff.rst adds four:
   insertion at SS from 374.9 to 381.3 ps, and it can leave short M6 hops on nets of the doubled
   rule, which M6.W.3 forbids below 641 nm. A step at the end of the stage patches every such hop
   that the database holds, keeping 64 nm from other nets, and stops the stage where no patch fits
-  (runs/23_clock_tree_fourth_attempt.rst). The stage has run end to end with the step once, in
-  that record, before the clearance test was added.
+  (runs/23_clock_tree_fourth_attempt.rst). With the clearance test, the stage has run end to end
+  once, in the release run, where it patched the same two hops as before.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. Two short M6 hops were found from the database, and one of them lay outside the
   drawn windows. For this rule class a scan of the whole DEF finds those two and no short

@@ -43,3 +43,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 42_clock_fourth_attempt_route,route,24.7,,1.3,0,0,,23_clock_tree_fourth_attempt.rst
 43_clock_fourth_attempt_eco,eco,20.3,,-2.4,0,0,,23_clock_tree_fourth_attempt.rst
 44_clock_fourth_attempt_signoff,signoff,20.3,,-2.4,0,6,,23_clock_tree_fourth_attempt.rst
+45_release_make_signoff,signoff,27.3,0.0,0.04,0,0,,24_release_run.rst

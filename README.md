@@ -12,46 +12,34 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**SIGNOFF PASS on the ECO database of runs/21_eco_run_and_signoff.rst, with 28 checks passed, but
-release 1.0 is not made and the project's own core_clk check still misses.** The whole
-`signoff run` with `--record` ran on 6_eco (layout by the flow of commit a79631e with the M6 step
-of commit bc6f33b, open items of commit bffa8d6, `--out build/signoff/patched`).
-What remains:
+**Release 1.0 (doc/release.rst) is not signed off: the project's own core_clk check misses at SS.**
+Its figures come from one clean `make signoff` at commit 5c66a2b (runs/24_release_run.rst): a fresh
+clone with an empty build folder, 1 h 44 min here. The sign-off run in it ended in
+`SIGNOFF PASS rate_transcoder: 28 passed`, and every own check passed except the clock check at SS,
+so `make signoff` exited with status 1.
 
-- Release 1.0 has not been made. The first clean `make signoff` (runs/22_clean_signoff_run.rst,
-  commit 33a5a1b, empty build folder) rebuilt this layout in 2 h 50 min: every database up to
-  6_final byte for byte, and the ECO stage's SPEF equal. Its second sub-make then restarted the
-  ECO stage beside the sign-off run, because the ECO key had been hashed before 6_final existed,
-  and the run was stopped. Commit 0547af2 fixes the key. The release run is the next clean
-  `make signoff`, about four hours here.
+Open, in signoff/pending:
+
 - core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
-  80 ps (374.9 and 84.8 ps before the ECO; TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Three trees
-  missed it (runs/13_clock_tree.rst). A fourth attempt (runs/23_clock_tree_fourth_attempt.rst, on
-  the branch `exp-clock-layers`, not in this flow) moved eight registers off inner tree nets and
-  held clock nets to M6 and M7: after its ECO, skew is 60.3 ps but insertion 374.9 ps, and its
-  ECO left one SRAM write-data pin at -2.4 ps of hold at FF.
-  Insertion is set by the tree stage's padding chains and port 1's gated trees, not by the top
-  wires. Carried in signoff/pending as project rows.
-- The M6 step at the end of the ECO stage (flow/eco_pieces.tcl) cleared M6.W.3 (two doubled-rule
-  M6 hops shorter than the 641 nm that the rule needs). A whole `make eco` with the step (commit
-  3aa7567) wrote a database, DEF and netlist byte for byte equal to the signed-off ones. The step
-  now keeps each patch 64 nm from other nets and stops the stage where none fits, after blind
-  patches shorted two nets on the fourth attempt's layout (runs/23); on this layout it places the
-  same two patches.
+  80 ps (TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Four trees have missed it
+  (runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst). Insertion is set by the tree
+  stage's padding chains to the south taps and macros and by port 1's gated trees, and the ECO's
+  reroute of every clock net adds about 6 ps.
 
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
 +0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
 against 3%), port buffers on every signal port, clock slew at TT (37.8 ps), port skew, the flow's own
-timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), DRC (M6.W.3 cleared by the M6 step), equivalence, gate-level
-simulation, bench, coverage and mutants. The project's own checks on this 6_eco: the hand-off views
-(`make check-views`, model against flat within 1.7 ps at every port), scan shift through all 23
-chains, the per-lane table (every lane within budget at SS and FF), pin orders, the four-state run
-and the clock check at FF and TT pass; the floorplan and scan targets pass in CI. Every own check
-fails on its bad input (`make check-selftest`).
+timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), DRC, equivalence,
+gate-level simulation, bench, coverage and mutants. The own checks in the release run: the hand-off
+views (`make check-views`, model against flat within 1.7 ps at every port), scan shift through all
+23 chains, the per-lane table (every lane within budget at SS and FF), pin orders, the four-state
+run and the clock check at FF and TT pass; the floorplan and scan targets pass in CI. Every own
+check fails on its bad input (`make check-selftest`).
 
-Weaknesses (doc/specification.rst, Known weaknesses): mutants 7 and 18 survive with a derived
-reason, the write buffer's second entry is unreachable logic of 278 flops per port, and shift hold
-at FF has no margin left on one capture input.
+Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF has little
+margin (+5.6 ps func, +0.04 ps shift), mutants 7 and 18 survive with a derived reason, the write
+buffer's second entry is unreachable logic of 278 flops per port, the SRAMs have a typical view
+only, and the north and south pin orders are not yet accepted by the neighbours.
 
 The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
@@ -59,8 +47,9 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the whole sign-off run on the patched 6_eco of record 21 (build/signoff/patched,
-recorded in runs/signoff.csv) unless the source says otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
+Figures from the release run, runs/24_release_run.rst: `make signoff` at commit 5c66a2b, its
+sign-off run in build/signoff/release and recorded in runs/signoff.csv, unless the source says
+otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
 the SRAMs have a typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
@@ -85,7 +74,7 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/patched |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/release |
 
 ## Using the repository
 
