@@ -103,7 +103,8 @@ Not signed off
    * - core_clk insertion at SS
      - 350 ps
      - 381.3 ps
-     - runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst
+     - runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst,
+       runs/25_clock_tree_fifth_attempt.rst
    * - core_clk skew at SS
      - 80 ps
      - 84.3 ps
@@ -112,7 +113,10 @@ Not signed off
 Both are measured by checks/clocks.tcl over the 7,010 register and macro clock pins, with the ECO
 database's SPEF. Four trees have missed them. The insertion is set by the tree stage's padding
 chains to the south taps and the macros and by port 1's gated trees, and the ECO's reroute of every
-clock net adds about 6 ps. Both items stay in signoff/pending. Sign-off's own clock checks (clock
+clock net adds about 6 ps. A fifth tree, with every core clock gate cloned by region, meets both
+on its ECO database (336.6 and 59.5 ps), but its sign-off run failed electrical and slack by small
+amounts (runs/25_clock_tree_fifth_attempt.rst), so it is not in this release. Both items stay in
+signoff/pending. Sign-off's own clock checks (clock
 slew, port skew) pass.
 
 Known weaknesses

@@ -44,3 +44,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 43_clock_fourth_attempt_eco,eco,20.3,,-2.4,0,0,,23_clock_tree_fourth_attempt.rst
 44_clock_fourth_attempt_signoff,signoff,20.3,,-2.4,0,6,,23_clock_tree_fourth_attempt.rst
 45_release_make_signoff,signoff,27.3,0.0,0.04,0,0,,24_release_run.rst
+46_clock_gate_clones_grt,route,6.6,0.0,10.0,0,,21674,25_clock_tree_fifth_attempt.rst
+47_clock_gate_clones_route,route,21.6,,-0.9,0,0,21674,25_clock_tree_fifth_attempt.rst
+48_clock_gate_clones_eco,eco,19.2,,0.1,0,0,,25_clock_tree_fifth_attempt.rst
+49_clock_gate_clones_signoff,signoff,,,-0.36,0,0,,25_clock_tree_fifth_attempt.rst

@@ -24,7 +24,12 @@ Open, in signoff/pending:
   80 ps (TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Four trees have missed it
   (runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst). Insertion is set by the tree
   stage's padding chains to the south taps and macros and by port 1's gated trees, and the ECO's
-  reroute of every clock net adds about 6 ps.
+  reroute of every clock net adds about 6 ps. A fifth attempt, which clones every core clock gate
+  per group of at most five leaf buffers (runs/25_clock_tree_fifth_attempt.rst), meets the target:
+  338.8 / 63.6 ps routed and 336.6 / 59.5 ps on its ECO database. Its whole sign-off run ended in
+  SIGNOFF FAIL (26 passed; electrical: two pins of one net at 339 ps of slew against 320; slack:
+  shift hold at FF -0.36 ps on one capture flop), so it is kept as
+  runs/patches/25_clock_gate_clones.patch and is not in the release flow.
 
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
 +0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
