@@ -1,5 +1,5 @@
 Core clock tree, fifth attempt: clock gates cloned by region
-===========================================================
+============================================================
 
 The own clock check read core_clk at SS with 381.3 ps of insertion and 84.3 ps of skew on the
 ECO database of release 1.0 (runs/24_release_run.rst), against 350 and 80 ps. Record 23 found
