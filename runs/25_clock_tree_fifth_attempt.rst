@@ -258,7 +258,12 @@ Sign-off
     SIGNOFF FAIL rate_transcoder (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Clocks (40 of 40), lvs, drc, routing, ir, power, equiv, rtl, gatesim and the rest passed. The
-own checks that ``make signoff`` runs after it had not finished when this record was written.
+project's own checks that ``make signoff`` runs after it all passed on this ECO database: the
+four-state run, scan shift through all chains, the hand-off views, the pin orders, the per-lane
+table, and the clock check at SS (336.6 / 59.5 ps), FF (214.7 / 47.7 ps) and TT (256.8 / 50.5 ps,
+clock slew at most 35.7 ps, no pin over 60 ps). ``make signoff`` exited with status 1 for the
+sign-off failures. The per-lane table and runs/signoff.csv that this run wrote stay on the
+attempt's build and are not committed, since the release flow's layout is that of release 1.0.
 
 Both misses are small and have named causes, but the run that would show them fixed (another
 ECO stage, about an hour here, and another sign-off run) did not fit in this session, so the
