@@ -332,6 +332,264 @@ foreach net [$block getNets] {
 }
 puts "CTS $moved leaf buffers moved to their registers"
 
+# REGISTERS ON INNER TREE NETS
+# The tree builder leaves a few registers on a net that also drives the next
+# level's buffers, one level above their neighbours, and those registers set
+# the skew (runs/23_clock_tree_fourth_attempt.rst: 8 pins, up to 84 ps early
+# on the routed tree). Each moves to the nearest leaf buffer below its net,
+# a tree buffer that drives registers only.
+proc clock_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc leaf_nets_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lassign [clock_loads $current] buffers registers
+    if {![llength $buffers]} {
+      lappend leaves $current
+      continue
+    }
+    foreach inst $buffers {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  return $leaves
+}
+
+set inner_moved 0
+foreach net [$block getNets] {
+  lassign [clock_loads $net] buffers registers
+  set tree_buffers [lsearch -all -inline -glob [lmap inst $buffers {$inst getName}] clkbuf*]
+  if {![llength $tree_buffers] || ![llength $registers]} {
+    continue
+  }
+  set leaves {}
+  foreach leaf [leaf_nets_below $net] {
+    if {$leaf ne $net} {
+      lappend leaves [list $leaf {*}[center [[$leaf getFirstOutput] getInst]]]
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach pin $registers {
+    lassign [center [$pin getInst]] x y
+    set best ""
+    set best_distance 1e9
+    foreach leaf $leaves {
+      lassign $leaf leaf_net lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $pin disconnect
+    $pin connect $best
+    puts [format "CTS register %s moved from %s to %s (%.1f um)" "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$net getName] [$best getName] $best_distance]
+    incr inner_moved
+  }
+}
+puts "CTS $inner_moved registers moved off inner tree nets"
+
+# CORE CLOCK GATES CLONED BY REGION
+# Below each core clock gate the tree builder puts a root buffer, a level of
+# two to eight buffers and then the leaf buffers, three levels where the plan
+# allows two, over wires that span the gate's registers across the quarter.
+# The staging gates' trees (278 registers, 154 ps from gate input to
+# register at placement) were the latest trees and set the target that every
+# other tree was padded to. Here the leaf buffers stay, the levels above them
+# go, and the gate is cloned, one gate for each group of at most five leaf
+# buffers, placed at the group's centre. The clones take the gate's enable
+# and test enable nets, so every register keeps its gating. Every core clock
+# gate is treated so, the counters' too.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Groups of nearby points, at most $size in each: seeded from a split along
+# x, then assigned to the nearest centre with room, over a few rounds.
+proc region_groups {points size} {
+  set count [expr {([llength $points] + $size - 1) / $size}]
+  set points [lsort -real -index 0 $points]
+  set groups {}
+  for {set g 0} {$g < $count} {incr g} {
+    lappend groups [lrange $points [expr {$g * [llength $points] / $count}] [expr {($g + 1) * [llength $points] / $count - 1}]]
+  }
+  set centres [lmap group $groups {list [mean [lmap p $group {lindex $p 0}]] [mean [lmap p $group {lindex $p 1}]]}]
+  for {set round 0} {$round < 10} {incr round} {
+    set pairs {}
+    foreach point $points {
+      lassign $point x y
+      for {set g 0} {$g < $count} {incr g} {
+        lassign [lindex $centres $g] cx cy
+        lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $g $point]
+      }
+    }
+    set groups [lrepeat $count {}]
+    set placed {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance g point
+      set key [lindex $point 2]
+      if {[dict exists $placed $key] || [llength [lindex $groups $g]] >= $size} {
+        continue
+      }
+      dict set placed $key 1
+      lset groups $g [concat [lindex $groups $g] [list $point]]
+    }
+    for {set g 0} {$g < $count} {incr g} {
+      set group [lindex $groups $g]
+      if {[llength $group]} {
+        lset centres $g [list [mean [lmap p $group {lindex $p 0}]] [mean [lmap p $group {lindex $p 1}]]]
+      }
+    }
+  }
+  return [lsearch -all -inline -not -exact $groups {}]
+}
+
+proc place_at {inst x y} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc destroy_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+
+set clone_nets {}
+set removed_count 0
+set clone_count 0
+set core_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+foreach gate $core_gates {
+  set feed_net [[$gate findITerm CLK] getNet]
+  if {![regexp {^core_clk_gates_([0-9]+)_} [$feed_net getName] -> port]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set leaves [leaf_nets_below $gated]
+  if {[llength $leaves] < 2 || $gated in $leaves} {
+    continue
+  }
+  set leaf_drivers [lmap net $leaves {[$net getFirstOutput] getInst}]
+  set inner {}
+  set pending [list $gated]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net in $leaves} {
+      continue
+    }
+    lassign [clock_loads $net] buffers registers
+    if {[llength $registers]} {
+      error "registers left on inner net [$net getName]"
+    }
+    foreach inst $buffers {
+      if {$inst ni $leaf_drivers} {
+        lappend inner $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  foreach inst $leaf_drivers {
+    [$inst findITerm A] disconnect
+  }
+  foreach inst $inner {
+    destroy_buffer $inst
+    incr removed_count
+  }
+  set groups [region_groups [lmap inst $leaf_drivers {list {*}[center $inst] $inst}] 5]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set index 0
+  foreach group $groups {
+    set x [mean [lmap p $group {lindex $p 0}]]
+    set y [mean [lmap p $group {lindex $p 1}]]
+    if {$index == 0} {
+      set clone $gate
+      set output $gated
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      [$clone findITerm CLK] connect $feed_net
+      [$clone findITerm ENA] connect $enable
+      [$clone findITerm SE] connect $test_enable
+      set output [clock_net "[$gated getName]_clone_$index"]
+      [$clone findITerm GCLK] connect $output
+      incr clone_count
+    }
+    place_at $clone $x $y
+    foreach point $group {
+      [[lindex $point 2] findITerm A] connect $output
+    }
+    lappend clone_nets $output
+    incr index
+  }
+  puts "CTS gate [$gate getName]: [llength $inner] buffers above [llength $leaf_drivers] leaves removed, [llength $groups] gates"
+}
+puts "CTS core clock gates: $removed_count tree buffers removed, $clone_count clones added"
+
+# Each quarter's gates, clones included, are fed again in groups of at most
+# six nearby gates, each group from a feed buffer at its centre.
+foreach port {0 1 2 3} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        [string match "core_clk_gates_${port}_*" [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    [$inst findITerm CLK] disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "core_clk_gate_buf_${port}_*" [$inst getName]]} {
+      destroy_buffer $inst
+    }
+  }
+  set quarter [lindex $quarters $port]
+  set group_index 0
+  foreach group [region_groups [lmap inst $gates {list {*}[center $inst] $inst}] 6] {
+    set x [mean [lmap p $group {lindex $p 0}]]
+    set y [mean [lmap p $group {lindex $p 1}]]
+    set feed [clock_buffer core_clk_gate_buf_${port}_$group_index $tree_buffer core_clk_gates_${port}_$group_index $quarter 0 0]
+    place_at [[$feed getFirstOutput] getInst] $x $y
+    foreach point $group {
+      [[lindex $point 2] findITerm CLK] connect $feed
+    }
+    incr group_index
+  }
+  puts "CTS core quarter $port: [llength $gates] clock gates on $group_index feeds"
+}
+global_connect
+
 # LATENCIES
 # Register and macro clock pins by clock, at the slow corner, midway between
 # early and late, as the port budgets measure them.
@@ -344,10 +602,6 @@ proc slow_latencies {} {
     }
   }
   return $found
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc driver_input {net} {
@@ -463,11 +717,14 @@ proc balance {roots adjusted targets passes step} {
     if {$inserted == 0} {
       break
     }
+    # Legalised first, so that each pass measures the added buffers where
+    # they will stand, not stacked at their driver's input.
+    detailed_placement
     estimate_parasitics -placement
   }
   return $targets
 }
-set tree_nets [concat $tree_nets $macro_nets]
+set tree_nets [concat $tree_nets $macro_nets [lsearch -all -inline -not -exact $clone_nets NULL]]
 set targets [balance $tree_nets $tree_nets {} 4 16.0]
 dict for {clock target} $targets {
   puts [format "CTS target %s %.1f ps" $clock $target]
