@@ -3,9 +3,10 @@
 # the minimum width (32 nm) long and less than 641 nm apart. A short M6 hop of
 # a clock net of the doubled rule is such a shape, so each one gets a patch of
 # its own width that runs it out to 704 nm: centred on it, or else reaching
-# east or west from it. A patch must keep 64 nm from every M6 shape of another
-# net, or it would short or crowd that net; a piece that no patch fits stops
-# the stage, naming the piece.
+# east or west from it. Where none of those fits, the longest patch of 642
+# to 704 nm that fits the free stretch of its track is taken. A patch must
+# keep 64 nm from every M6 shape of another net, or it would short or crowd
+# that net; a piece that no patch fits stops the stage, naming the piece.
 
 # M6 rectangles of every net but one's own, as {net xMin yMin xMax yMax}:
 # wire segments, the M6 ends of vias, and special wires.
@@ -68,6 +69,28 @@ proc m6_neighbour {shapes own x0 y0 x1 y1} {
   return ""
 }
 
+# The free stretch of the piece's track, {low high}: from the last shape of
+# another net west of the piece to the first east of it, among those that
+# come within 64 nm of the track, each kept 64 nm away.
+proc m6_room {shapes own x0 y0 x1 y1} {
+  set low -1000000000
+  set high 1000000000
+  foreach shape $shapes {
+    lassign $shape name sx0 sy0 sx1 sy1
+    if {$name eq $own || $sy0 >= $y1 + 64 || $sy1 <= $y0 - 64} {
+      continue
+    }
+    if {$sx1 <= $x0} {
+      set low [expr {max($low, $sx1 + 64)}]
+    } elseif {$sx0 >= $x1} {
+      set high [expr {min($high, $sx0 - 64)}]
+    } else {
+      return [list $x0 $x0]
+    }
+  }
+  return [list $low $high]
+}
+
 proc patch_short_m6_pieces {block} {
   set m6 [[$block getTech] findLayer M6]
   set found {}
@@ -113,15 +136,35 @@ proc patch_short_m6_pieces {block} {
       puts "ECO M6 piece of [$net getName] at ($x0 $y0): a $side patch would meet $neighbour"
     }
     if {$chosen eq ""} {
+      # The room along the track: from the nearest shape of another net that
+      # comes within 64 nm of the track on each side, less 64 nm. A patch of
+      # at least 642 nm (even, so that it centres on the grid) over the piece
+      # that fits there is taken.
+      lassign [m6_room $shapes [$net getName] $x0 $y0 $x1 $y1] low high
+      set length [expr {min(704, ($high - $low) / 2 * 2)}]
+      if {$length >= 642} {
+        set left [expr {max($low, min($x0, $centre - $length / 2))}]
+        set right [expr {$left + $length}]
+        if {$right > $high} {
+          set right $high
+          set left [expr {$high - $length}]
+        }
+        if {$left <= $x0 && $right >= $x1} {
+          set chosen [list "fitted, $length nm" $left $right]
+        }
+      }
+    }
+    if {$chosen eq ""} {
       error "ECO M6 piece of [$net getName] from ($x0 $y0) to ($x1 $y1): no patch keeps 64 nm from other nets"
     }
     lassign $chosen side left right
     set half_width [expr {($y1 - $y0) / 2}]
+    set half_length [expr {($right - $left) / 2}]
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
     $encoder newPath $m6 ROUTED
-    $encoder addPoint [expr {($left + $right) / 2}] [expr {($y0 + $y1) / 2}]
-    $encoder addRect -352 -$half_width 352 $half_width
+    $encoder addPoint [expr {$left + $half_length}] [expr {($y0 + $y1) / 2}]
+    $encoder addRect -$half_length -$half_width $half_length $half_width
     $encoder end
     lappend shapes [list [$net getName] $left $y0 $right $y1]
     puts "ECO M6 piece of [$net getName] from ($x0 $y0) to ($x1 $y1) patched, $side"
