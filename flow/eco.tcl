@@ -170,6 +170,19 @@ if {$step eq "func"} {
   }
   global_connect
 
+  # TEST ENABLE SLEW
+  # scan_en and test_mode are held by case analysis in both modes, and
+  # repair_design leaves their nets alone, though sign-off judges their slew.
+  # The tree stage's gate clones hang on the gates' test enable nets, and on
+  # two of them the slew reached 442 ps at SS against 320. Design rules are
+  # repaired once here with the test inputs released.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  repair_design -slew_margin 15 -cap_margin 10
+  unset_dont_use $delay_cells
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
   repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
   mend_hold
   report_corners "AFTER FUNC PASS"
