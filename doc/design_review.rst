@@ -147,9 +147,11 @@ that shows the case is closed, or the figure that keeps it open.
        arrive late and balancing drags every other register to them.
      - serious
      - Every clock gate is an LVT ICGx4, and the gates hang on feed buffers of their own beside
-       the tap, at the depth of the free registers' first level.
+       the tap, at the depth of the free registers' first level. Each core gate is cloned once
+       for every group of at most five of its leaf buffers, so that one buffer level lies below
+       each gate.
      - checks/clocks.tcl (gated against free arrival per tap at SS and FF), sign-off's clocks and
-       slack checks; runs/13_clock_tree.rst
+       slack checks; runs/13_clock_tree.rst, runs/25_clock_tree_fifth_attempt.rst
    * - R15
      - With one bump row a rail, half the strip lies 20 um or more from a bump, and M9 and M8 alone
        spend the 18.9 mV budget before the lower layers are counted.

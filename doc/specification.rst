@@ -529,7 +529,8 @@ of scan ports.
 Clock gates are the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. They sit on every
 FIFO entry, the transcoder stages, the staging write registers and the counters, 40 in the core and
 10 in each lane. The RTL instantiates ``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps every
-gate for ``ICGx4_ASAP7_75t_L`` (see Clock trees).
+gate for ``ICGx4_ASAP7_75t_L`` and clones each core gate by region, 101 core gates in all (see
+Clock trees).
 
 Chain order
 ~~~~~~~~~~~
@@ -542,7 +543,8 @@ and the breaks between chains fall on the hops whose clock paths part earliest.
 
 The west branch holds 3,511 core scan flops and the east 3,293, which no split into chains of 680
 and 681 divides, so one core chain must cross between the branches (*Hold in both modes and chains
-ordered by clock leaf*). In the routed database before the ECO stage (6_final) that is chain 1, the port
+ordered by clock leaf*). In the routed database before the ECO stage of release 1.0 (6_final,
+runs/24_release_run.rst) that is chain 1, the port
 counters, which crosses from quarter 1 to quarter 2 at a single hop. Chains 4 and 9 each cross once
 between the two quarters of one branch, and chains 2, 3, 4 and 9 each pass once between a north
 and a south tap.
@@ -598,7 +600,9 @@ Bands
 ~~~~~
 
 The floorplan fixes only the south band and the macro row. The placer fills the rest, and the
-table gives where the units landed in the routed database before the ECO stage (6_final).
+table gives where the units landed in the routed database before the ECO stage of release 1.0
+(6_final, runs/24_release_run.rst). The clock tree stage of release 1.1 starts from the same
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -685,22 +689,24 @@ from the root. The tree builder makes the levels below each tap.
   200 um. At each channel's south mouth a south tap (``BUFx12f``) on the trunk line takes the
   quarter's registers in the south band.
 - A quarter buffer drives the quarter's north tap (``BUFx12f``, 2 um above it), one feed buffer
-  (``BUFx16f``) for every group of at most six clock gates, placed at the group's centre, and a
-  ``BUFx8`` beside each of the quarter's four macro clock pins.
+  (``BUFx16f``) for every group of at most six nearby clock gates, placed at the group's centre,
+  and a ``BUFx8`` beside each of the quarter's four macro clock pins.
 - Every core register that no gate drives goes to a tap of its nearest channel, the south tap
   below the macro row and the north tap elsewhere. In this release the north taps of quarters 0 to
   3 take 273, 577, 508 and 135 registers directly and the south taps 278, 265, 273 and 253. The
-  quarters' 5, 15, 15 and 5 core clock gates hang on 1, 3, 3 and 1 feeds. With the gated registers
-  and the macros, the quarters hold 1,503, 2,114, 2,053 and 1,340 clock pins.
+  quarters' 5, 15, 15 and 5 core clock gates of the RTL are 20, 30, 30 and 21 gates once cloned
+  (below), and hang on 4, 5, 5 and 4 feeds. With the gated registers and the macros, the quarters
+  hold 1,503, 2,114, 2,053 and 1,340 clock pins.
 
 The pin net, trunk, branch, quarter and tap nets carry a rule of twice the spacing on every layer
 and twice the width on M6 and M7 only. A doubled width on M4 and M5 left 62 markers where the wide
 wires met vias and pins, because those layers allow only rectangles. Clock nets are routed on M4 to
 M7, and the grid keeps the M6 trunk track in the south band and an M7 track at every channel
 centre and gap free. The router kept these nets mostly on M4 and M5, though. In the routed
-database of this release they have 1,090 um of wire, of which 627 um lie on M4, 335 um on M5 and
-110 um on M6 and M7, all but 14 um of it on the east branch. The trunk runs on M4 (200 of its
-210 um), so the doubled width covers about a tenth of the top of the tree.
+database before the ECO stage (6_final of runs/25_clock_tree_fifth_attempt.rst) they have 1,256 um
+of wire, of which 636 um lie on M4, 395 um on M5, 208 um on M6 and M7 and 17 um on M2 and M3. The
+trunk runs on M4 (200 of its 209 um), so the doubled width covers about a sixth of the top of the
+tree.
 
 Every clock gate is an ``ICGx4_ASAP7_75t_L``. The RTL's RVT ICGx1 took about 80 ps at SS into a
 gated tree's 10 fF, with a slow edge, so the gated registers arrived last and balancing pulled every
@@ -708,10 +714,26 @@ other register to them.
 
 Below the taps, the tree builder is given every tap, every gated net and the lanes' branches, with
 ``BUFx4``, ``BUFx8`` and ``BUFx12f``, leaf clusters of at most 16 sinks within 20 um and its levels
-balanced (1,911 buffers in this release). Its own nets keep the default rule, because its rule can
-stop timing repair after the tree. Afterwards each of its leaf buffers that drives registers only
-and stands more than 10 um from their centre is moved there (103 in this release), because the
-builder left some 50 to 90 um away, with over 100 ps of slew at their clock pins.
+balanced (1,911 buffers). Its own nets keep the default rule, because its rule can stop timing
+repair after the tree. Afterwards each of its leaf buffers that drives registers only and stands
+more than 10 um from their centre is moved there (103 in this release), because the builder left
+some 50 to 90 um away, with over 100 ps of slew at their clock pins. Each register that the
+builder left on a net that also drives tree buffers, a level above its neighbours, then moves to
+the nearest leaf buffer below that net (8 registers), because those registers set the skew
+(runs/23_clock_tree_fourth_attempt.rst).
+
+Below each core clock gate the builder put a root buffer, a middle level of two to eight buffers
+and the leaf buffers: three buffer levels, over wires that spread each gate's registers across its
+quarter. At SS, from the gate's clock input to a register of port 1's staging tree, that took
+153.8 ps at placement, and the staging trees were the latest trees, which every other tree was
+padded to (runs/25_clock_tree_fifth_attempt.rst). The tree stage therefore removes the buffers
+between each core gate and its leaf buffers (132 in this release), groups the leaf buffers by place
+into groups of at most five, and clones the gate once for every group but the first, at the
+group's centre. A clone takes the gate's clock feed, enable and test enable nets, so every register
+keeps its gating. The 40 core gates become 101 (61 clones), and each drives its leaf buffers
+directly, one buffer level below the gate; the counters' gates stay single and lose their root
+buffer. The gate feeds are then regrouped by place as above. The receive lanes' FIFO gates keep the
+builder's tree. 1,779 of the builder's buffers remain.
 
 The macros' clock pins are left off while the builder runs, because it would clock them on a tree
 of their own well ahead of the registers. Each is then driven by its own ``BUFx8`` fed from its
@@ -724,11 +746,12 @@ The builder balances each net on its own, so the trees below the taps, the gate 
 buffers and the lanes' branches are levelled against each other afterwards. At placement parasitics,
 each tree that arrives early against the latest tree of its clock gets ``BUFx2`` delay buffers ahead
 of its driver, one for each 16 ps. The target is the latest tree at the first measurement and stays
-fixed over the passes, so that an overshoot does not drag the whole clock later. In this release the
-targets were 349.7 ps for ``core_clk``, 190.4 to 193.0 ps for the receive clocks and 112.2 ps for
-``hclk``, and three passes placed 367 delay buffers. Each macro buffer took 8 or 9 of them (134 to
-146 ps early), each south tap 8 (about 132 ps), each north tap 4 or 5 (64 to 85 ps), each lane's
-capture branch 4 and its FIFO branch 5 or 6.
+fixed over the passes, so that an overshoot does not drag the whole clock later. Each pass
+legalises the placement before it measures again. In this release the targets were 316.8 ps for
+``core_clk``, 190.4 to 193.0 ps for the receive clocks and 112.3 ps for ``hclk``, and three passes
+placed 434 delay buffers. Each macro buffer and each south tap took 6 of them (96 to 104 ps early),
+each north tap 2 or 3 (28 to 44 ps), each counter gate 2 or 3, the other core gates 1 to 4, each
+lane's capture branch 4 and its FIFO branch 5 or 6.
 
 Receive and bus trees
 ~~~~~~~~~~~~~~~~~~~~~
@@ -743,10 +766,11 @@ the builder's at the west end. Every clock buffer is LVT.
 Clock figures
 ~~~~~~~~~~~~~
 
-The project's clock check and sessions of our own timed the routed database before the ECO stage (6_final) with
-its extracted parasitics and the functional constraints, one corner per session. Insertion is the
-latest late arrival at a clock pin, counted from the clock's port, and a mean is taken midway
-between early and late arrival. Figures in ps:
+The project's clock check (checks/clocks.tcl), its clock table (checks/clock_table.tcl) and the
+probe runs/probes/port_registers.tcl timed the routed database before the ECO stage (6_final of
+runs/25_clock_tree_fifth_attempt.rst) with its extracted parasitics and the functional constraints,
+one corner per session. Insertion is the latest late arrival at a clock pin, counted from the
+clock's port, and a mean is taken midway between early and late arrival. Figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -758,51 +782,55 @@ between early and late arrival. Figures in ps:
      - FF
    * - ``core_clk`` insertion over its 6,994 registers and 16 macro clock pins
      - 350
-     - 374.9 (missed)
-     - 247.6
+     - 338.8
+     - 216.7
    * - ``core_clk`` skew over the same pins
      - 80
-     - 84.8 (missed)
-     - 62.3
+     - 63.6
+     - 50.8
    * - ``core_clk`` mean arrival at the registers, from which the port budgets count
      -
-     - 328.0
-     - 207.6
-   * - spread of the quarters' means of free, gated and macro pins
+     - 294.9
+     - 184.2
+   * - spread of the quarters' means of free, gated and macro pins (late arrival)
      - 15
-     - 342.1 to 368.6
-     - 210.8 to 225.9
+     - 305.9 to 329.4 (missed)
+     - 184.3 to 205.5 (missed)
    * - skew within one quarter
      - 50
-     - 46.3 to 84.7
-     - 28.7 to 59.6
-   * - output registers of the south edge, midway arrival around their mean
+     - 33.7 to 55.2 (missed in quarter 3)
+     - 27.1 to 35.3
+   * - output registers of the south edge (1,036), midway arrival around the mean
      - +/-47 (5% of the period)
-     - -39.5 to +6.2
-     - -19.1 to +6.5
-   * - strobe registers, midway arrival around their mean
+     - -6.2 to +20.7
+     - -3.4 to +11.3
+   * - strobe registers (8), midway arrival around the mean
      - +/-47
-     - -7.9 to +9.1
-     - -7.2 to +8.1
+     - -3.5 to +13.9
+     - -1.3 to +14.5
    * - capture bank insertion, each lane
      - 280
-     - 213.3 to 223.4
-     - 125.4 to 132.1
+     - 214.0 to 222.6
+     - 126.5 to 131.8
    * - capture bank skew over its 133 flops
      - 80
-     - 7.4 to 9.2
-     - 6.5 to 7.3
+     - 7.1 to 9.1
+     - 6.6 to 7.9
    * - ``hclk`` insertion and skew
      -
-     - 135.4 and 23.6
-     - 88.1 and 18.5
+     - 136.0 and 23.0
+     - 87.7 and 18.0
 
-At TT the check finds 34 of 13,193 clock pins over the kit's 60 ps slew, the worst at 75.9 ps.
+At TT the check finds 30 of 13,254 clock pins over the kit's 60 ps slew on this database, the
+worst at 75.9 ps on a FIFO entry gate's clock input; the ECO stage splits the four nets that feed
+those gates (CLOCK SLEW in flow/eco.tcl).
 
-The core tree misses insertion and skew at SS. The latest pins are registers of quarters 1 and 2
-(374.9 ps) and the earliest are gated registers of quarter 2 (290.1 ps). Both the spread between
-the quarters (26.5 ps against 15) and the spread within them (up to 84.7 ps against 50) exceed
-their budgets. Skew at FF is 0.73 of the skew at SS.
+The core tree meets insertion and skew at SS and FF. The latest pins are free registers on
+quarter 2's north tap (338.8 ps at SS) and the earliest are gated registers of quarter 3 (275.2
+ps). Two of the plan's finer budgets are still missed: the quarters' means spread by 23.5 ps at SS
+against 15, and quarter 3's gated registers spread by 55.2 ps against 50. Skew at FF is 0.80 of
+the skew at SS. The release 1.0 tree read 374.9 and 84.8 ps at SS on its 6_final
+(runs/24_release_run.rst).
 
 Capture bank margins
 ~~~~~~~~~~~~~~~~~~~~
@@ -814,7 +842,8 @@ costs hold. With data path delay d, 5% OCV and 8 ps hold uncertainty, the hold s
 
 The plan capped I at 280 ps, with d = 30 ps and t_hold = 5 ps estimated, which gave 52 ps at SS.
 With 350 ps of insertion the SS slack would have been -22 ps, which is why the capture bank has its
-own branch. In the routed database before the ECO stage (6_final) the worst input at both corners is lane 0's
+own branch. In the routed database before the ECO stage of release 1.0 (6_final,
+runs/24_release_run.rst) the worst input at both corners is lane 0's
 valid flop, whose data path is the port buffer and the reset gate. I and d are given as timed,
 with their derates:
 
