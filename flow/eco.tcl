@@ -54,13 +54,8 @@ switch $step {
     write_spef $input_spef
     read_parasitics $input_spef
   }
-  shift {
+  shift - complete {
     read_parasitics $input_spef
-  }
-  complete {
-    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $env(BUILD)/6_eco_routed.spef
-    read_parasitics $env(BUILD)/6_eco_routed.spef
   }
   report {
     read_parasitics $env(ECO_SPEF)
@@ -87,7 +82,7 @@ if {$step eq "report"} {
   exit
 }
 
-report_corners [dict get {func "BEFORE ECO" shift "BEFORE SHIFT PASS" complete "ROUTED"} $step]
+report_corners [expr {$step eq "func" ? "BEFORE ECO" : "BEFORE SHIFT PASS"}]
 
 # HOLD REPAIR
 # A delay cell in front of each endpoint that repair_timing leaves behind
@@ -180,11 +175,12 @@ if {$step eq "func"} {
   # repair_design leaves their nets alone, though sign-off judges their slew.
   # The tree stage's gate clones hang on the gates' test enable nets, and on
   # two of them the slew reached 442 ps at SS against 320. Design rules are
-  # repaired once here with the test inputs released.
+  # repaired once here with the test inputs released, with the 30% slew
+  # margin for the reroute that the shift pass explains.
   unset_case_analysis [get_ports {scan_en test_mode}]
   set delay_cells [get_lib_cells */HB*]
   set_dont_use $delay_cells
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 10
   unset_dont_use $delay_cells
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -231,16 +227,23 @@ if {$step eq "shift"} {
   mend_hold
 
   # MARGINS FOR THE REROUTE
-  # The reroute below took up to 11 ps of shift hold at FF from capture
-  # inputs, whose port budgets follow the rerouted clock nets, and raised the
-  # slew of a long scan hop by 2%. Capture inputs under 15 ps get a delay
-  # cell, and slew is repaired with a 15% margin.
+  # The client ports' budgets follow a register of each receive clock (the
+  # mean arrival's reference pin), and in the fifth tree attempt that was a
+  # FIFO entry register behind a gate feed that the func pass had split.
+  # This pass has no parasitics for the split nets and keeps the stale ones
+  # of the nets they came from, so after the reroute the capture inputs had
+  # 18 to 24 ps less shift hold at FF than the pass had seen (22 ps median;
+  # sign-off read -0.36 ps where the pass saw 19.4 ps). Capture inputs under
+  # 30 ps therefore get a delay cell; their func setup slack is over 580 ps
+  # at SS. The same reroute raised the slew of nets over 150 ps by up to 40%
+  # (a NOR2x1's net went from 263 to 339 ps against 320), so slew is repaired
+  # with a 30% margin here and in the func pass.
   set pins {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^g_lane\\?\[\d\\?\]\.u_lane\.u_capture\.} $name]} continue
     set pin [sta::find_pin $name/D]
-    if {$pin ne "" && $pin ne "NULL" && [get_property $pin slack_min] < 15 && [get_property $pin slack_max] >= 50} {
+    if {$pin ne "" && $pin ne "NULL" && [get_property $pin slack_min] < 30 && [get_property $pin slack_max] >= 50} {
       dict set pins $name/D $pin
     }
   }
@@ -248,13 +251,13 @@ if {$step eq "shift"} {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
       -buffer_name eco_port_hold -net_name eco_port_hold_net
   }
-  puts "ECO [dict size $pins] capture inputs under 15 ps took a delay cell"
+  puts "ECO [dict size $pins] capture inputs under 30 ps took a delay cell"
 
   # The delay cells are buffers to the resizer, and it strung two HB1xp67 as
   # repeaters on the scan_in[3] net, which cost 75 ps of func setup at SS.
   set delay_cells [get_lib_cells */HB*]
   set_dont_use $delay_cells
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 10
   unset_dont_use $delay_cells
 
   # PLACEMENT
@@ -340,89 +343,6 @@ if {$step eq "shift"} {
   exit
 }
 
-# FINAL MARGINS
-# The shift pass decides on the input's parasitics, in which the nets that
-# the func pass made have none. With the func pass's clock splits the mean
-# clock arrivals, which set the port budgets, then take other reference
-# pins than on the rerouted design: in the fifth tree attempt the budget of
-# rx_data2 at FF fell from 107.0 ps in the shift pass to 88.7 ps after the
-# reroute, and sign-off read -0.36 ps of shift hold at a capture input where
-# the shift pass had seen 19.4 ps. The reroute also lengthened a NOR2x1's
-# net (14.7 to 20 fF of wire) and took its slew from 263 to 339 ps at SS.
-# Both are therefore measured once more on the rerouted design, with the SDC
-# read after its extracted parasitics: a client capture input with under
-# 5 ps of hold in either corner takes a delay cell (their func setup slack
-# was over 580 ps at SS), and design rules are repaired with a 5% margin and
-# the test inputs released. The changed cells are legalised with every
-# other cell locked, and their nets are routed again in an incremental
-# window.
-set start {}
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-global_route -start_incremental
-set pins {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^g_lane\\?\[\d\\?\]\.u_lane\.u_capture\.} $name]} continue
-  set pin [sta::find_pin $name/D]
-  if {$pin ne "" && $pin ne "NULL" && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] >= 50} {
-    dict set pins $name/D $pin
-  }
-}
-dict for {name pin} $pins {
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
-    -buffer_name eco_final_hold -net_name eco_final_hold_net
-}
-puts "ECO [dict size $pins] capture inputs under 5 ps took a delay cell on the routed parasitics"
-unset_case_analysis [get_ports {scan_en test_mode}]
-set delay_cells [get_lib_cells */HB*]
-set_dont_use $delay_cells
-repair_design -slew_margin 5 -cap_margin 5
-unset_dont_use $delay_cells
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-
-set final_changed {}
-set final_names {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $start $name] || [dict get $start $name] ne $now} {
-    lappend final_changed $inst
-    dict set final_names $name 1
-  }
-}
-set final_markers 0
-if {[llength $final_changed] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $final_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  foreach inst $final_changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $env(BUILD)/6_eco_drc.rpt -verbose 1
-  set final_markers [drt::detailed_route_num_drvs]
-} else {
-  global_route -end_incremental
-}
-puts "ECO [llength $final_changed] cells changed on the routed parasitics, route markers $final_markers"
-
 # ROUTE COMPLETION
 # The nets of buffers that the shift pass adds can come out of the incremental
 # global route without a guide, and detailed routing then leaves them open.
@@ -474,7 +394,7 @@ if {[llength $open_nets] > 0} {
   set markers [drt::detailed_route_num_drvs]
 }
 puts "ECO [llength $open_nets] open nets completed, route markers $markers"
-if {$markers > 0 || $final_markers > 0 || ![design_is_routed -verbose]} {
+if {$markers > 0 || ![design_is_routed -verbose]} {
   write_db $env(BUILD)/6_eco_failed.odb
   error "ECO route left $markers markers or open nets, see 6_eco_drc.rpt"
 }
