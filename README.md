@@ -28,9 +28,9 @@ Open, in signoff/pending:
   per group of at most five leaf buffers (runs/25_clock_tree_fifth_attempt.rst), meets the target:
   338.8 / 63.6 ps routed and 336.6 / 59.5 ps on its ECO database. Its whole sign-off run ended in
   SIGNOFF FAIL (26 passed; electrical: two pins of one net at 339 ps of slew against 320; slack:
-  shift hold at FF -0.36 ps on one capture flop). The flow after release 1.0 carries it, with an
-  ECO completion step that measures hold and slew again on the rerouted design against both
-  misses; until a clean `make signoff` of that flow passes, release 1.0 stays the signed-off
+  shift hold at FF -0.36 ps on one capture flop). The flow after release 1.0 carries it, with ECO
+  margins for the reroute against both misses (capture inputs under 30 ps of shift hold take a
+  delay cell, slew is repaired with a 30% margin); until a clean `make signoff` of that flow passes, release 1.0 stays the signed-off
   layout and the figures below are its own.
 
 Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
