@@ -232,10 +232,10 @@ if {$step eq "shift"} {
   # FIFO entry register behind a gate feed that the func pass had split.
   # This pass has no parasitics for the split nets and keeps the stale ones
   # of the nets they came from, so after the reroute the capture inputs had
-  # 18 to 24 ps less shift hold at FF than the pass had seen (22 ps median;
-  # sign-off read -0.36 ps where the pass saw 19.4 ps). Capture inputs under
-  # 30 ps therefore get a delay cell; their func setup slack is over 580 ps
-  # at SS. The same reroute raised the slew of nets over 150 ps by up to 40%
+  # 5.8 to 24.3 ps less shift hold at FF than the pass had seen (22.0 ps
+  # median; sign-off read -0.36 ps where the pass saw 15.3 ps). Capture
+  # inputs under 30 ps therefore get a delay cell; their func setup slack is
+  # over 580 ps at SS. The same reroute raised the slew of nets over 150 ps by up to 40%
   # (a NOR2x1's net went from 263 to 339 ps against 320), so slew is repaired
   # with a 30% margin here and in the func pass.
   set pins {}
