@@ -68,20 +68,24 @@ that shows the case is closed, or the figure that keeps it open.
      - serious
      - The capture bank gets its own branch after the pin buffer with at most 280 ps of insertion
        at SS (about 52 ps of slack). The margin is derived for SS and FF.
-     - per-lane table (doc/lane_table.rst, routed database: hold at least +29.0 ps at FF and +77.0 ps at SS)
+     - per-lane table (doc/lane_table.rst, ECO database of release 1.1: hold at least +37.7 ps at FF
+       and +94.7 ps at SS)
    * - R8
      - A straight core trunk puts the channel taps 45 to 144 um from the root (about 35 ps apart),
        and unbalanced gated branches add 84 ps, about 120 ps in all.
      - serious
      - H-tree with first branch points in the gaps between port groups, every tap equidistant from
        the root, gated nets listed to the tree builder and balanced afterwards.
-     - clock check on the routed database: 379.6 ps and 98.4 ps at SS, still open (signoff/pending)
+     - clock check (checks/clocks.tcl) on the ECO database of release 1.1: 338.5 ps and 63.8 ps at SS
+       against 350 and 80 ps, closed (runs/27_release_run.rst; the H-tree of runs/10 read 379.6 and
+       98.4 ps)
    * - R9
      - With one feed point per bump at 40 um, static IR drop over the macro row is about 4.3% at SS.
      - serious
      - VDD and VSS bump rows over the macro row, each bump given as source points on the M9 straps
        under its pad footprint (estimate 1.7%).
-     - sign-off IR drop check on the routed database: 7.17%, still open (signoff/pending)
+     - sign-off IR drop check on the ECO database of release 1.1: 1.72% (VDD), closed
+       (runs/16_power_grid.rst, runs/27_release_run.rst; 7.17% before the revised grid)
    * - R10
      - With registered flags a depth-6 FIFO drops 14% of entries at 100G, and a binary-to-Gray
        pointer at depth 6 changes three bits on its wrap.

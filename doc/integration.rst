@@ -6,9 +6,8 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the ECO database 6_eco of release 1.0, built by the
-clean ``make signoff`` of runs/24_release_run.rst at commit 5c66a2b (the same layout as that of
-runs/21_eco_run_and_signoff.rst), timed in OpenROAD with its extracted parasitics and the functional constraints,
+Measured figures in these notes come from the ECO database 6_eco of release 1.1, built by the
+clean ``make signoff`` of runs/27_release_run.rst at commit 76ccf63, timed in OpenROAD with its extracted parasitics and the functional constraints,
 one corner per session. SS is 0.63 V and 100 C. One extraction is read for both corners.
 
 Pins
@@ -106,55 +105,55 @@ mean arrival.
      - FF earliest to latest
    * - ``core_clk``
      - 6,994
-     - 331.6
-     - 275.9 to 353.9
-     - 210.9
-     - 178.0 to 236.6
+     - 294.8
+     - 257.1 to 315.3
+     - 184.0
+     - 155.5 to 203.3
    * - ``rx_fclk0``
      - 1,497
-     - 162.4
-     - 152.2 to 215.6
-     - 98.5
-     - 92.0 to 126.7
+     - 161.4
+     - 150.8 to 213.5
+     - 97.6
+     - 91.0 to 125.0
    * - ``rx_fclk1``
      - 1,497
-     - 162.2
-     - 151.3 to 213.1
-     - 98.1
-     - 90.7 to 125.7
+     - 162.0
+     - 150.0 to 212.3
+     - 97.9
+     - 89.7 to 125.1
    * - ``rx_fclk2``
      - 1,497
-     - 159.7
-     - 148.3 to 212.2
-     - 96.6
-     - 89.1 to 124.9
+     - 159.9
+     - 149.3 to 213.4
+     - 96.7
+     - 89.7 to 125.6
    * - ``rx_fclk3``
      - 1,497
-     - 162.9
-     - 151.7 to 207.9
-     - 99.4
-     - 91.9 to 124.5
+     - 163.5
+     - 152.4 to 207.4
+     - 100.0
+     - 92.4 to 124.2
    * - ``hclk``
      - 115
-     - 107.9
-     - 102.7 to 123.5
-     - 67.9
-     - 63.3 to 80.4
+     - 109.4
+     - 103.7 to 125.9
+     - 69.3
+     - 64.9 to 82.4
 
-The 16 SRAM clock pins arrive at 329.5 to 350.2 ps at SS and 198.5 to 213.6 ps at FF. The capture
-bank of each lane, which takes the north inputs, has a mean arrival of 195.7 to 203.4 ps at SS and
-114.7 to 120.7 ps at FF.
+The 16 SRAM clock pins arrive at a mean of 291.1 ps (286.6 to 297.4 ps) at SS and 177.5 ps (173.3
+to 183.5 ps) at FF. The capture bank of each lane, which takes the north inputs, has a mean arrival
+of 195.2 to 203.6 ps at SS and 114.4 to 121.0 ps at FF.
 
 The forwarded receive clocks are not balanced by the chip, because each travels with its own lane's
 data, and the north budget in functional mode counts from the ``rx_fclkL`` pin. Their mean arrivals
 matter for the shift budgets.
 
 The project's clock check counts insertion as the latest late arrival at any register or SRAM
-clock pin. For ``core_clk`` it reads 381.3 ps of insertion and 84.3 ps of skew at SS, above the
-specification's 350 ps and 80 ps, and 254.3 ps and 63.0 ps at FF. The capture banks read at most
-224.7 ps of insertion and 9.9 ps of skew at SS. The per-lane table, doc/lane_table.rst, gives each lane's
-capture-flop slack, insertion and skew at SS and FF. It was written by checks/lane_table.tcl in the
-release run (runs/24_release_run.rst, commit 5c66a2b), as were the pin orders in doc/pins/.
+clock pin. For ``core_clk`` it reads 338.5 ps of insertion and 63.8 ps of skew at SS, within the
+specification's 350 ps and 80 ps, and 218.5 ps and 52.5 ps at FF. The capture banks read at most
+224.1 ps of insertion and 10.2 ps of skew at SS. The per-lane table, doc/lane_table.rst, gives each
+lane's capture-flop slack, insertion and skew at SS and FF. It was written by checks/lane_table.tcl
+in the release run (runs/27_release_run.rst, commit 76ccf63), as were the pin orders in doc/pins/.
 
 Port timing
 -----------
@@ -231,11 +230,12 @@ The budgets hold at chip level when the chip's tree brings the clock edge to the
 registers at the block's mean arrival. Any difference between the two goes against the hold
 budgets, whose minimum is 0, or against setup.
 
-Inside the block the least hold margin at FF is small: +5.6 ps in func and +0.04 ps in shift
-(lane 0's capture flop of ``rx_data0[12]``), from sign-off on the ECO database of
-runs/24_release_run.rst. Chip-level timing that reads the block flat, with the chip's own
-clock arrival at the ports and its own wiring beside the edge, can read hold inside the block a few
-ps worse than the block alone, so those two endpoints are the first to read again there.
+Inside the block the least hold margin at FF is small: +1.3 ps in both modes, on port 1's SRAM
+write-data pin ``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``, from sign-off
+on the ECO database of runs/27_release_run.rst. The client capture inputs keep at least 9 ps in
+shift at FF. Chip-level timing that reads the block flat, with the chip's own clock arrival at the
+ports and its own wiring beside the edge, can read hold inside the block a few ps worse than the
+block alone, so that endpoint is the first to read again there.
 
 Resets
 ------
@@ -377,7 +377,7 @@ Each scan flop passes its QN to the next, so a chain inverts its data at every f
 odd length delivers its input inverted. A full load takes 681 shift cycles, 6.81 us at 100 MHz.
 
 The chains are ordered by clock leaf after the clock tree is built, so that neighbours in a chain
-share their clock buffer wherever the counts allow. In this release 11,478 of the 12,822 links
+share their clock buffer wherever the counts allow. In this release 11,487 of the 12,822 links
 between neighbouring flops stay on one leaf buffer. The clock tree stage writes the chain list of
 the release, with the first and last flop of each chain.
 

@@ -5,12 +5,12 @@
    ====  ======  ================  ===============  ==================  ==================  =========  ===============  ======
    Lane  Corner  Setup slack (ps)  Hold slack (ps)  Insertion max (ps)  Insertion min (ps)  Skew (ps)  Parasitics       Result
    ====  ======  ================  ===============  ==================  ==================  =========  ===============  ======
-   0     SS      587.5             100.8            221.7               214.3               7.5        from 6_eco.spef  met
-   0     FF      614.3             43.2             130.5               123.6               6.9        from 6_eco.spef  met
-   1     SS      597.2             96.7             218.5               208.6               9.9        from 6_eco.spef  met
-   1     FF      622.0             38.8             128.8               121.1               7.7        from 6_eco.spef  met
-   2     SS      602.6             93.5             216.5               208.0               8.6        from 6_eco.spef  met
-   2     FF      624.2             36.9             127.3               120.0               7.4        from 6_eco.spef  met
-   3     SS      604.3             89.1             224.7               217.1               7.6        from 6_eco.spef  met
-   3     FF      625.4             35.2             133.7               126.6               7.1        from 6_eco.spef  met
+   0     SS      581.3             100.6            221.8               214.4               7.4        from 6_eco.spef  met
+   0     FF      612.6             42.8             129.5               123.6               5.9        from 6_eco.spef  met
+   1     SS      584.3             94.7             218.8               208.5               10.2       from 6_eco.spef  met
+   1     FF      614.3             37.7             128.9               121.0               7.9        from 6_eco.spef  met
+   2     SS      581.2             126.3            215.7               207.6               8.2        from 6_eco.spef  met
+   2     FF      611.3             52.7             126.7               119.6               7.0        from 6_eco.spef  met
+   3     SS      567.1             119.4            224.1               217.3               6.8        from 6_eco.spef  met
+   3     FF      604.9             48.7             133.5               127.0               6.4        from 6_eco.spef  met
    ====  ======  ================  ===============  ==================  ==================  =========  ===============  ======

@@ -1,19 +1,22 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of the rate transcoder is the layout that ``make signoff`` builds from commit 5c66a2b.
+Release 1.1 of the rate transcoder is the layout that ``make signoff`` builds from commit 76ccf63.
 Its figures come from one such run in a fresh clone with an empty build folder, recorded in
-runs/24_release_run.rst: 1 h 44 min on this machine, ending in ``SIGNOFF PASS rate_transcoder: 28
-passed`` and in the project's own clock check failing at SS. The release is therefore not signed
-off. Everything else that the project measures is met.
+runs/27_release_run.rst, ending in ``SIGNOFF PASS rate_transcoder: 28 passed`` and in every one of
+the project's own checks passing; ``make signoff`` exited with status 0. The release is signed off.
 
-Later commits change documents, run records and the list of open items only. The RTL has been
-frozen since commit d484d68.
+Against release 1.0 (commit 5c66a2b, runs/24_release_run.rst) it changes the core clock tree and
+the ECO stage: every core clock gate is cloned once per group of at most five leaf buffers, which
+brings core_clk insertion and skew at SS within 350 and 80 ps
+(runs/25_clock_tree_fifth_attempt.rst), and the ECO stage carries margins for its reroute
+(runs/26_eco_reroute_margins.rst). Later commits change documents, run records and the list of
+open items only. The RTL has been frozen since commit d484d68.
 
 Contents
 --------
 
-The repository at commit 5c66a2b holds the RTL, the testbench with its reference model, both
+The repository at commit 76ccf63 holds the RTL, the testbench with its reference model, both
 modes' constraints, the flow scripts, the sign-off configuration and the project's own checks.
 ``make signoff`` builds from it:
 
@@ -33,7 +36,7 @@ modes' constraints, the flow scripts, the sign-off configuration and the project
    * - Liberty timing models, func and shift, SS and FF, each written in a session of its own
      - flow/views/rate_transcoder_{func,shift}_{SS,FF}.lib
      - OpenSTA, compared with flat timing at every port (within 1.7 ps)
-   * - netlist with scan, 53,036 cells
+   * - netlist with scan, 53,193 cells
      - flow/views/rate_transcoder.v
      - Yosys (``hierarchy -check``)
    * - SPEF of the ECO database, one extraction for both corners
@@ -67,68 +70,47 @@ sdc, drc, mutants and goals. Its main figures:
    * - figure
      - value
    * - setup slack at SS, func / shift
-     - +27.3 / +41.4 ps
-   * - hold slack, func at SS / TT / FF
-     - +23.2 / +14.1 / +5.6 ps
-   * - hold slack, shift at SS / TT / FF
-     - +15.8 / +6.3 / +0.04 ps
+     - +25.9 / +30.8 ps
+   * - hold slack, func and shift alike, at SS / TT / FF
+     - +28.3 / +16.7 / +1.3 ps
    * - clock slew at TT
-     - 37.8 ps, against 60 ps
+     - 36.4 ps, against 60 ps
    * - static IR drop at SS, VDD / VSS
-     - 1.72% / 1.41%, against 3%
+     - 1.72% / 1.55%, against 3%
    * - power at SS, workload
-     - 124.0 mW, of which 108.0 mW in the SRAMs
+     - 124.1 mW, of which 108.0 mW in the SRAMs
    * - signal wire
-     - 462,953 um, 0 router markers
+     - 461,737 um, 0 router markers
    * - die
      - 401.76 x 102.60 um
 
-The same build, run again with the release bars (``signoff run --release``), gave ``SIGNOFF PASS
-rate_transcoder: 29 passed``, with every recorded figure equal.
+The release bars run on the same build is recorded in runs/27_release_run.rst.
 
 The project's own checks that passed in the same run: the four-state run, scan shift through all
 23 chains, the hand-off views, the pin orders, the per-lane table at SS and FF, and the clock check
-at FF and TT. The floorplan and scan targets pass in CI.
+at SS, FF and TT. At SS the clock check reads core_clk insertion 338.5 ps and skew 63.8 ps over the
+7,010 register and macro clock pins (limits 350 and 80 ps); at FF 218.5 and 52.5 ps, at TT 260.5
+and 55.8 ps with at most 36.4 ps of clock slew. The floorplan and scan targets pass in CI.
 
 Not signed off
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - limit
-     - release 1.0
-     - record
-   * - core_clk insertion at SS
-     - 350 ps
-     - 381.3 ps
-     - runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst,
-       runs/25_clock_tree_fifth_attempt.rst
-   * - core_clk skew at SS
-     - 80 ps
-     - 84.3 ps
-     - the same
-
-Both are measured by checks/clocks.tcl over the 7,010 register and macro clock pins, with the ECO
-database's SPEF. Four trees have missed them. The insertion is set by the tree stage's padding
-chains to the south taps and the macros and by port 1's gated trees, and the ECO's reroute of every
-clock net adds about 6 ps. A fifth tree, with every core clock gate cloned by region, meets both
-on its ECO database (336.6 and 59.5 ps), but its sign-off run failed electrical and slack by small
-amounts (runs/25_clock_tree_fifth_attempt.rst), so it is not in this release. Both items stay in
-signoff/pending. Sign-off's own clock checks (clock
-slew, port skew) pass.
+Nothing that the project measures is open; signoff/pending has no row.
 
 Known weaknesses
 ----------------
 
-- Hold at FF has +5.6 ps of margin in func and +0.04 ps in shift (lane 0's capture flop of
-  ``rx_data0[12]``). Timing of the block read flat inside the chip can come out a few ps worse, so
-  those endpoints must be read again there.
-- The ECO stage destroys and reroutes every wire, clock nets included, and then patches short
-  doubled-rule M6 hops. A later ECO reruns the whole stage.
+- Hold at FF has +1.3 ps of margin in both modes, on port 1's SRAM write-data pin
+  ``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``. Timing of the block read
+  flat inside the chip can come out a few ps worse, so that endpoint must be read again there.
+- The ECO stage destroys and reroutes every wire, clock nets included, and decides its repairs
+  before the reroute, with margins sized from this layout (runs/26_eco_reroute_margins.rst). A
+  later ECO reruns the whole stage and must be read again at sign-off.
+- The plan's finer clock budgets are missed: the quarters' mean arrivals spread by 23.5 ps against
+  15, and quarter 3's spread is 55.2 ps against 50 (specification, Clock figures).
 - Sign-off's DRC deck ran on 91 of the die's 451 windows. A scan of the whole DEF for the one rule
-  class that the ECO can break (short doubled-rule hops on M6 and M7) found none left.
+  class that the ECO can break (short doubled-rule hops on M6 and M7) finds only the four hops that
+  the stage patched.
 - The SRAMs have a typical timing view only, derated by 10%. Every timing figure through them is an
   estimate.
 - One extraction serves both corners, so the FF SPEF is a copy of the SS one.

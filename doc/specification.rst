@@ -1092,20 +1092,28 @@ We also note two weaknesses of the design and its verification:
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 
-The layout of release 1.0 (runs/24_release_run.rst, equal to that of
-runs/21_eco_run_and_signoff.rst) adds four:
+The layout of release 1.1 (runs/27_release_run.rst, the fifth clock tree of
+runs/25_clock_tree_fifth_attempt.rst with the ECO margins of runs/26_eco_reroute_margins.rst)
+adds five:
 
-- Shift hold at FF is met by +0.04 ps on lane 0's capture flop of ``rx_data0[12]``. Any later change
-  on that net can take it below zero, so a further ECO must read it again.
-- The ECO stage destroys and reroutes every wire, clock nets included. Its reroute moved core_clk
-  insertion at SS from 374.9 to 381.3 ps, and it can leave short M6 hops on nets of the doubled
-  rule, which M6.W.3 forbids below 641 nm. A step at the end of the stage patches every such hop
-  that the database holds, keeping 64 nm from other nets, and stops the stage where no patch fits
-  (runs/23_clock_tree_fourth_attempt.rst). With the clearance test, the stage has run end to end
-  once, in the release run, where it patched the same two hops as before.
+- Hold at FF is met by +1.3 ps in both modes, on an SRAM write-data pin of port 1
+  (``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``), whose timing view is
+  typical only. Timing of the block inside the chip, read flat, can come out a few ps worse than
+  the block alone, and nothing here reads it so.
+- The ECO stage destroys and reroutes every wire, clock nets included, and decides its repairs
+  before that reroute. Its margins for the reroute (a delay cell on every client capture input
+  under 30 ps of shift hold, slew repaired 30% below the limit) are sized from what the reroute did
+  to this layout: up to 24.3 ps of capture-input hold at FF, through the mean arrival's reference
+  register behind a split gate feed, and up to 40% more slew on one net. Another layout can move
+  more. A repair after the reroute, in an incremental route window, reached a million router
+  markers in its first iteration and is not in the stage.
+- The reroute can leave short M6 hops on nets of the doubled rule, which M6.W.3 forbids below 641
+  nm. A step at the end of the stage patches every such hop that the database holds, keeping 64 nm
+  from other nets, fitting the patch into a free stretch of at least 642 nm where needed, and stops
+  the stage where none fits. In the release run it patched four.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
-  are not known. Two short M6 hops were found from the database, and one of them lay outside the
-  drawn windows. For this rule class a scan of the whole DEF finds those two and no short
-  doubled-rule hop on M7 (runs/23_clock_tree_fourth_attempt.rst).
-- Hold at FF has +5.6 ps of margin in func and +0.04 ps in shift. Timing of the block inside the
-  chip, read flat, can come out a few ps worse than the block alone, and nothing here reads it so.
+  are not known. For the short doubled-rule hops a scan of the whole DEF covers the rest
+  (runs/probes/, runs/23_clock_tree_fourth_attempt.rst).
+- The core clock tree meets insertion and skew at SS (350 and 80 ps) but two of the plan's finer
+  budgets are missed on the routed database: the quarters' mean arrivals spread by 23.5 ps against
+  15, and quarter 3's spread is 55.2 ps against 50 (Clock figures).

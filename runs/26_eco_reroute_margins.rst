@@ -142,5 +142,6 @@ Sign-off's hold of +1.343 ps agrees with the stage's +1.3 ps. The own clock chec
 database with its SPEF at SS: ``core_clk insertion 338.5 ps, skew 63.8 ps (earliest 274.8 ps)
 over 7010 clock pins, limits 350 and 80 ps PASS``, the capture banks within 350 and 80 ps.
 
-The flow at commit 76ccf63 carries the fifth tree and these margins, and the release run
-(runs/27_release_run.rst) builds it from a clean checkout.
+The flow at commit 76ccf63 carries the fifth tree and these margins (runs/patches/25_clock_gate_clones.patch
+stays as the record of the attempt), and the release run (runs/27_release_run.rst) builds it from
+a clean checkout.

@@ -50,3 +50,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 49_clock_gate_clones_signoff,signoff,,,-0.36,0,0,,25_clock_tree_fifth_attempt.rst
 50_eco_reroute_margins_eco,eco,25.9,0.0,1.3,0,0,,26_eco_reroute_margins.rst
 51_eco_reroute_margins_signoff,signoff,25.9,,1.343,0,,,26_eco_reroute_margins.rst
+52_release_1_1_make_signoff,signoff,25.9,0.0,1.343,0,0,,27_release_run.rst

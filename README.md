@@ -12,41 +12,31 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Release 1.0 (doc/release.rst) is not signed off: the project's own core_clk check misses at SS.**
-Its figures come from one clean `make signoff` at commit 5c66a2b (runs/24_release_run.rst): a fresh
-clone with an empty build folder, 1 h 44 min here. The sign-off run in it ended in
-`SIGNOFF PASS rate_transcoder: 28 passed`, and every own check passed except the clock check at SS,
-so `make signoff` exited with status 1.
+**Release 1.1 (doc/release.rst) is signed off.** Its figures come from one clean `make signoff` at
+commit 76ccf63 (runs/27_release_run.rst): a fresh clone with an empty build folder, 3 h 57 min
+here beside other work (release 1.0 took 1 h 44 min alone). The sign-off run in it ended in
+`SIGNOFF PASS rate_transcoder: 28 passed`, every own check passed, and `make signoff` exited with
+status 0. The release bars run (`signoff run --release`) on the same build is recorded in runs/27_release_run.rst.
 
-Open, in signoff/pending:
-
-- core_clk insertion and skew at SS from the own clock check: 381.3 ps and 84.3 ps against 350 and
-  80 ps (TT 300.3 / 70.9 ps, FF 254.3 / 63.0 ps). Four trees have missed it
-  (runs/13_clock_tree.rst, runs/23_clock_tree_fourth_attempt.rst). Insertion is set by the tree
-  stage's padding chains to the south taps and macros and by port 1's gated trees, and the ECO's
-  reroute of every clock net adds about 6 ps. A fifth attempt, which clones every core clock gate
-  per group of at most five leaf buffers (runs/25_clock_tree_fifth_attempt.rst), meets the target:
-  338.8 / 63.6 ps routed and 336.6 / 59.5 ps on its ECO database. Its whole sign-off run ended in
-  SIGNOFF FAIL (26 passed; electrical: two pins of one net at 339 ps of slew against 320; slack:
-  shift hold at FF -0.36 ps on one capture flop). The flow after release 1.0 carries it, with ECO
-  margins for the reroute against both misses (capture inputs under 30 ps of shift hold take a
-  delay cell, slew is repaired with a 30% margin); until a clean `make signoff` of that flow passes, release 1.0 stays the signed-off
-  layout and the figures below are its own.
-
-Closed in this layout: setup and hold in both modes at SS, TT and FF (shift hold at FF with only
-+0.04 ps, on lane 0's `rx_data0[12]` capture flop), slew and capacitance, static IR drop (1.72% VDD
-against 3%), port buffers on every signal port, clock slew at TT (37.8 ps), port skew, the flow's own
-timing equal to sign-off's within 0.7 ps, LVS, routing (0 router markers), DRC, equivalence,
-gate-level simulation, bench, coverage and mutants. The own checks in the release run: the hand-off
-views (`make check-views`, model against flat within 1.7 ps at every port), scan shift through all
-23 chains, the per-lane table (every lane within budget at SS and FF), pin orders, the four-state
-run and the clock check at FF and TT pass; the floorplan and scan targets pass in CI. Every own
-check fails on its bad input (`make check-selftest`).
+Closed in this layout: core_clk insertion and skew at SS from the own clock check (338.5 / 63.8 ps
+against 350 / 80 ps; the fifth tree, every core clock gate cloned per group of at most five leaf
+buffers, runs/25_clock_tree_fifth_attempt.rst), setup and hold in both modes at SS, TT and FF,
+slew and capacitance, static IR drop (1.72% VDD against 3%), port buffers on every signal port,
+clock slew at TT (36.4 ps), port skew, the flow's own timing equal to sign-off's (+1.3 ps hold and
++25.9 ps setup in both), LVS, routing (0 router markers), DRC, equivalence, gate-level simulation,
+bench, coverage and mutants. The own checks in the release run: the hand-off views (`make
+check-views`, model against flat within 1.7 ps at every port), scan shift through all 23 chains,
+the per-lane table (every lane within budget at SS and FF), pin orders, the four-state run and the
+clock check at SS, FF and TT pass; the floorplan and scan targets pass in CI. Every own check fails
+on its bad input (`make check-selftest`). signoff/pending has no row.
 
 Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF has little
-margin (+5.6 ps func, +0.04 ps shift), mutants 7 and 18 survive with a derived reason, the write
-buffer's second entry is unreachable logic of 278 flops per port, the SRAMs have a typical view
-only, and the north and south pin orders are not yet accepted by the neighbours.
+margin (+1.3 ps in both modes, on an SRAM write-data pin), the ECO stage's margins for its full
+reroute are sized from this layout (runs/26_eco_reroute_margins.rst), two of the plan's finer clock
+budgets are missed (quarter means spread 23.5 ps against 15, quarter 3 55.2 ps against 50),
+mutants 7 and 18 survive with a derived reason, the write buffer's second entry is unreachable
+logic of 278 flops per port, the SRAMs have a typical view only, and the north and south pin orders
+are not yet accepted by the neighbours.
 
 The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
@@ -54,7 +44,7 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the release run, runs/24_release_run.rst: `make signoff` at commit 5c66a2b, its
+Figures from the release run, runs/27_release_run.rst: `make signoff` at commit 76ccf63, its
 sign-off run in build/signoff/release and recorded in runs/signoff.csv, unless the source says
 otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
 the SRAMs have a typical view only, so figures through them are estimates.
@@ -62,25 +52,25 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= 0 | +27.3 / +41.4 ps | signoff slack |
-| hold slack, func, SS / FF | >= 0 | +23.2 / +5.6 ps | signoff slack |
-| hold slack, shift, SS / TT / FF | >= 0 | +15.8 / +6.3 / +0.04 ps | signoff slack |
-| slew at SS | <= 320 ps | met | signoff electrical |
-| clock slew at TT | <= 60 ps | 37.8 ps | signoff clocks |
-| port skew | 5% of the period | core_clk 29.8 of 47.1 ps, rx_fclk2 51.9 of 64 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 381.3 / 84.3 ps (missed) | checks/clocks.tcl, 6_eco.spef |
-| core_clk insertion / skew, TT | | 300.3 / 70.9 ps | checks/clocks.tcl, 6_eco.spef |
-| rx_fclk insertion per lane, SS | <= 350 ps | 216.5 to 224.7 ps | doc/lane_table.rst |
-| rx_fclk skew over 133 capture flops | <= 80 ps | 7.5 to 9.9 ps | doc/lane_table.rst |
+| setup slack, func / shift, SS | >= 0 | +25.9 / +30.8 ps | signoff slack |
+| hold slack, func, SS / TT / FF | >= 0 | +28.3 / +16.7 / +1.3 ps | signoff slack |
+| hold slack, shift, SS / TT / FF | >= 0 | +28.3 / +16.7 / +1.3 ps | signoff slack |
+| slew at SS | <= 320 ps | met, worst 269.9 ps | signoff electrical |
+| clock slew at TT | <= 60 ps | 36.4 ps | signoff clocks |
+| port skew | 5% of the period | core_clk 30.0 of 47.1 ps, rx_fclk2 52.9 of 64 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 338.5 / 63.8 ps | checks/clocks.tcl, 6_eco.spef |
+| core_clk insertion / skew, TT / FF | | 260.5 / 55.8 ps, 218.5 / 52.5 ps | checks/clocks.tcl, 6_eco.spef |
+| rx_fclk insertion per lane, SS | <= 350 ps | 215.7 to 224.1 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 6.8 to 10.2 ps | doc/lane_table.rst |
 | static IR drop per rail, SS | <= 3% | 1.72% (worst rail) | signoff ir |
-| power at SS, workload | for IR | 124.0 mW (SRAMs 108.0 mW) | signoff power |
+| power at SS, workload | for IR | 124.1 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 router markers, 462,953 um of signal wire | signoff routing |
+| routing | M1 to M7, 0 markers | 0 router markers, 461,737 um of signal wire | signoff routing |
 | DRC | 0 markers | 0 in the drawn windows (91 of 451) | signoff drc |
 | hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
-| hold buffers in the clock tree stage | (R18) | 834, from 7,686 | runs/14_hold.rst |
+| hold buffers in the clock tree stage | (R18) | 644 functional and 988 in the shift pass, from 7,686 | cts.log, shift_hold.log; runs/14_hold.rst |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/release |
 
 ## Using the repository
