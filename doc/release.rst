@@ -84,7 +84,8 @@ sdc, drc, mutants and goals. Its main figures:
    * - die
      - 401.76 x 102.60 um
 
-The release bars run on the same build is recorded in runs/27_release_run.rst.
+The same build, run again with the release bars (``signoff run --release``), gave ``SIGNOFF PASS
+rate_transcoder: 29 passed``, with every recorded figure equal.
 
 The project's own checks that passed in the same run: the four-state run, scan shift through all
 23 chains, the hand-off views, the pin orders, the per-lane table at SS and FF, and the clock check

@@ -168,5 +168,7 @@ and ``FLOORPLAN CHECK PASS``; it exited with status 0.
 Release bars
 ------------
 
-``signoff run --release`` (``--out build/signoff/release_bars``) was started on the same build after
-the run; its result follows in the next commit of this record.
+After the run, ``signoff run --release -j 8`` (``--out build/signoff/release_bars``) ran on the same
+build, beside ``make ci``. It ended in ``SIGNOFF PASS rate_transcoder: 29 passed``. The one check
+more than in the run without the bars is ``record``, whose 16 items compare the run's figures with
+the runs/signoff.csv that the release run wrote (all equal).

@@ -16,7 +16,7 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 commit 76ccf63 (runs/27_release_run.rst): a fresh clone with an empty build folder, 3 h 57 min
 here beside other work (release 1.0 took 1 h 44 min alone). The sign-off run in it ended in
 `SIGNOFF PASS rate_transcoder: 28 passed`, every own check passed, and `make signoff` exited with
-status 0. The release bars run (`signoff run --release`) on the same build is recorded in runs/27_release_run.rst.
+status 0. With the release bars (`signoff run --release`) the same build gave `SIGNOFF PASS rate_transcoder: 29 passed`.
 
 Closed in this layout: core_clk insertion and skew at SS from the own clock check (338.5 / 63.8 ps
 against 350 / 80 ps; the fifth tree, every core clock gate cloned per group of at most five leaf
