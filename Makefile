@@ -90,13 +90,15 @@ doc/placed_layout.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	BOXES=$(BUILD)/3_place.boxes PNG=$@ klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
 
-# The routed picture shows the signal metals of the signed-off GDS.
-doc/routed_layout.png: $(BUILD)/6_eco.gds flow/routed_picture.py
+# The routed picture shows the signal metals of the signed-off GDS, the
+# timing ECO's.
+doc/routed_layout.png: $(BUILD)/7_hold.gds flow/routed_picture.py
 	GDS=$< PNG=$@ klayout -zz -r flow/routed_picture.py > $(BUILD)/routed_picture.log 2>&1
 
 # LATER STAGES AND OWN CHECKS
 -include flow/backend.mk
 -include flow/route.mk
+-include flow/hold.mk
 -include flow/views.mk
 -include checks/checks.mk
 
@@ -124,12 +126,13 @@ ci:
 	ODB=$(BUILD)/3_grid.odb CONFIG=flow/config.mk $(OPENROAD) checks/floorplan.tcl
 
 # SIGN-OFF
-# Every stage from the netlist to GDS, then the whole sign-off run beside the
+# Every stage from the netlist to the timing ECO's GDS, then the whole sign-off run beside the
 # hand-off views (neither reads the other), then the project's own checks, two
 # at a time. It takes hours.
 .PHONY: signoff signoff-whole
 signoff:
 	$(MAKE) eco
+	$(MAKE) hold
 	status=0; \
 	$(MAKE) -k -j3 signoff-whole views VIEWS_THREADS=3 || status=1; \
 	$(MAKE) -k -j2 check-xprop check-scan check-clocks lane-table pin-order check-views || status=1; \

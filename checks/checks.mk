@@ -3,9 +3,9 @@ CHECKS_BUILD  := build/checks
 SELFTEST      := $(CHECKS_BUILD)/selftest
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
-# The signed-off database is the ECO stage's.
-FINAL_DB      ?= $(BUILD)/6_eco.odb
-FINAL_SPEF    ?= $(BUILD)/6_eco.spef
+# The signed-off database is the timing ECO stage's.
+FINAL_DB      ?= $(BUILD)/7_hold.odb
+FINAL_SPEF    ?= $(BUILD)/7_hold.spef
 SCAN_DB       ?= $(FINAL_DB)
 CLOCKS_DB     ?= $(FINAL_DB)
 CLOCKS_CORNER ?= SS

@@ -1,5 +1,5 @@
 VIEWS          := $(BUILD)/views
-VIEWS_ODB      ?= $(BUILD)/6_eco.odb
+VIEWS_ODB      ?= $(BUILD)/7_hold.odb
 VIEWS_SPEF     := $(VIEWS_ODB:.odb=.spef)
 VIEWS_WORK     ?= $(BUILD)
 VIEWS_THREADS  ?= 4

@@ -4,8 +4,23 @@ patience = 3                       # 58,000 placed cells and 16 macros
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_eco.odb"
-gds = "build/flow/6_eco.gds"
+odb = "build/flow/7_hold.odb"
+gds = "build/flow/7_hold.gds"
+
+# TIMING ECO AFTER RELEASE 1.1
+# The signed-off database is the timing ECO's (flow/hold.mk), a change to
+# release 1.1's database 6_eco that adds delay cells and routes their nets.
+[frozen]
+start = "build/flow/6_eco.odb"
+keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER*"]
+reason = "filler cells are removed before the delay cells are legalized and placed again after the route, so fillers next to a new cell are gone or new; they carry no logic and no connection"
+
+# Release 1.1 met hold at +1.3 ps at FF; the chip times the block flat, where hold inside a
+# block reads 4 to 6 ps worse, so release 1.2 keeps 6 ps.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 # MODES
 [[mode]]

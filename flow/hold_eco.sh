@@ -1,0 +1,150 @@
+#!/bin/bash
+# TIMING ECO STAGE
+# Usage: flow/hold_eco.sh INPUT.odb OUT_STEM WORK THREADS
+# Runs the rounds of flow/hold_eco.tcl on the signed-off database INPUT.odb
+# (its SPEF and DEF beside it) and writes OUT_STEM.odb, .def, .v and .spef.
+# After each round the result is extracted and timed in both modes at SS
+# and FF by flow/hold_table.tcl, one corner a session. A second round runs
+# where the first left an endpoint under the miss bound (7 ps) at FF. The stage stops on
+# negative hold, on func setup at SS below zero, on router markers or open
+# nets (in flow/hold_eco.tcl), and on an endpoint under 7 ps at FF that had
+# room for a cell: 6 ps is the acceptance figure, and this stage's timing
+# has read up to 0.7 ps above sign-off's. Endpoints without room are written
+# to OUT_STEM_no_room.txt with both slacks, and the stage completes.
+set -euo pipefail
+input=$1
+out=$2
+work=$3
+threads=$4
+aim=10
+miss=7
+# The route method: incremental (global and detailed route in the window, as
+# sign-off's notes on ECO rounds describe) or held (the edited nets alone,
+# every other net held as special wires; see flow/hold_held_route.tcl).
+method=${HOLD_METHOD:-incremental}
+openroad_run() {
+    openroad -no_init -no_splash -threads "$threads" -exit "$@"
+}
+
+measure() {  # measure DB TAG: four sessions, two at a time
+    local db=$1 tag=$2 pids=() mode corner sdc
+    for mode in func shift; do
+        sdc=$SDC_FILE
+        [ $mode = shift ] && sdc=$SHIFT_SDC_FILE
+        for corner in SS FF; do
+            ODB=$db SPEF=${db%.odb}.spef CORNER=$corner MODE=$mode SDC=$sdc OUT=$work/${tag}_${mode}_${corner}.txt \
+                openroad -no_init -no_splash -threads 1 -exit flow/hold_table.tcl \
+                > $work/${tag}_${mode}_${corner}.log 2>&1 &
+            pids+=($!)
+        done
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || { echo "HOLD ECO: a timing session of $tag failed"; exit 1; }
+    done
+    for mode in func shift; do
+        for corner in SS FF; do
+            grep '^HOLD ' $work/${tag}_${mode}_${corner}.log | sed "s/^/HOLD ECO $tag: /"
+            grep -q "^HOLD $mode $corner worst setup" $work/${tag}_${mode}_${corner}.log \
+                || { echo "HOLD ECO: no figures in ${tag}_${mode}_${corner}.log"; exit 1; }
+        done
+    done
+}
+
+mkdir -p "$work"
+rm -f "$out".odb "$out".def "$out".v "$out".spef "$out"_no_room.txt
+measure "$input" before
+db=$input
+: > $work/edited_all.txt
+: > $work/refused_all.txt
+for round in 1 2; do
+    rw=$work/round$round
+    rm -rf "$rw"
+    mkdir -p "$rw"
+    steps="func shift route"
+    [ "$method" = held ] && steps="func shift route held finish"
+    for step in $steps; do
+        # A round that places no cell routes nothing: the round before it,
+        # or the input in the first, stands as its result.
+        if [ $step = route ] && ! grep -q . $rw/func_cells.txt $rw/shift_cells.txt; then
+            echo "HOLD ECO round $round: no delay cell to place"
+            break
+        fi
+        echo "HOLD ECO round $round $step"
+        if [ $step = held ]; then
+            HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_OUT=$rw/held.def \
+                openroad_run flow/hold_held_route.tcl > $rw/held.log 2>&1 \
+                && python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/edited_nets.txt $rw/spliced.def >> $rw/held.log 2>&1 \
+                || { tail -5 $rw/held.log; echo "HOLD ECO: round $round held route failed, see $rw/held.log"; exit 1; }
+            grep '^HOLD ECO\|^def_splice' $rw/held.log || true
+            continue
+        fi
+        HOLD_STEP=$step HOLD_METHOD=$method HOLD_IN=$db HOLD_OUT=$rw/result HOLD_WORK=$rw \
+            openroad_run flow/hold_eco.tcl > $rw/$step.log 2>&1 \
+            || { tail -5 $rw/$step.log; echo "HOLD ECO: round $round $step failed, see $rw/$step.log"; exit 1; }
+        grep '^HOLD ECO' $rw/$step.log | grep -v ' placed \| refused ' || true
+    done
+    cat $rw/func_refused.txt $rw/shift_refused.txt >> $work/refused_all.txt
+    if ! grep -q . $rw/func_cells.txt $rw/shift_cells.txt; then
+        if [ $round -eq 1 ]; then
+            for suffix in odb def v spef; do
+                cp "${input%.odb}.$suffix" $rw/result.$suffix
+            done
+            measure $rw/result.odb round$round
+        else
+            round=$((round - 1))
+            rw=$work/round$round
+        fi
+        break
+    fi
+    cat $rw/edited_nets.txt >> $work/edited_all.txt
+    python3 flow/def_nets.py "${db%.odb}.def" $rw/result.def $rw/edited_nets.txt | sed "s/^/HOLD ECO round $round DEF: /"
+    measure $rw/result.odb round$round
+    db=$rw/result.odb
+    # Negative hold or setup stops the stage.
+    if grep -h '^HOLD .* worst setup' $work/round${round}_*.log | awk '{ if ($6 + 0 < 0 || $10 + 0 < 0) bad = 1 } END { exit !bad }'; then
+        echo "HOLD ECO: negative slack after round $round"
+        exit 1
+    fi
+    # A slew or capacitance violation that the input did not have stops it.
+    for mode in func shift; do
+        for corner in SS FF; do
+            was=$(grep -h "^HOLD $mode $corner slew violations" $work/before_${mode}_${corner}.log)
+            now=$(grep -h "^HOLD $mode $corner slew violations" $work/round${round}_${mode}_${corner}.log)
+            [ -n "$now" ] || { echo "HOLD ECO: no slew figures for round $round, $mode at $corner"; exit 1; }
+            if [ "$was" != "$now" ]; then
+                echo "HOLD ECO: electrical checks changed after round $round, $mode at $corner: '$was' before, '$now' after"
+                exit 1
+            fi
+        done
+    done
+    # A second round only where the first left a miss.
+    left=$(awk -v aim=$aim '!/^#/ && $3 < aim' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | wc -l)
+    missed=$(awk -v miss=$miss '!/^#/ && $3 < miss' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | wc -l)
+    echo "HOLD ECO round $round: $left endpoint figures under $aim ps at FF, $missed under $miss ps"
+    [ "$missed" -eq 0 ] && break
+done
+
+# MISSES
+# An endpoint under the miss bound at FF is a miss; with room for a cell it
+# stops the stage, without it is written with both slacks.
+misses=$(awk -v miss=$miss '!/^#/ && $3 < miss {print $1}' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | sort -u)
+{
+    echo "# endpoint class hold_FF_ps func_setup_SS_ps reason: endpoints left under $miss ps at FF without room for a delay cell, written by flow/hold_eco.sh"
+    for name in $misses; do
+        grep -F "$name " $work/refused_all.txt | head -1 || true
+    done
+} > "${out}_no_room.txt"
+with_room=0
+for name in $misses; do
+    grep -q -F "$name " $work/refused_all.txt || { echo "HOLD ECO: $name stays under $miss ps at FF and had room"; with_room=1; }
+done
+[ $with_room -eq 0 ] || exit 1
+python3 flow/def_nets.py "${input%.odb}.def" $rw/result.def <(sort -u $work/edited_all.txt) | sed 's/^/HOLD ECO stage DEF: /'
+for suffix in odb def v spef; do
+    cp $rw/result.$suffix "$out".$suffix.new
+done
+for suffix in odb def v; do
+    mv "$out".$suffix.new "$out".$suffix
+done
+mv "$out".spef.new "$out".spef
+echo "HOLD ECO done after $round round(s), $(grep -vc '^#' "${out}_no_room.txt") endpoints without room"

@@ -1,0 +1,509 @@
+# TIMING ECO FOR HOLD MARGIN
+# A change after release on the signed-off database: delay cells on the hold
+# endpoints under 10 ps at FF, in func and then in shift, routed in one
+# incremental window with every other cell locked and every other net's
+# wires kept. The steps, each a session of its own (HOLD_STEP):
+#
+#   func   times func at SS and FF on the round's input, writes func setup at
+#          SS for every register data pin and SRAM input, places the func
+#          delay cells and lists them; the database it writes serves the
+#          shift step only
+#   shift  times shift on that database, honours the func table, and lists
+#          its own delay cells
+#   route  opens the incremental window on the round's input, places both
+#          lists' cells, legalizes them with the rest locked, routes the
+#          changed nets, fills and writes the round's results
+#   finish with HOLD_METHOD held only: the route step stops at the placed
+#          DEF, flow/hold_held_route.tcl routes the edited nets with every
+#          other net held, flow/def_splice.py takes their wiring into that
+#          DEF, and this step reads it, fills and writes the results
+#
+# HOLD_IN names the round's input database (its SPEF beside it) and
+# HOLD_OUT the stem of its results; HOLD_WORK holds the lists.
+
+set step $env(HOLD_STEP)
+set input $env(HOLD_IN)
+set input_spef [file rootname $input].spef
+set work $env(HOLD_WORK)
+set out $env(HOLD_OUT)
+
+# AIM AND ROOM
+# Repairs aim at 10 ps of hold at FF and are accepted at 6 ps by sign-off's
+# figures. A delay cell goes only where func setup at SS stays above 15 ps
+# with it, that is where the slack before exceeds the cell's SS delay plus
+# 15 ps. The delay cells are tried from the shortest; RVT ones are slower.
+set aim 10.0
+set setup_floor 15.0
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# SLEW ON NEW NETS
+# A new net has no parasitics until it is routed, so its slew is read on pin
+# loads alone and must stay 30% under the libraries' 320 ps limit, the base
+# ECO's margin, to cover the routed wire. The routed result is checked
+# against the limit itself in both modes at SS.
+set slew_bound [expr {0.7 * 320.0}]
+
+# LIBRARIES, DATABASE AND PARASITICS
+# Setup at SS and hold at FF are read in one session, as the base flow's
+# repair does; the acceptance figures come from sign-off, one corner at a
+# time. The finish step reads the spliced DEF instead (below).
+set method [expr {[info exists env(HOLD_METHOD)] ? $env(HOLD_METHOD) : "incremental"}]
+if {$step ne "finish"} {
+  define_corners slow fast
+  foreach lib $env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  if {$step eq "shift"} {
+    read_db $work/func.odb
+  } else {
+    read_db $input
+  }
+  set block [ord::get_db_block]
+}
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
+if {$step in {func shift}} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_spef
+  }
+  set ::clock_tree_built 1
+  read_sdc [expr {$mode eq "func" ? $env(SDC_FILE) : $env(SHIFT_SDC_FILE)}]
+  set_propagated_clock [all_clocks]
+}
+if {$step eq "route"} {
+  source $env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal M1-M7 -clock M4-M7
+}
+
+proc report_corners {title} {
+  foreach corner {slow fast} {
+    puts [format "%s %s %s setup %.2f ps, hold %.2f ps" $title $::mode $corner \
+      [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+  }
+}
+
+proc endpoint_class {name} {
+  set pin [sta::find_pin $name]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    return sram
+  }
+  if {[string match */SI $name]} {
+    return scan
+  }
+  if {[regexp {^g_lane\\?\[\d\\?\]\.u_lane\.u_capture\.} $name]} {
+    return capture
+  }
+  return other
+}
+
+proc hold_at {pin} {
+  get_property $pin slack_min
+}
+
+# Signal wire length in database units: the long side of every wire
+# segment, vias and patches left out, the same measure before and after.
+proc wire_length {block} {
+  set total 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          incr total [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        }
+      }
+    }
+  }
+  return $total
+}
+
+proc write_lines {path lines} {
+  set channel [open $path w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}
+
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [lmap line [split [read $channel] \n] {expr {$line eq "" || [string match #* $line] ? [continue] : $line}}]
+  close $channel
+  return $lines
+}
+
+# DELAY CELL
+# A cell is put before the endpoint, then tried from the shortest until hold
+# at FF reaches the aim. It is taken out again where func setup at SS would
+# fall to the floor. The room test reads func setup from the session in func
+# and from the func table in shift; scan inputs, which func does not limit,
+# are tested in their own mode.
+proc undo_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc worst_new_slew {inst pin} {
+  set worst 0.0
+  foreach item [list [get_pins -of_objects $inst -filter "direction == input"] $pin] {
+    set worst [expr {max($worst, [get_property $item slew_max])}]
+  }
+  return $worst
+}
+
+proc place_cell {name class func_setup} {
+  set pin [get_pins $name]
+  set before_hold [get_property $pin slack_min]
+  set before_setup [get_property $pin slack_max]
+  set inst [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $pin \
+    -buffer_name hold_eco -net_name hold_eco_net]
+  set db_inst [sta::sta_to_db_inst $inst]
+  foreach cell $::delay_cells {
+    if {$cell ne [lindex $::delay_cells 0]} {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set delay [expr {$before_setup - $setup}]
+    set room [expr {($::mode eq "func" || $class eq "scan" ? $before_setup : $func_setup) - $delay}]
+    if {$room < $::setup_floor} {
+      if {$cell eq [lindex $::delay_cells 0]} {
+        undo_cell $db_inst
+        return [list refused $cell $before_hold $before_setup $delay]
+      }
+      replace_cell $inst [lindex [get_lib_cells */$previous] 0]
+      return [checked_slew $inst $pin [list placed $previous [get_property $pin slack_min] $before_setup \
+        [expr {$before_setup - [get_property $pin slack_max]}]]]
+    }
+    if {$hold >= $::aim} {
+      return [checked_slew $inst $pin [list placed $cell $hold $before_setup $delay]]
+    }
+    set previous $cell
+  }
+  return [checked_slew $inst $pin [list placed $cell $hold $before_setup $delay]]
+}
+
+proc checked_slew {inst pin result} {
+  set slew [worst_new_slew $inst $pin]
+  if {$slew > $::slew_bound} {
+    error [format "HOLD ECO: slew %.1f ps on the new nets of %s, over the bound of %.1f ps" \
+      $slew [get_full_name $pin] $::slew_bound]
+  }
+  set ::worst_slew [expr {max($::worst_slew, $slew)}]
+  return $result
+}
+set worst_slew 0.0
+
+# FUNC AND SHIFT STEPS
+if {$step in {func shift}} {
+  report_corners "HOLD ECO BEFORE $step"
+  set func_setup {}
+  set refused {}
+  if {$step eq "shift"} {
+    foreach line [read_lines $work/func_setup.txt] {
+      dict set func_setup [lindex $line 0] [lindex $line 1]
+    }
+    foreach line [read_lines $work/func_refused.txt] {
+      dict set refused [lindex $line 0] 1
+    }
+  }
+
+  # Names first: a property read updates the timer, and paths found before
+  # it then crash this OpenROAD. A cell changes the load of its endpoint's
+  # driver and so the timing of that driver's other loads, so the search is
+  # repeated, three passes at most; an endpoint that a pass refused is not
+  # tried again.
+  set placed {}
+  set refusals {}
+  set tried {}
+  set found 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names [lmap path [find_timing_paths -path_delay min -scenes fast -slack_max $aim \
+                            -group_path_count 100000 -endpoint_path_count 1] {get_full_name [$path pin]}]
+    set names [lmap name $names {expr {[dict exists $tried $name] ? [continue] : $name}}]
+    if {[llength $names] == 0} {
+      break
+    }
+    incr found [llength $names]
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {[$pin is_top_level_port]} {
+        lappend refusals [format "%s port %.2f n/a no_cell_on_a_port" $name [hold_at $pin]]
+        dict set tried $name 1
+        continue
+      }
+      set class [endpoint_class $name]
+      set setup_func ""
+      if {$step eq "shift" && $class ne "scan"} {
+        if {[dict exists $refused $name]} {
+          lappend refusals [format "%s %s %.2f n/a refused_in_func" $name $class [hold_at $pin]]
+          dict set tried $name 1
+          continue
+        }
+        if {![dict exists $func_setup $name]} {
+          error "HOLD ECO: $name has no func setup in the func table"
+        }
+        set setup_func [dict get $func_setup $name]
+      }
+      lassign [place_cell $name $class $setup_func] verdict cell hold setup delay
+      set line [format "%s %s %s %.2f %.2f %.2f" $name $class $cell $hold \
+        [expr {$setup_func eq "" ? $setup : $setup_func}] $delay]
+      puts "HOLD ECO $step pass $pass $verdict $line"
+      if {$verdict eq "placed"} {
+        lappend placed "$cell $name"
+        if {$setup_func ne ""} {
+          dict set func_setup $name [expr {$setup_func - $delay}]
+        }
+      } else {
+        lappend refusals "$name $class [format %.2f $hold] [format %.2f $setup] no_room_for_$cell"
+        dict set tried $name 1
+      }
+    }
+  }
+  write_lines $work/${step}_cells.txt $placed
+  write_lines $work/${step}_refused.txt $refusals
+  puts "HOLD ECO $step $found endpoint figures under $aim ps at FF in [expr {min($pass + 1, 3)}] passes, [llength $placed] delay cells, [llength $refusals] without one"
+  puts [format "HOLD ECO %s worst slew on new nets %.1f ps, bound %.1f ps" $step $worst_slew $slew_bound]
+
+  if {$step eq "func"} {
+    # FUNC SETUP TABLE
+    # Func setup at SS, with the func cells in place, at every register data
+    # pin and every SRAM input, for the shift step's room test.
+    set lines {}
+    set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+      }
+    }
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack ne "" && abs($slack) < 1e6} {
+        lappend lines [format "%s %.2f" [get_full_name $pin] $slack]
+      }
+    }
+    write_lines $work/func_setup.txt [concat [list "# pin func_setup_at_SS_ps, written by flow/hold_eco.tcl"] $lines]
+    puts "HOLD ECO func setup at SS written for [llength $lines] pins"
+    write_db $work/func.odb
+  }
+  report_corners "HOLD ECO AFTER $step"
+  exit
+}
+
+# ROUTE STEP
+# The window opens before the first edit and holds both lists, so that every
+# new net gets its guide. Unchanged cells are locked around legalization, and
+# only nets whose pins changed or moved lose their wires.
+if {$step eq "route"} {
+  set before {}
+  set length_before [wire_length $block]
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  foreach {layer adjustment} {M1 0.8 M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set count 0
+  foreach list {func shift} {
+    foreach line [read_lines $work/${list}_cells.txt] {
+      lassign $line cell name
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_eco -net_name hold_eco_net
+      incr count
+    }
+  }
+  puts "HOLD ECO route: $count delay cells placed from the func and shift lists"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set added 0
+  set moved 0
+  set resized 0
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+      incr added
+      lappend changed $inst
+    } elseif {[dict get $before $name] ne $now} {
+      if {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+        incr resized
+      }
+      if {[lrange [dict get $before $name] 1 end] ne [lrange $now 1 end]} {
+        incr moved
+      }
+      lappend changed $inst
+    }
+  }
+  set edited {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set edited [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $edited {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_lines $work/edited_nets.txt [lsort [dict keys $edited]]
+  puts [format "HOLD ECO cells added %d, moved %d, resized %d; nets edited %d" $added $moved $resized [dict size $edited]]
+  write_lines $work/length_before.txt [list $length_before]
+
+  # HELD-NET METHOD
+  # With HOLD_METHOD held, the edited nets are routed in a session of their own
+  # with every other net held (flow/hold_held_route.tcl), and the finish step
+  # reads the result back; this step ends with the placed DEF.
+  if {$method eq "held"} {
+    write_def $work/placed.def
+    exit
+  }
+  global_route -end_incremental -congestion_report_file $work/congestion.rpt
+
+  # DETAILED ROUTE
+  # A stop on a pin without an access point (DRT-1231) releases the wires of
+  # the nets it names, at most twice.
+  for {set try 0} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $work/drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {$try == 2 || ![string match *DRT-1231* $message]} {
+      write_db $out.failed.odb
+      error "HOLD ECO route stopped: $message"
+    }
+    set names {}
+    foreach word [regexp -all -inline {\S+/\S+} $message] {
+      set iterm [$block findITerm [string trim $word {'",.}]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set edited [$net getName] $net
+        lappend names [$net getName]
+      }
+    }
+    if {[llength $names] == 0} {
+      write_db $out.failed.odb
+      error "HOLD ECO route stopped on DRT-1231 without a net to release: $message"
+    }
+    puts "HOLD ECO DRT-1231, wires released on: $names"
+  }
+  set markers [drt::detailed_route_num_drvs]
+
+  # ANTENNAS
+  # The kit's technology file has no antenna rules, so repair runs only where
+  # the check finds something, as in the base ECO.
+  if {[check_antennas -report_file $work/antennas.rpt] > 0} {
+    repair_antennas -iterations 3 -ratio_margin 20
+    detailed_route -output_drc $work/drc.rpt -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+  }
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {$markers > 0 || [llength $open] > 0} {
+    write_db $out.failed.odb
+    error "HOLD ECO route left $markers markers and [llength $open] open nets ([lrange $open 0 9])"
+  }
+  write_lines $work/edited_nets.txt [lsort [dict keys $edited]]
+}
+
+# FINISH STEP (HELD-NET METHOD)
+# The round's DEF with the edited nets' wiring spliced in is read back.
+if {$step eq "finish"} {
+  foreach lef $env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $work/spliced.def
+  set block [ord::get_db_block]
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "HOLD ECO finish: [llength $open] open nets ([lrange $open 0 9])"
+  }
+  if {[check_antennas -report_file $work/antennas.rpt] > 0} {
+    error "HOLD ECO finish: antenna violations, see $work/antennas.rpt"
+  }
+}
+
+# WIRE LENGTH
+set length_before [lindex [read_lines $work/length_before.txt] 0]
+set length_after [wire_length $block]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "HOLD ECO wire length %+.1f um (%.1f to %.1f um)" [expr {($length_after - $length_before) / double($dbu)}] \
+  [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}]]
+
+# FILL AND SUPPLIES
+set fillers {}
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} $name]} {
+      lappend fillers $name
+    }
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+      lappend physical $name
+    }
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# RESULTS
+# The database and the DEF come before extraction, which drops the router's
+# patches.
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells $physical $out.v
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out.spef
