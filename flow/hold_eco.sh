@@ -84,7 +84,9 @@ for round in 1 2; do
         grep '^HOLD ECO' $rw/$step.log | grep -v ' placed \| refused ' || true
     done
     cat $rw/func_refused.txt $rw/shift_refused.txt >> $work/refused_all.txt
+    last=0
     if ! grep -q . $rw/func_cells.txt $rw/shift_cells.txt; then
+        last=1
         if [ $round -eq 1 ]; then
             for suffix in odb def v spef; do
                 cp "${input%.odb}.$suffix" $rw/result.$suffix
@@ -94,12 +96,12 @@ for round in 1 2; do
             round=$((round - 1))
             rw=$work/round$round
         fi
-        break
+    else
+        cat $rw/edited_nets.txt >> $work/edited_all.txt
+        python3 flow/def_nets.py "${db%.odb}.def" $rw/result.def $rw/edited_nets.txt | sed "s/^/HOLD ECO round $round DEF: /"
+        measure $rw/result.odb round$round
+        db=$rw/result.odb
     fi
-    cat $rw/edited_nets.txt >> $work/edited_all.txt
-    python3 flow/def_nets.py "${db%.odb}.def" $rw/result.def $rw/edited_nets.txt | sed "s/^/HOLD ECO round $round DEF: /"
-    measure $rw/result.odb round$round
-    db=$rw/result.odb
     # Negative hold or setup stops the stage.
     if grep -h '^HOLD .* worst setup' $work/round${round}_*.log | awk '{ if ($6 + 0 < 0 || $10 + 0 < 0) bad = 1 } END { exit !bad }'; then
         echo "HOLD ECO: negative slack after round $round"
@@ -117,6 +119,7 @@ for round in 1 2; do
             fi
         done
     done
+    [ $last -eq 1 ] && break
     # A second round only where the first left a miss.
     left=$(awk -v aim=$aim '!/^#/ && $3 < aim' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | wc -l)
     missed=$(awk -v miss=$miss '!/^#/ && $3 < miss' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | wc -l)
