@@ -127,6 +127,15 @@ proc wire_length {block} {
   return $total
 }
 
+# The error returned to Tcl holds only the message's ID, so the pins that
+# DRT-1231 names are read from this session's log.
+proc drt_1231_pins {log} {
+  set channel [open $log]
+  set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  return [lsort -unique [lmap {line pin} $pins {set pin}]]
+}
+
 proc write_lines {path lines} {
   set channel [open $path w]
   foreach line $lines {
@@ -412,7 +421,7 @@ if {$step eq "route"} {
       error "HOLD ECO route stopped: $message"
     }
     set names {}
-    foreach word [regexp -all -inline {\S+/\S+} $message] {
+    foreach word [drt_1231_pins $work/route.log] {
       set iterm [$block findITerm [string trim $word {'",.}]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]

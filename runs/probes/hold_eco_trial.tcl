@@ -110,6 +110,15 @@ close $channel
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 stamp "incremental global route closed"
 
+# The error returned to Tcl holds only the message's ID, so the pins that
+# DRT-1231 names are read from this session's log.
+proc drt_1231_pins {log} {
+  set channel [open $log]
+  set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  return [lsort -unique [lmap {line pin} $pins {set pin}]]
+}
+
 # DETAILED ROUTE
 # After a stop on a pin without access (DRT-1231), the nets it names lose
 # their wires, at most twice.
@@ -123,7 +132,7 @@ for {set try 0} {$try < 3} {incr try} {
     error "trial route stopped: $message"
   }
   set names {}
-  foreach word [regexp -all -inline {\S+/\S+} $message] {
+  foreach word [drt_1231_pins $dir/trial.log] {
     set iterm [$block findITerm [string trim $word {'",.}]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]
