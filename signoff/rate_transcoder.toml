@@ -13,8 +13,9 @@ gds = "build/flow/7_hold.gds"
 [frozen]
 start = "build/flow/6_eco.odb"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "filler cells are removed before the delay cells are legalized and placed again after the route, so fillers next to a new cell are gone or new; they carry no logic and no connection"
+# The stage removes the fillers before it legalizes the delay cells and places them again after
+# the route. Sign-off's placement item counts no filler as a change (an except of "FILLER*" failed
+# as matching no change, runs/29_hold_eco_stage.rst), so no exception stands.
 
 # Release 1.1 met hold at +1.3 ps at FF; the chip times the block flat, where hold inside a
 # block reads 4 to 6 ps worse, so release 1.2 keeps 6 ps.
