@@ -469,6 +469,13 @@ if {$step eq "finish"} {
   }
   read_def $work/spliced.def
   set block [ord::get_db_block]
+  # The platform's via resistances (setRC.tcl, in the libraries' units) go
+  # into the technology that extraction reads, as in every other session
+  # whose database is extracted; without them the vias read 0 ohm.
+  foreach lib $env(LIB_FILES) {
+    read_liberty $lib
+  }
+  source $env(PLATFORM_DIR)/setRC.tcl
   set open {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
