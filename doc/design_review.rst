@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, each
 finding with a failing case worked through step by step. Findings R1 to R13 come from that review.
 The revised plan was read again in the same way, which gave S1 to S5. R14 to R18 came from reading
-the plan's revised clock tree and power sections against the first routed database. Every fix is in
+the plan's revised clock tree and power sections against the first routed database. R19 to R23 came
+from reading the plan for the timing ECO after release 1.1 against release 1.1's database and the
+two incremental routes that had been stopped on this design. Every fix is in
 the specification or the flow, and no requirement was eased. The last column names the testbench run or flow item
 that shows the case is closed, or the figure that keeps it open.
 
@@ -187,3 +189,51 @@ that shows the case is closed, or the figure that keeps it open.
        it.
      - the scan shift simulation on the final netlist, sign-off's hold in shift, and the hold
        buffer count before and after the order in runs/14_hold.rst
+   * - R19
+     - The route stage's database fails clock slew without the base ECO's edits: 30 of 13,254 clock
+       pins are over 60 ps at TT (75.9 ps at a receive lane's FIFO entry gate), which release 1.1
+       meets only because its ECO splits those gate feeds; starting there also loses the base
+       ECO's setup gain (+21.6 against +25.9 ps at SS).
+     - serious
+     - The timing ECO is a stage of its own (flow/hold.mk) on release 1.1's signed-off database
+       6_eco, and the sign-off configuration carries a [frozen] table against it; the base flow
+       rebuilds release 1.1 unchanged.
+     - sign-off's frozen check (logic, clock tree, placement, pins, pin order, outline) and clocks
+       check on 7_hold; the base databases of the release run compared with release 1.1's in
+       runs/30_release_run.rst
+   * - R20
+     - Incremental routes on this design were stopped twice (736 markers after three iterations;
+       1,015,625 markers within the first iteration), and DRT-1231 and DRT-0206 stopped others on
+       nets that were never edited.
+     - serious
+     - A trial on a scratch copy with 100 delay cells first, by the method of sign-off's notes on
+       ECO rounds. The incremental detailed route was stopped three times by DRT-1231 on an
+       unedited scan-enable pin, so the stage routes the edited nets alone with every other net
+       held as special wires.
+     - runs/28_hold_eco_trial.rst (markers per iteration, time, DEF comparison of every net);
+       the stage's DEF comparison and sign-off's nets_rerouted in runs/29_hold_eco_stage.rst
+   * - R21
+     - Repairs aimed at the acceptance figure land under it: new nets read 0 fF when the repair is
+       decided, and the stage's report differs from sign-off's at FF.
+     - serious
+     - Delay cells aim at 10 ps of hold at FF, slew on new nets is held 30% under its limit, and
+       6 ps is accepted from sign-off's own figures.
+     - the goal of at least 0.006 ns on hold_slack_ns in signoff/rate_transcoder.toml; the round
+       figures in runs/29_hold_eco_stage.rst
+   * - R22
+     - The shift pass cannot see func setup, since every endpoint has about 9 ns of setup in shift,
+       so it would place a cell that func refused for lack of room.
+     - serious
+     - The func session writes func setup at SS for every register data pin and SRAM input; the
+       shift pass honours it and never places a cell that func refused. Scan inputs are not
+       restricted.
+     - func setup at SS after the route and at sign-off; the refusal lists in
+       runs/29_hold_eco_stage.rst, and the stage's refusal path run on a small design
+   * - R23
+     - An accepted miss stopped the build, and the locked limits ask only for hold at least 0, so
+       a result at +2 ps would pass.
+     - serious
+     - The stage stops only on negative slack, new electrical violations, markers, open nets or a
+       miss that had room; endpoints without room go to 7_hold_no_room.txt with both slacks and
+       the build goes on; the hold goal makes a miss visible in sign-off.
+     - build/flow/7_hold_no_room.txt and the goals check in the release run
