@@ -1,5 +1,64 @@
+Releases
+========
+
+Release 1.2 (open, not signed off)
+----------------------------------
+
+Release 1.2 is meant to leave the chip 6 ps of hold at FF by a timing ECO on release 1.1's
+signed-off database. It is not signed off: the clean ``make signoff`` at commit 58cce43 in a fresh
+clone (runs/30_release_run.rst) ended in ``SIGNOFF FAIL rate_transcoder (not signed off): 24
+passed; failed: grid, routing, ir, drc, lvs``. No tag v1.2 exists, and release 1.1 below stays the
+signed-off layout.
+
+Against release 1.1 (commit 76ccf63, tag v1.1) it adds one stage after the base flow, the timing
+ECO of flow/hold.mk, and changes nothing before it: the base flow rebuilt release 1.1's database
+6_eco byte for byte in the clean run. The stage adds 69 HB1xp67 delay cells where hold at FF was
+under 10 ps (47 SRAM inputs, 10 scan inputs, 12 register data inputs) in two rounds, and routes
+only the nets whose pins changed, 116 of 56,040, with every other net held as special wires
+(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). The sign-off configuration reads the
+stage's database 7_hold, holds it to 6_eco by a [frozen] table (logic, clock tree, placement,
+pins, pin order, outline) and asks for at least 0.006 ns of hold_slack_ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 candidate
+   * - hold slack, func and shift alike, SS / TT / FF
+     - +28.3 / +16.7 / +1.3 ps
+     - +28.3 / +17.2 / +9.6 ps
+   * - setup slack at SS, func / shift
+     - +25.9 / +30.8 ps
+     - +26.3 / +30.8 ps
+   * - core_clk insertion / skew at SS (own clock check)
+     - 338.5 / 63.8 ps
+     - 338.5 / 63.5 ps
+   * - cells added / moved / resized / removed (sign-off's frozen figures)
+     - n/a
+     - 69 / 0 / 0 / 0
+   * - nets rerouted
+     - n/a
+     - 116
+   * - sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 24 passed
+
+What passed in the candidate's run: slack (36 of 36), goals (the hold goal among them), frozen (6
+of 6), electrical, clocks, the function, logic and timing checks, and every own check (four-state
+run, scan shift through all 23 chains on the new netlist, the hand-off views rebuilt and read
+back, pin orders, the per-lane table, and the clock check at SS, FF and TT).
+
+What failed, and why (signoff/pending):
+
+- grid and ir: the finish step reads the database back from DEF, which has no global connection
+  rules, so the supply pins of every cell are on no net.
+- lvs, routing and drc: the held-net route respected the held nets only as special wires; a delay
+  cell sits on M1 wiring of unedited nets, and new wires short or crowd held ones in 20 places,
+  while the session reported 0 markers.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of the rate transcoder is the layout that ``make signoff`` builds from commit 76ccf63.
 Its figures come from one such run in a fresh clone with an empty build folder, recorded in
@@ -14,7 +73,7 @@ brings core_clk insertion and skew at SS within 350 and 80 ps
 open items only. The RTL has been frozen since commit d484d68.
 
 Contents
---------
+~~~~~~~~
 
 The repository at commit 76ccf63 holds the RTL, the testbench with its reference model, both
 modes' constraints, the flow scripts, the sign-off configuration and the project's own checks.
@@ -57,7 +116,7 @@ The chip team's notes are in doc/integration.rst, and the ports and registers in
 doc/interface.rst.
 
 Signed off
-----------
+~~~~~~~~~~
 
 The whole ``signoff`` run on the ECO database passed all 28 checks that apply: lock, size,
 structure, design, bench, crossings, coverage, equiv, placement, grid, lvs, power, electrical,
@@ -94,12 +153,12 @@ at SS, FF and TT. At SS the clock check reads core_clk insertion 338.5 ps and sk
 and 55.8 ps with at most 36.4 ps of clock slew. The floorplan and scan targets pass in CI.
 
 Not signed off
---------------
+~~~~~~~~~~~~~~
 
 Nothing that the project measures is open; signoff/pending has no row.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Hold at FF has +1.3 ps of margin in both modes, on port 1's SRAM write-data pin
   ``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``. Timing of the block read

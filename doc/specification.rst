@@ -928,6 +928,40 @@ Timing budgets at SS
 We synthesize with LVT first and swap to SLVT only on failing paths, because SLVT is limited to 25%
 of the cells.
 
+Hold margin for flat chip timing
+--------------------------------
+
+The chip times the block flat, and sign-off's notes on closing report hold inside a block 4 to 6
+ps worse read that way than alone. The block therefore keeps at least +6 ps of hold at sign-off in
+both modes at SS, TT and FF, with the 8 ps hold uncertainty unchanged, and at least +15 ps of setup
+at SS. The locked limits ask only for slack of at least 0; the 6 ps stand as a goal of the
+project's sign-off configuration (``hold_slack_ns`` at least 0.006).
+
+The layout is built in two parts. The base flow ends in its ECO stage (flow/route.mk, flow/eco.tcl),
+which decides its hold and slew repairs on the route stage's parasitics, then destroys every wire
+of the block, clock nets included, routes it again and patches short M6 hops; its database 6_eco
+is release 1.1, and the base flow rebuilds it unchanged. Changes after release 1.1 are made by the
+timing ECO stage (flow/hold.mk): it starts from 6_eco and its SPEF, adds delay cells where hold at
+FF is under 10 ps, in func and then in shift with func setup at SS as the limit, and routes only
+the nets whose pins change, with every other net held as special wires
+(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Its database 7_hold is the one that
+sign-off reads, and sign-off's frozen check holds its logic, clock tree, placement, pins, pin order and outline
+to 6_eco.
+
+Release 1.2 is open. In its candidate (runs/30_release_run.rst, not signed off: the database has no
+supply connections and 20 routing markers between new and held wires) the stage adds 69 HB1xp67
+delay cells (47 on SRAM inputs, 10 on scan inputs, 12 on
+register data inputs) and rewires 116 of 56,040 signal nets. Sign-off reads hold at +9.6 ps at FF,
++17.2 ps at TT and +28.3 ps at SS in both modes, and setup at +26.3 ps (func) and +30.8 ps (shift)
+at SS. The worst hold endpoint at FF is port 1's side-word SRAM input
+``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]`` (+9.6 ps); the next are register
+data inputs that took a delay cell and stand at +10.0 to +10.3 ps (``u_mapper.frame_p[0]`` of port
+0, ``u_staging.tail_payload`` of ports 0, 2 and 3, and receive FIFO entries). The SRAM inputs were
+the largest class before the stage (27 of the 49 endpoints under 10 ps in each mode) and are the
+closest after it. Their hold figures rest on the SRAMs' typical timing view, derated by 10%
+(*SRAM timing* in the integration notes): the macros' hold requirement at FF is not known from a
+view of that corner.
+
 Sizes
 -----
 
@@ -1092,21 +1126,39 @@ We also note two weaknesses of the design and its verification:
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 
-The layout of release 1.1 (runs/27_release_run.rst, the fifth clock tree of
-runs/25_clock_tree_fifth_attempt.rst with the ECO margins of runs/26_eco_reroute_margins.rst)
-adds five:
+The signed-off layout is release 1.1's (runs/27_release_run.rst, the fifth clock tree of
+runs/25_clock_tree_fifth_attempt.rst with the ECO margins of runs/26_eco_reroute_margins.rst),
+whose hold at FF is met by +1.3 ps in both modes, on an SRAM write-data pin of port 1
+(``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``), whose timing view is
+typical only. The open release 1.2 candidate (runs/30_release_run.rst, the timing ECO of
+runs/29_hold_eco_stage.rst on that layout) adds these:
 
-- Hold at FF is met by +1.3 ps in both modes, on an SRAM write-data pin of port 1
-  (``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``), whose timing view is
-  typical only. Timing of the block inside the chip, read flat, can come out a few ps worse than
-  the block alone, and nothing here reads it so.
-- The ECO stage destroys and reroutes every wire, clock nets included, and decides its repairs
-  before that reroute. Its margins for the reroute (a delay cell on every client capture input
+- Its layout fails sign-off: the finish step reads the database back from DEF, which carries no
+  global connection rules, so no cell's supply pin is on a net; and the held-net route, which sees
+  the held nets as special wires, left 2 shorts on M1 (one where a delay cell was legalized onto
+  M1 wiring of unedited nets) and 18 spacing markers between new and held wires while reporting 0.
+- Hold at FF is met by +9.6 ps in both modes, on an SRAM input of port 1, whose timing view is
+  typical only (*Hold margin for flat chip timing*). That covers the 4 to 6 ps that flat timing
+  has read worse elsewhere, but nothing here reads this block flat inside a chip.
+- The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; one
+  endpoint ends at +9.6 ps. A delay cell's driver net, routed again to the new cell, can reach its
+  other loads on a shorter wire: two SRAM inputs that had no cell fell from over 10 ps to +3.4 and
+  +3.8 ps in the first round, and the second round repaired them. An endpoint without room for a
+  cell would only be listed (build/flow/7_hold_no_room.txt); the fix in its data path is not
+  scripted, since no endpoint lacked room here (the least func setup at SS before a cell was 276.5
+  ps).
+- The base flow's ECO stage destroys and reroutes every wire, clock nets included, and decides its
+  repairs before that reroute. Its margins for the reroute (a delay cell on every client capture input
   under 30 ps of shift hold, slew repaired 30% below the limit) are sized from what the reroute did
   to this layout: up to 24.3 ps of capture-input hold at FF, through the mean arrival's reference
   register behind a split gate feed, and up to 40% more slew on one net. Another layout can move
   more. A repair after the reroute, in an incremental route window, reached a million router
-  markers in its first iteration and is not in the stage.
+  markers in its first iteration and is not in that stage; the timing ECO stage after it repairs
+  hold on the rerouted layout, and routes only its own nets.
+- The timing ECO stage routes its nets in a session read from DEF, with every other net held as
+  special wires, and its result is a database read back from the spliced DEF. Nets that it did not
+  edit keep their wiring byte for byte (the stage's DEF comparison), but the router of that
+  session sees the held nets only as obstacles, not as nets it could move.
 - The reroute can leave short M6 hops on nets of the doubled rule, which M6.W.3 forbids below 641
   nm. A step at the end of the stage patches every such hop that the database holds, keeping 64 nm
   from other nets, fitting the patch into a free stretch of at least 642 nm where needed, and stops

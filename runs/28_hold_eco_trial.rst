@@ -99,7 +99,8 @@ Decision
 The incremental detailed route rips up nets that were never edited, as sign-off's notes warn, and
 was stopped three times on such a net; the held-net route of the same 100 cells routed clean in
 under 5 minutes at 14 GB, against 22 minutes and 32 GB for three stopped tries, and changed no
-other net. The stage routes with the held-net method (``HOLD_METHOD = held`` in flow/hold.mk,
+other net's wiring. (Its router then reported 0 markers; the rules between new and held wires were
+not checked, see below.) The stage routes with the held-net method (``HOLD_METHOD = held`` in flow/hold.mk,
 part of the stage key). The incremental method stays in flow/hold_eco.tcl as
 ``HOLD_METHOD = incremental``.
 
@@ -119,4 +120,9 @@ Not checked
 -----------
 
 - The trial's databases were not timed and did not go to sign-off; they served the route only.
-- The incremental route with the nets of DRT-1231 released was not run in this record.
+- The incremental route with the nets of DRT-1231 released was not run to its end: a second
+  attempt with the fixed release started at 4 threads beside the release run and was stopped after
+  50 minutes in its first iteration, to leave the cores to that run.
+- The held-net route's result was compared net by net, not checked against the routing rules:
+  whether new wires keep their spacing to held ones, and whether a new cell sits on held wiring,
+  was not looked at here. The release run (runs/30_release_run.rst) found that they do not.

@@ -185,6 +185,11 @@ Seen to fail
 Not checked
 -----------
 
+- Sign-off's grid, ir, routing, lvs and drc checks were not run in this record. The clean run of
+  runs/30_release_run.rst ran them on the same database (byte for byte) and all five failed: no
+  supply connections after the DEF read-back, and 2 shorts and 18 spacing markers between new and
+  held wires.
+
 - The stops on a new electrical violation and on a miss with room did not fire on any input
   here: no run produced either.
 - An endpoint without room would only be listed; the data-path fix (a cell on a branch the setup

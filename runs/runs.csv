@@ -51,3 +51,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 50_eco_reroute_margins_eco,eco,25.9,0.0,1.3,0,0,,26_eco_reroute_margins.rst
 51_eco_reroute_margins_signoff,signoff,25.9,,1.343,0,,,26_eco_reroute_margins.rst
 52_release_1_1_make_signoff,signoff,25.9,0.0,1.343,0,0,,27_release_run.rst
+53_hold_eco_trial_incremental,eco,,,,,1722,,28_hold_eco_trial.rst
+54_hold_eco_trial_held,eco,,,,,0,,28_hold_eco_trial.rst
+55_hold_eco_stage_vias_0_ohm,hold_eco,25.4,,9.97,,,,29_hold_eco_stage.rst
+56_hold_eco_stage,hold_eco,26.3,,9.582,,,,29_hold_eco_stage.rst
+57_release_1_2_make_signoff,signoff,26.3,,9.582,,18,8650,30_release_run.rst

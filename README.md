@@ -12,31 +12,31 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Release 1.1 (doc/release.rst) is signed off.** Its figures come from one clean `make signoff` at
-commit 76ccf63 (runs/27_release_run.rst): a fresh clone with an empty build folder, 3 h 57 min
-here beside other work (release 1.0 took 1 h 44 min alone). The sign-off run in it ended in
-`SIGNOFF PASS rate_transcoder: 28 passed`, every own check passed, and `make signoff` exited with
-status 0. With the release bars (`signoff run --release`) the same build gave `SIGNOFF PASS rate_transcoder: 29 passed`.
+**Release 1.1 (doc/release.rst, tag v1.1) is the signed-off layout.** Its figures come from one
+clean `make signoff` at commit 76ccf63 (runs/27_release_run.rst), which ended in `SIGNOFF PASS
+rate_transcoder: 28 passed` with every own check passing; its hold at FF is +1.3 ps in both modes.
 
-Closed in this layout: core_clk insertion and skew at SS from the own clock check (338.5 / 63.8 ps
-against 350 / 80 ps; the fifth tree, every core clock gate cloned per group of at most five leaf
-buffers, runs/25_clock_tree_fifth_attempt.rst), setup and hold in both modes at SS, TT and FF,
-slew and capacitance, static IR drop (1.72% VDD against 3%), port buffers on every signal port,
-clock slew at TT (36.4 ps), port skew, the flow's own timing equal to sign-off's (+1.3 ps hold and
-+25.9 ps setup in both), LVS, routing (0 router markers), DRC, equivalence, gate-level simulation,
-bench, coverage and mutants. The own checks in the release run: the hand-off views (`make
-check-views`, model against flat within 1.7 ps at every port), scan shift through all 23 chains,
-the per-lane table (every lane within budget at SS and FF), pin orders, the four-state run and the
-clock check at SS, FF and TT pass; the floorplan and scan targets pass in CI. Every own check fails
-on its bad input (`make check-selftest`). signoff/pending has no row.
+**Release 1.2 is open: it is not signed off.** It adds a timing ECO stage after the base flow
+(flow/hold.mk): from release 1.1's database 6_eco, which the base flow still rebuilds byte for
+byte, it adds 69 delay cells where hold at FF was under 10 ps and routes only their 116 nets, with
+every other net held as special wires (runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst).
+The clean `make signoff` at commit 58cce43 (runs/30_release_run.rst, 1 h 53 min) ended in
+`SIGNOFF FAIL rate_transcoder (not signed off): 24 passed; failed: grid, routing, ir, drc, lvs`.
+Timing meets the release's targets there: hold +28.3 / +17.2 / +9.6 ps at SS / TT / FF in both
+modes (goal at least +6 ps, passed), setup +26.3 / +30.8 ps at SS (at least +15 ps), and the frozen
+check against release 1.1 passes 6 of 6, with 69 cells added and none moved, resized or removed.
+Every own check passed on that database. The layout fails on two faults of the stage's held-net
+route, listed in signoff/pending with their cause: the database read back from DEF has no supply
+connections (global_connect had no rules), and the router of the held session broke 18 spacing
+rules and made 2 shorts between new and held wires while reporting 0 markers. No tag v1.2 exists.
 
-Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF has little
-margin (+1.3 ps in both modes, on an SRAM write-data pin), the ECO stage's margins for its full
-reroute are sized from this layout (runs/26_eco_reroute_margins.rst), two of the plan's finer clock
-budgets are missed (quarter means spread 23.5 ps against 15, quarter 3 55.2 ps against 50),
-mutants 7 and 18 survive with a derived reason, the write buffer's second entry is unreachable
-logic of 278 flops per port, the SRAMs have a typical view only, and the north and south pin orders
-are not yet accepted by the neighbours.
+Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF in release
+1.1 has +1.3 ps (the reason for release 1.2), the worst hold endpoints are SRAM inputs whose timing
+view is typical only, the base flow's ECO stage sizes its reroute margins from this layout
+(runs/26_eco_reroute_margins.rst), two of the plan's finer clock budgets are missed (quarter means
+spread 23.5 ps against 15, quarter 3 55.2 ps against 50), mutants 7 and 18 survive with a derived
+reason, the write buffer's second entry is unreachable logic of 278 flops per port, and the north
+and south pin orders are not yet accepted by the neighbours.
 
 The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
@@ -44,9 +44,10 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures from the release run, runs/27_release_run.rst: `make signoff` at commit 76ccf63, its
-sign-off run in build/signoff/release and recorded in runs/signoff.csv, unless the source says
-otherwise. SS is 0.63 V and 100 C with 5% OCV derates;
+Figures of the signed-off release 1.1, from its release run, runs/27_release_run.rst: `make
+signoff` at commit 76ccf63, its sign-off run in build/signoff/release, unless the source says
+otherwise. The last rows give release 1.2's open candidate (runs/30_release_run.rst, commit
+58cce43), whose whole run runs/signoff.csv now records. SS is 0.63 V and 100 C with 5% OCV derates;
 the SRAMs have a typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
@@ -72,6 +73,10 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 644 functional and 988 in the shift pass, from 7,686 | cts.log, shift_hold.log; runs/14_hold.rst |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/release |
+| release 1.2: hold slack, func and shift, SS / TT / FF | >= +6 ps (goal) | +28.3 / +17.2 / +9.6 ps | signoff slack and goals, runs/30 |
+| release 1.2: setup slack, func / shift, SS | >= +15 ps | +26.3 / +30.8 ps | signoff slack, runs/30 |
+| release 1.2: frozen against release 1.1 | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 69 cells added, 116 nets rerouted | signoff frozen, runs/30 |
+| release 1.2: sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; grid, routing, ir, drc, lvs failed | runs/30, signoff/pending |
 
 ## Using the repository
 
@@ -80,9 +85,10 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | `.ci/run` | the test command of every landing: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the flow through placement and scan stitching, the flow gate in both modes, early sign-off on the placed database and the floorplan and scan check |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks (hours, outside CI) |
-| `make synth floorplan place scan cts grid route final eco views` | one flow stage and the stages it needs; each restarts when the content of its inputs changes |
+| `make synth floorplan place scan cts grid route final eco hold views` | one flow stage and the stages it needs; each restarts when the content of its inputs changes (`hold` is the timing ECO after the base ECO) |
+| `make hold-table` | hold endpoints under 6 and 10 ps at FF by mode and class, before and after the timing ECO, from its log |
 | `make picture` | the placed and routed layout pictures in doc/ |
-| `make checks` | the project's own checks on the ECO database: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views |
+| `make checks` | the project's own checks on the timing ECO's database 7_hold: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views |
 | `make clock-table` | the mean clock arrivals at SS and FF for the integration notes' table |
 | `make check-selftest` | each own check on a bad input from tests/cases, where it must fail |
 
