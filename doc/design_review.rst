@@ -199,8 +199,8 @@ that shows the case is closed, or the figure that keeps it open.
        6_eco, and the sign-off configuration carries a [frozen] table against it; the base flow
        rebuilds release 1.1 unchanged.
      - sign-off's frozen check (logic, clock tree, placement, pins, pin order, outline) and clocks
-       check on 7_hold; the base databases of the release run compared with release 1.1's in
-       runs/30_release_run.rst
+       check on 7_hold, both passed; the base databases of the release run equal to release 1.1's
+       byte for byte (runs/30_release_run.rst)
    * - R20
      - Incremental routes on this design were stopped twice (736 markers after three iterations;
        1,015,625 markers within the first iteration), and DRT-1231 and DRT-0206 stopped others on
@@ -211,7 +211,9 @@ that shows the case is closed, or the figure that keeps it open.
        unedited scan-enable pin, so the stage routes the edited nets alone with every other net
        held as special wires.
      - runs/28_hold_eco_trial.rst (markers per iteration, time, DEF comparison of every net);
-       the stage's DEF comparison and sign-off's nets_rerouted in runs/29_hold_eco_stage.rst
+       the stage's DEF comparison and sign-off's nets_rerouted in runs/29_hold_eco_stage.rst.
+       Open: sign-off's routing, lvs and drc checks failed on the held-net route's result (2
+       shorts and 18 spacing markers between new and held wires, runs/30_release_run.rst)
    * - R21
      - Repairs aimed at the acceptance figure land under it: new nets read 0 fF when the repair is
        decided, and the stage's report differs from sign-off's at FF.

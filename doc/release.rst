@@ -52,7 +52,8 @@ back, pin orders, the per-lane table, and the clock check at SS, FF and TT).
 What failed, and why (signoff/pending):
 
 - grid and ir: the finish step reads the database back from DEF, which has no global connection
-  rules, so the supply pins of every cell are on no net.
+  rules, so the supply pins of every cell are on no net. Mended after the run: grid and ir pass on
+  the development build (runs/31_hold_eco_supplies.rst); no clean run has checked it.
 - lvs, routing and drc: the held-net route respected the held nets only as special wires; a delay
   cell sits on M1 wiring of unedited nets, and new wires short or crowd held ones in 20 places,
   while the session reported 0 markers.

@@ -476,6 +476,10 @@ if {$step eq "finish"} {
     read_liberty $lib
   }
   source $env(PLATFORM_DIR)/setRC.tcl
+  # A database read from DEF has no global connection rules, and global_connect
+  # below then ties no supply pin; the floorplan stage's rules are set again.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   set open {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -56,3 +56,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 55_hold_eco_stage_vias_0_ohm,hold_eco,25.4,,9.97,,,,29_hold_eco_stage.rst
 56_hold_eco_stage,hold_eco,26.3,,9.582,,,,29_hold_eco_stage.rst
 57_release_1_2_make_signoff,signoff,26.3,,9.582,,18,8650,30_release_run.rst
+58_hold_eco_supplies,hold_eco,,,9.58,,,,31_hold_eco_supplies.rst

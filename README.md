@@ -28,7 +28,10 @@ check against release 1.1 passes 6 of 6, with 69 cells added and none moved, res
 Every own check passed on that database. The layout fails on two faults of the stage's held-net
 route, listed in signoff/pending with their cause: the database read back from DEF has no supply
 connections (global_connect had no rules), and the router of the held session broke 18 spacing
-rules and made 2 shorts between new and held wires while reporting 0 markers. No tag v1.2 exists.
+rules and made 2 shorts between new and held wires while reporting 0 markers. The first fault is
+mended since (runs/31_hold_eco_supplies.rst: grid and ir pass on the development build's 7_hold,
+not yet in a clean run); the second stands in signoff/pending as routing, lvs and drc. No tag v1.2
+exists.
 
 Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF in release
 1.1 has +1.3 ps (the reason for release 1.2), the worst hold endpoints are SRAM inputs whose timing
