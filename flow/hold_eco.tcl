@@ -13,10 +13,13 @@
 #   route  opens the incremental window on the round's input, places both
 #          lists' cells, legalizes them with the rest locked, routes the
 #          changed nets, fills and writes the round's results
-#   finish with HOLD_METHOD held only: the route step stops at the placed
-#          DEF, flow/hold_held_route.tcl routes the edited nets with every
-#          other net held, flow/def_splice.py takes their wiring into that
-#          DEF, and this step reads it, fills and writes the results
+#   finish with HOLD_METHOD held only: the route step releases the nets
+#          with M1 wiring under a changed cell and stops at the placed DEF,
+#          flow/hold_held_route.tcl routes the edited nets with every other
+#          net held, flow/def_splice.py takes their wiring into that DEF, and
+#          this step reads it back and checks the rules between routed and
+#          held wiring; it lists the held nets that a marker names, for
+#          flow/hold_eco.sh to route again, or fills and writes the results
 #
 # HOLD_IN names the round's input database (its SPEF beside it) and
 # HOLD_OUT the stem of its results; HOLD_WORK holds the lists.
@@ -149,6 +152,204 @@ proc read_lines {path} {
   set lines [lmap line [split [read $channel] \n] {expr {$line eq "" || [string match #* $line] ? [continue] : $line}}]
   close $channel
   return $lines
+}
+
+# NETS UNDER CELLS
+# The regular nets, not already in the dictionary skip, with a wire shape on
+# M1 or a via from M1 that overlaps one of the cells; the cells' boxes are
+# sorted into columns of 5 um so that each shape is tested against a few of
+# them. Wires beside a cell are left to the rule check after the route.
+proc nets_under_cells {block cells skip} {
+  set dbu [$block getDbUnitsPerMicron]
+  set m1 [[$block getTech] findLayer M1]
+  set margin 0
+  set column [expr {5 * $dbu}]
+  set columns {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set c [expr {[lindex $rect 0] / $column}]} {$c <= [lindex $rect 2] / $column} {incr c} {
+      dict lappend columns $c $rect
+    }
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set hit 0
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {$layer ne $m1} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set c [expr {$x0 / $column}]} {!$hit && $c <= $x1 / $column} {incr c} {
+          if {![dict exists $columns $c]} {
+            continue
+          }
+          foreach rect [dict get $columns $c] {
+            lassign $rect a b d e
+            if {$x0 < $d && $x1 > $a && $y0 < $e && $y1 > $b} {
+              set hit 1
+              break
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# RULE CHECK OF THE ROUTED NETS
+# The held session's router keeps fewer rules against special wires than
+# against routed ones (runs/30_release_run.rst: corner, end-of-line and
+# keep-out spacing broken between new wires and held ones, with the session
+# reporting no marker). The router's own checker (drt::check_drc) is run on
+# the read-back database over boxes around the routed nets and the changed
+# cells, 1 um wider and merged where they meet. A marker counts where one of
+# its sources is a routed net or a changed cell and it names another object;
+# every other marker lies between wires and cells that the round did not
+# touch. Markers that name one routed net alone are listed and not counted:
+# the checker finds 513 such markers (end-of-line, keep-out, spacing and
+# width within one net) on the signed-off base database 6_eco, whose
+# routing passed sign-off, against 54 between two nets (runs/32). Returns
+# the counted markers, each a list of type, layer, box and sources.
+proc rule_check {block routed cells work} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grow $dbu
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name net} $routed {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box eq {}} {
+          set box $rect
+        } else {
+          set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+                        [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
+        }
+      }
+    }
+    if {$box ne {}} {
+      lappend boxes $box
+    }
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "HOLD ECO rule check: changed cell $name is not in the database"
+    }
+    set b [$inst getBBox]
+    lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set boxes [lmap box $boxes {lassign $box a b c d; list [expr {$a - $grow}] [expr {$b - $grow}] [expr {$c + $grow}] [expr {$d + $grow}]}]
+  # Boxes that meet are merged until none meet.
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box a b c d
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] e f g h
+        if {$a <= $g && $c >= $e && $b <= $h && $d >= $f} {
+          lset result $i [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  set cell_names {}
+  foreach name $cells {
+    dict set cell_names $name 1
+  }
+  set counted {}
+  set same {}
+  set others 0
+  set index 0
+  foreach box $boxes {
+    incr index
+    set report $work/rules_$index.rpt
+    drt::check_drc -box $box -output_file $report -marker_name hold_rules_$index
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+        {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      # Split on blanks: the names keep their backslashes, as in the database.
+      set sources [regexp -all -inline {\S+} $sources]
+      set hit 0
+      foreach source $sources {
+        lassign [split $source :] kind
+        set name [string range $source [expr {[string length $kind] + 1}] end]
+        if {($kind eq "net" && [dict exists $routed $name]) || ($kind eq "inst" && [dict exists $cell_names $name])} {
+          set hit 1
+        }
+      }
+      if {$hit && [llength [lsort -unique $sources]] > 1} {
+        dict set counted [list $type $layer $x0 $y0 $x1 $y1 $sources] 1
+      } elseif {$hit} {
+        dict set same [list $type $layer $x0 $y0 $x1 $y1 $sources] 1
+      } else {
+        incr others
+      }
+    }
+    set found [regexp -all -line {^violation type:} $text]
+    set parsed [expr {[llength [regexp -all -inline -line \
+        {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]] / 8}]
+    if {$found != $parsed} {
+      error "HOLD ECO rule check: $found markers in $report, $parsed read"
+    }
+  }
+  puts "HOLD ECO rule check: [llength $boxes] boxes, [dict size $counted] markers between a routed net or changed cell and another object, [dict size $same] on one routed net alone, $others on untouched wiring only"
+  dict for {marker value} $same {
+    puts "HOLD ECO rule marker on one net, not counted: $marker"
+  }
+  return [dict keys $counted]
 }
 
 # DELAY CELL
@@ -390,6 +591,22 @@ if {$step eq "route"} {
       }
     }
   }
+  write_lines $work/changed_cells.txt [lsort [lmap inst $changed {$inst getName}]]
+
+  # WIRES UNDER CHANGED CELLS
+  # Legalization knows no wires, so a cell may land where an unedited net
+  # runs on M1 through the gap that a filler held (runs/30_release_run.rst:
+  # a short inside hold_eco9340). The held session sees such a wire as a
+  # fixed shape and routes past it, so every net with an M1 shape or a via
+  # to M1 that overlaps a changed cell loses its wires here and is routed
+  # with the edited nets.
+  if {$method eq "held"} {
+    set under [nets_under_cells $block $changed $edited]
+    foreach net $under {
+      dict set edited [$net getName] $net
+    }
+    puts "HOLD ECO nets with M1 wiring under changed cells, released: [llength $under] ([lmap net $under {$net getName}])"
+  }
   dict for {name net} $edited {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -488,6 +705,47 @@ if {$step eq "finish"} {
   }
   if {[llength $open] > 0} {
     error "HOLD ECO finish: [llength $open] open nets ([lrange $open 0 9])"
+  }
+
+  # RULES BETWEEN ROUTED AND HELD WIRES
+  # The nets of the round (edited, released under changed cells, and
+  # released by earlier checks) are checked with the router's checker. Where
+  # a counted marker names a net that kept its wires, that net is written to
+  # release_next.txt and the step ends without results: flow/hold_eco.sh then
+  # routes it with the others in the held session again. A counted marker
+  # that names no such net cannot be mended by a release and stops the stage.
+  if {[$block getGCellGrid] eq "NULL"} {
+    error "HOLD ECO finish: the DEF read back has no GCell grid for the rule check"
+  }
+  set routed {}
+  foreach name [concat [read_lines $work/edited_nets.txt] [read_lines $work/released.txt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "HOLD ECO finish: routed net $name is not in the DEF"
+    }
+    dict set routed $name $net
+  }
+  set markers [rule_check $block $routed [read_lines $work/changed_cells.txt] $work]
+  set release {}
+  foreach marker $markers {
+    puts "HOLD ECO rule marker: $marker"
+    foreach source [lindex $marker end] {
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
+          dict set release $name 1
+        }
+      }
+    }
+  }
+  write_lines $work/release_next.txt [lsort [dict keys $release]]
+  if {[llength $markers] > 0} {
+    if {[dict size $release] == 0} {
+      error "HOLD ECO finish: [llength $markers] rule markers on routed nets and changed cells, and no held net to release"
+    }
+    puts "HOLD ECO finish: [llength $markers] rule markers, [dict size $release] held nets to release ([dict keys $release])"
+    exit
   }
   if {[check_antennas -report_file $work/antennas.rpt] > 0} {
     error "HOLD ECO finish: antenna violations, see $work/antennas.rpt"

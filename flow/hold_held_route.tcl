@@ -8,7 +8,10 @@
 # flow/def_splice.py takes into the round's own DEF.
 #
 # HELD_DEF   the round's DEF after placement, edited nets without wires
-# HELD_NETS  the edited nets, one a line
+# HELD_NETS  the edited nets, one a line, without wires in HELD_DEF
+# HELD_RELEASE  nets that kept their wires in HELD_DEF and are routed again
+#            here, since the finish step's rule check found them too near
+#            the wiring of the edited nets; they lose their wires first
 # HELD_OUT   the DEF to write
 # LEF_FILES  the flow's LEF files
 set block_def $env(HELD_DEF)
@@ -27,6 +30,24 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+set released {}
+set channel [open $env(HELD_RELEASE)]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} {
+    dict set released $line 1
+  }
+}
+close $channel
+dict for {name value} $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    error "HOLD ECO held route: net $name to release is not a regular net of the DEF"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set edited $name 1
+}
 
 # HELD NETS
 # Each shape of the wire, segment, patch or via, becomes a box of a special
@@ -39,7 +60,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {[dict exists $edited [$net getName]]} {
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![dict exists $released [$net getName]]} {
       error "HOLD ECO held route: edited net [$net getName] still has a wire"
     }
     continue
@@ -74,7 +95,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] edited nets to route"
+puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route ([dict size $released] of them released)"
 
 # ROUTE
 # The same layers and adjustments as the flow's route stage; no timing is read.
