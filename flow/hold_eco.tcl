@@ -18,7 +18,7 @@
 #          flow/hold_held_route.tcl routes the edited nets with every other
 #          net held, flow/def_splice.py takes their wiring into that DEF, and
 #          this step reads it back and checks the rules between routed and
-#          held wiring; it lists the held nets that a marker names, for
+#          held wiring; it lists a routing blockage for each marker, for
 #          flow/hold_eco.sh to route again, or fills and writes the results
 #
 # HOLD_IN names the round's input database (its SPEF beside it) and
@@ -708,17 +708,20 @@ if {$step eq "finish"} {
   }
 
   # RULES BETWEEN ROUTED AND HELD WIRES
-  # The nets of the round (edited, released under changed cells, and
-  # released by earlier checks) are checked with the router's checker. Where
-  # a counted marker names a net that kept its wires, that net is written to
-  # release_next.txt and the step ends without results: flow/hold_eco.sh then
-  # routes it with the others in the held session again. A counted marker
-  # that names no such net cannot be mended by a release and stops the stage.
+  # The nets of the round (edited, and released under changed cells) are
+  # checked with the router's checker. Each counted marker becomes a routing
+  # blockage on its layer, its box grown by the layer's minimum spacing, and
+  # is written to blockages_next.txt; the step then ends without results and
+  # flow/hold_eco.sh routes the round's nets again with every blockage found
+  # so far, so that the new wires keep off the spots where they broke a rule
+  # against held wiring. Held nets keep their wires throughout: releasing
+  # them instead spread the markers to their own neighbours and to clock
+  # nets and did not converge in six routes (runs/32).
   if {[$block getGCellGrid] eq "NULL"} {
     error "HOLD ECO finish: the DEF read back has no GCell grid for the rule check"
   }
   set routed {}
-  foreach name [concat [read_lines $work/edited_nets.txt] [read_lines $work/released.txt]] {
+  foreach name [read_lines $work/edited_nets.txt] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "HOLD ECO finish: routed net $name is not in the DEF"
@@ -726,25 +729,23 @@ if {$step eq "finish"} {
     dict set routed $name $net
   }
   set markers [rule_check $block $routed [read_lines $work/changed_cells.txt] $work]
-  set release {}
+  set dbu [$block getDbUnitsPerMicron]
+  set blockages {}
   foreach marker $markers {
     puts "HOLD ECO rule marker: $marker"
-    foreach source [lindex $marker end] {
-      if {[string match net:* $source]} {
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
-          dict set release $name 1
-        }
-      }
+    lassign $marker type layer_name x0 y0 x1 y1
+    set layer [[$block getTech] findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "HOLD ECO finish: marker on $layer_name, which is no routing layer"
     }
+    set grow [$layer getSpacing]
+    lappend blockages [list $layer_name \
+      [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   }
-  write_lines $work/release_next.txt [lsort [dict keys $release]]
+  write_lines $work/blockages_next.txt [lsort -unique $blockages]
   if {[llength $markers] > 0} {
-    if {[dict size $release] == 0} {
-      error "HOLD ECO finish: [llength $markers] rule markers on routed nets and changed cells, and no held net to release"
-    }
-    puts "HOLD ECO finish: [llength $markers] rule markers, [dict size $release] held nets to release ([dict keys $release])"
+    puts "HOLD ECO finish: [llength $markers] rule markers, [llength [lsort -unique $blockages]] routing blockages for the next route"
     exit
   }
   if {[check_antennas -report_file $work/antennas.rpt] > 0} {

@@ -9,9 +9,7 @@
 #
 # HELD_DEF   the round's DEF after placement, edited nets without wires
 # HELD_NETS  the edited nets, one a line, without wires in HELD_DEF
-# HELD_RELEASE  nets that kept their wires in HELD_DEF and are routed again
-#            here, since the finish step's rule check found them too near
-#            the wiring of the edited nets; they lose their wires first
+# HELD_BLOCKAGES  routing blockages from the finish step's rule check
 # HELD_OUT   the DEF to write
 # LEF_FILES  the flow's LEF files
 set block_def $env(HELD_DEF)
@@ -30,24 +28,25 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-set released {}
-set channel [open $env(HELD_RELEASE)]
+# ROUTING BLOCKAGES
+# One a line: layer and box in database units, from the finish step's rule
+# check of an earlier route of this round (flow/hold_eco.tcl). They hold
+# the new wires off the spots where they broke a rule against held wiring.
+set blocked 0
+set channel [open $env(HELD_BLOCKAGES)]
 foreach line [split [read $channel] \n] {
-  if {$line ne ""} {
-    dict set released $line 1
+  if {$line eq ""} {
+    continue
   }
+  lassign $line name x0 y0 x1 y1
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "HOLD ECO held route: blockage on unknown layer $name"
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  incr blocked
 }
 close $channel
-dict for {name value} $released {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    error "HOLD ECO held route: net $name to release is not a regular net of the DEF"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set edited $name 1
-}
 
 # HELD NETS
 # Each shape of the wire, segment, patch or via, becomes a box of a special
@@ -60,7 +59,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {[dict exists $edited [$net getName]]} {
-    if {$wire ne "NULL" && ![dict exists $released [$net getName]]} {
+    if {$wire ne "NULL"} {
       error "HOLD ECO held route: edited net [$net getName] still has a wire"
     }
     continue
@@ -95,7 +94,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route ([dict size $released] of them released)"
+puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route, $blocked routing blockages"
 
 # ROUTE
 # The same layers and adjustments as the flow's route stage; no timing is read.
