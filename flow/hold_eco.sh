@@ -76,25 +76,26 @@ for round in 1 2; do
     # HELD ROUTE AND RULE CHECK
     # The edited nets are routed with every other net held, their wiring is
     # spliced into the placed DEF, and the finish step reads it back and runs
-    # the rule check. Each marker becomes a routing blockage and the route is
-    # run again with all blockages so far, at most five times; markers left
-    # after the sixth route stop the stage.
+    # the rule check. The held nets that its markers name are kept as routed
+    # regular nets in the next route, at most five times; markers left after
+    # the sixth route stop the stage.
     if [ "$method" = held ] && [ -s $rw/edited_nets.txt ]; then
-        : > $rw/blockages.txt
+        : > $rw/kept.txt
         for try in 1 2 3 4 5 6; do
             echo "HOLD ECO round $round held route, try $try"
-            HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_BLOCKAGES=$rw/blockages.txt HELD_OUT=$rw/held.def \
+            sort -u $rw/edited_nets.txt $rw/kept.txt > $rw/routed_nets.txt
+            HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_OUT=$rw/held.def \
                 openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1 \
-                && python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/edited_nets.txt $rw/spliced.def >> $rw/held_$try.log 2>&1 \
+                && python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/routed_nets.txt $rw/spliced.def >> $rw/held_$try.log 2>&1 \
                 || { tail -5 $rw/held_$try.log; echo "HOLD ECO: round $round held route failed, see $rw/held_$try.log"; exit 1; }
             grep '^HOLD ECO\|^def_splice' $rw/held_$try.log || true
-            rm -f $rw/blockages_next.txt
+            rm -f $rw/keep_next.txt
             HOLD_STEP=finish HOLD_METHOD=$method HOLD_IN=$db HOLD_OUT=$rw/result HOLD_WORK=$rw \
                 openroad_run flow/hold_eco.tcl > $rw/finish_$try.log 2>&1 \
                 || { tail -5 $rw/finish_$try.log; echo "HOLD ECO: round $round finish failed, see $rw/finish_$try.log"; exit 1; }
             grep '^HOLD ECO' $rw/finish_$try.log || true
-            [ -f $rw/blockages_next.txt ] || { echo "HOLD ECO: round $round finish wrote no blockage list"; exit 1; }
-            if [ ! -s $rw/blockages_next.txt ]; then
+            [ -f $rw/keep_next.txt ] || { echo "HOLD ECO: round $round finish wrote no list of nets to keep"; exit 1; }
+            if [ ! -s $rw/keep_next.txt ]; then
                 [ -f $rw/result.spef ] || { echo "HOLD ECO: round $round finish wrote no results"; exit 1; }
                 break
             fi
@@ -102,8 +103,10 @@ for round in 1 2; do
                 echo "HOLD ECO: round $round rule markers left after $try held routes, see $rw/finish_$try.log"
                 exit 1
             fi
-            cat $rw/blockages_next.txt >> $rw/blockages.txt
+            cat $rw/keep_next.txt >> $rw/kept.txt
         done
+        # The kept nets count as rerouted in the comparisons below.
+        cp $rw/routed_nets.txt $rw/edited_nets.txt
     fi
     cat $rw/func_refused.txt $rw/shift_refused.txt >> $work/refused_all.txt
     last=0

@@ -18,8 +18,9 @@
 #          flow/hold_held_route.tcl routes the edited nets with every other
 #          net held, flow/def_splice.py takes their wiring into that DEF, and
 #          this step reads it back and checks the rules between routed and
-#          held wiring; it lists a routing blockage for each marker, for
-#          flow/hold_eco.sh to route again, or fills and writes the results
+#          held wiring; it lists the held nets that a marker names, for
+#          flow/hold_eco.sh to route again beside them, or fills and writes
+#          the results
 #
 # HOLD_IN names the round's input database (its SPEF beside it) and
 # HOLD_OUT the stem of its results; HOLD_WORK holds the lists.
@@ -708,20 +709,18 @@ if {$step eq "finish"} {
   }
 
   # RULES BETWEEN ROUTED AND HELD WIRES
-  # The nets of the round (edited, and released under changed cells) are
-  # checked with the router's checker. Each counted marker becomes a routing
-  # blockage on its layer, its box grown by the layer's minimum spacing, and
-  # is written to blockages_next.txt; the step then ends without results and
-  # flow/hold_eco.sh routes the round's nets again with every blockage found
-  # so far, so that the new wires keep off the spots where they broke a rule
-  # against held wiring. Held nets keep their wires throughout: releasing
-  # them instead spread the markers to their own neighbours and to clock
-  # nets and did not converge in six routes (runs/32).
+  # The nets of the round (edited, released under changed cells, and kept
+  # routed after an earlier check) are checked with the router's checker.
+  # Each held net that a counted marker names is written to keep_next.txt,
+  # and the step ends without results: flow/hold_eco.sh routes the round's
+  # nets again with those nets kept as regular routed nets beside them, so
+  # that the router keeps every rule between them (runs/32). A counted
+  # marker that names no held net stops the stage.
   if {[$block getGCellGrid] eq "NULL"} {
     error "HOLD ECO finish: the DEF read back has no GCell grid for the rule check"
   }
   set routed {}
-  foreach name [read_lines $work/edited_nets.txt] {
+  foreach name [concat [read_lines $work/edited_nets.txt] [read_lines $work/kept.txt]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "HOLD ECO finish: routed net $name is not in the DEF"
@@ -729,23 +728,25 @@ if {$step eq "finish"} {
     dict set routed $name $net
   }
   set markers [rule_check $block $routed [read_lines $work/changed_cells.txt] $work]
-  set dbu [$block getDbUnitsPerMicron]
-  set blockages {}
+  set keep {}
   foreach marker $markers {
     puts "HOLD ECO rule marker: $marker"
-    lassign $marker type layer_name x0 y0 x1 y1
-    set layer [[$block getTech] findLayer $layer_name]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      error "HOLD ECO finish: marker on $layer_name, which is no routing layer"
+    foreach source [lindex $marker end] {
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
+          dict set keep $name 1
+        }
+      }
     }
-    set grow [$layer getSpacing]
-    lappend blockages [list $layer_name \
-      [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   }
-  write_lines $work/blockages_next.txt [lsort -unique $blockages]
+  write_lines $work/keep_next.txt [lsort [dict keys $keep]]
   if {[llength $markers] > 0} {
-    puts "HOLD ECO finish: [llength $markers] rule markers, [llength [lsort -unique $blockages]] routing blockages for the next route"
+    if {[dict size $keep] == 0} {
+      error "HOLD ECO finish: [llength $markers] rule markers on routed nets and changed cells, and no held net that they name"
+    }
+    puts "HOLD ECO finish: [llength $markers] rule markers, [dict size $keep] held nets to keep routed in the next route ([dict keys $keep])"
     exit
   }
   if {[check_antennas -report_file $work/antennas.rpt] > 0} {

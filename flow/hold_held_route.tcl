@@ -3,13 +3,17 @@
 # read from the DEF (the router crashes on this from the database), every
 # routed signal net that the round did not edit becomes a special net whose
 # shapes are special wires, so the router sees it as a fixed obstacle and
-# cannot rip it up. Only the edited nets are then routed, globally and in
+# cannot rip it up. The router keeps fewer rules against special wires than
+# against routed ones (corner and end-of-line spacing), so the nets that the
+# finish step's rule check names stay regular, with their wires, in the
+# next route of the round (HELD_KEEP). Only the edited nets are then routed, globally and in
 # detail, and the DEF written here serves for their wiring alone, which
 # flow/def_splice.py takes into the round's own DEF.
 #
 # HELD_DEF   the round's DEF after placement, edited nets without wires
 # HELD_NETS  the edited nets, one a line, without wires in HELD_DEF
-# HELD_BLOCKAGES  routing blockages from the finish step's rule check
+# HELD_KEEP  nets that keep their wires and stay regular, from the finish
+#            step's rule check of an earlier route
 # HELD_OUT   the DEF to write
 # LEF_FILES  the flow's LEF files
 set block_def $env(HELD_DEF)
@@ -28,23 +32,22 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-# ROUTING BLOCKAGES
-# One a line: layer and box in database units, from the finish step's rule
-# check of an earlier route of this round (flow/hold_eco.tcl). They hold
-# the new wires off the spots where they broke a rule against held wiring.
-set blocked 0
-set channel [open $env(HELD_BLOCKAGES)]
+# NETS KEPT ROUTED
+# One a line: nets that the finish step's rule check found against the
+# wiring of the edited nets in an earlier route of this round
+# (flow/hold_eco.tcl). They stay regular nets with their wires, so the
+# router keeps every rule between them and the edited nets and may move
+# them; every other net is held.
+set kept {}
+set channel [open $env(HELD_KEEP)]
 foreach line [split [read $channel] \n] {
-  if {$line eq ""} {
-    continue
+  if {$line ne ""} {
+    set net [$block findNet $line]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      error "HOLD ECO held route: net $line to keep is not a routed regular net of the DEF"
+    }
+    dict set kept $line 1
   }
-  lassign $line name x0 y0 x1 y1
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} {
-    error "HOLD ECO held route: blockage on unknown layer $name"
-  }
-  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-  incr blocked
 }
 close $channel
 
@@ -64,7 +67,7 @@ foreach net [$block getNets] {
     }
     continue
   }
-  if {$wire eq "NULL"} {
+  if {$wire eq "NULL" || [dict exists $kept [$net getName]]} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -94,7 +97,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route, $blocked routing blockages"
+puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route, [dict size $kept] nets kept routed beside them"
 
 # ROUTE
 # The same layers and adjustments as the flow's route stage; no timing is read.
