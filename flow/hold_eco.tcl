@@ -238,7 +238,7 @@ proc nets_under_cells {block cells skip} {
 # its sources is a routed net or a changed cell and it names another object;
 # every other marker lies between wires and cells that the round did not
 # touch. Markers that name one routed net alone are listed and not counted:
-# the checker finds 513 such markers (end-of-line, keep-out, spacing and
+# the checker finds 514 such markers (end-of-line, keep-out, spacing and
 # width within one net) on the signed-off base database 6_eco, whose
 # routing passed sign-off, against 54 between two nets (runs/32). Returns
 # the counted markers, each a list of type, layer, box and sources.
