@@ -209,11 +209,16 @@ that shows the case is closed, or the figure that keeps it open.
      - A trial on a scratch copy with 100 delay cells first, by the method of sign-off's notes on
        ECO rounds. The incremental detailed route was stopped three times by DRT-1231 on an
        unedited scan-enable pin, so the stage routes the edited nets alone with every other net
-       held as special wires.
+       held as special wires. The router keeps fewer rules against special wires, so nets with
+       M1 wiring under a changed cell are routed with the edited ones, the router's checker runs
+       over the routed nets after the route, and the held nets that its markers name stay
+       regular routed nets in another route of the round.
      - runs/28_hold_eco_trial.rst (markers per iteration, time, DEF comparison of every net);
-       the stage's DEF comparison and sign-off's nets_rerouted in runs/29_hold_eco_stage.rst.
-       Open: sign-off's routing, lvs and drc checks failed on the held-net route's result (2
-       shorts and 18 spacing markers between new and held wires, runs/30_release_run.rst)
+       the stage's DEF comparison and sign-off's nets_rerouted in runs/29_hold_eco_stage.rst;
+       sign-off's routing, lvs and drc checks failed on the first stage's result
+       (runs/30_release_run.rst); the rule check, its test on that result and four attempts in
+       runs/32_hold_eco_rules.rst; routing, lvs and drc in the release run
+       (runs/33_release_run.rst)
    * - R21
      - Repairs aimed at the acceptance figure land under it: new nets read 0 fF when the repair is
        decided, and the stage's report differs from sign-off's at FF.

@@ -57,3 +57,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 56_hold_eco_stage,hold_eco,26.3,,9.582,,,,29_hold_eco_stage.rst
 57_release_1_2_make_signoff,signoff,26.3,,9.582,,18,8650,30_release_run.rst
 58_hold_eco_supplies,hold_eco,,,9.58,,,,31_hold_eco_supplies.rst
+59_hold_eco_rule_check_failed_release_layout,hold_eco,,,,,18,,32_hold_eco_rules.rst
+60_hold_eco_release_held_nets,hold_eco,,,,,22,,32_hold_eco_rules.rst
+61_hold_eco_routing_blockages,hold_eco,,,,,3,,32_hold_eco_rules.rst
+62_hold_eco_keep_held_nets_routed,hold_eco,26.3,,9.58,,0,,32_hold_eco_rules.rst
