@@ -6,11 +6,13 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the ECO database 6_eco of release 1.1, the signed-off
-hand-off, built by the clean ``make signoff`` of runs/27_release_run.rst at commit 76ccf63, timed in
-OpenROAD with its extracted parasitics and the functional constraints, one corner per session,
-unless a paragraph names the timing ECO database 7_hold of the open release 1.2
-(runs/30_release_run.rst, commit 58cce43). SS is 0.63 V and 100 C. One extraction is read for both
+Measured figures in these notes come from the ECO database 6_eco of release 1.1, built by the
+clean ``make signoff`` of runs/27_release_run.rst at commit 76ccf63, timed in OpenROAD with its
+extracted parasitics and the functional constraints, one corner per session, unless a paragraph
+names the timing ECO database 7_hold of release 1.2, the signed-off hand-off
+(runs/33_release_run.rst, commit b2bd18c). Release 1.2 adds 69 delay cells and rewires 122 nets on
+6_eco and changes nothing else; its per-lane table and clock check read the figures of release 1.1
+but for core_clk skew at SS (63.5 against 63.8 ps). SS is 0.63 V and 100 C. One extraction is read for both
 corners.
 
 Pins
@@ -243,10 +245,9 @@ on port 1's SRAM write-data pin ``g_lane[1].u_port.u_staging.g_bank[0].u_payload
 (runs/27_release_run.rst), so a flat chip run is likely to read a hold miss there. The client
 capture inputs keep at least 9 ps in shift at FF.
 
-Release 1.2, which is to keep at least +6 ps, is open. Its candidate database 7_hold
-(runs/30_release_run.rst) reads +9.6 ps at FF, +17.2 ps at TT and +28.3 ps at SS in both modes, with
-the 8 ps hold uncertainty in the constraints, but fails sign-off's grid, ir, lvs, routing and drc
-checks, so it is not a hand-off. Its worst endpoints at FF are port 1's side-word SRAM input
+Release 1.2 keeps at least +6 ps and is signed off (runs/33_release_run.rst): its database 7_hold
+reads +9.6 ps at FF, +17.2 ps at TT and +28.3 ps at SS in both modes, with the 8 ps hold
+uncertainty in the constraints. Its worst endpoints at FF are port 1's side-word SRAM input
 ``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]`` at +9.6 ps, then register data
 inputs at +10.0 to +10.3 ps (``g_lane[0].u_port.u_mapper.frame_p[0]``, the staging registers
 ``tail_payload`` of ports 0, 2 and 3, and receive FIFO entries). A chip that reads the block flat
@@ -257,9 +258,9 @@ SRAM endpoints' margin is an estimate in any corner.
 
 The base flow's ECO stage destroys and reroutes the whole block, and its result is release 1.1's
 database. Later changes are made by the timing ECO stage (flow/hold.mk), which starts from that
-database and routes only the nets whose pins it changes; sign-off's frozen check holds logic,
-clock tree, placement, pins, pin order and outline against release 1.1, and passed on the
-release 1.2 candidate. A change of this kind keeps the hand-off's pins and clock tree, so a chip's
+database and routes only the nets whose pins it changes, with the few held nets that its rule
+check finds beside them; sign-off's frozen check holds logic, clock tree, placement, pins, pin
+order and outline against release 1.1, and passed on release 1.2. A change of this kind keeps the hand-off's pins and clock tree, so a chip's
 floorplan and clock balance made for release 1.1 still hold.
 
 Resets

@@ -1,30 +1,39 @@
 Releases
 ========
 
-Release 1.2 (open, not signed off)
-----------------------------------
+Release 1.2
+-----------
 
-Release 1.2 is meant to leave the chip 6 ps of hold at FF by a timing ECO on release 1.1's
-signed-off database. It is not signed off: the clean ``make signoff`` at commit 58cce43 in a fresh
-clone (runs/30_release_run.rst) ended in ``SIGNOFF FAIL rate_transcoder (not signed off): 24
-passed; failed: grid, routing, ir, drc, lvs``. No tag v1.2 exists, and release 1.1 below stays the
-signed-off layout.
+Release 1.2 leaves the chip 6 ps of hold at FF by a timing ECO on release 1.1's signed-off
+database. It is the layout that ``make signoff`` builds from commit b2bd18c; its figures come from
+one such run in a fresh clone with an empty build folder (runs/33_release_run.rst), ending in
+``SIGNOFF PASS rate_transcoder: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` and in every one of the project's own checks passing. The release is signed off and
+tagged v1.2.
 
 Against release 1.1 (commit 76ccf63, tag v1.1) it adds one stage after the base flow, the timing
 ECO of flow/hold.mk, and changes nothing before it: the base flow rebuilt release 1.1's database
-6_eco byte for byte in the clean run. The stage adds 69 HB1xp67 delay cells where hold at FF was
+6_eco byte for byte in the release run. The stage adds 69 HB1xp67 delay cells where hold at FF was
 under 10 ps (47 SRAM inputs, 10 scan inputs, 12 register data inputs) in two rounds, and routes
-only the nets whose pins changed, 116 of 56,040, with every other net held as special wires
-(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). The sign-off configuration reads the
-stage's database 7_hold, holds it to 6_eco by a [frozen] table (logic, clock tree, placement,
-pins, pin order, outline) and asks for at least 0.006 ns of hold_slack_ns.
+only the nets whose pins changed, with every other net held as special wires
+(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Nets with M1 wiring under a new cell are
+routed with them, and the router's checker runs after each route; the held nets that it finds
+against the new wiring stay regular routed nets in another route of the round
+(runs/32_hold_eco_rules.rst). The sign-off configuration reads the stage's database 7_hold, holds
+it to 6_eco by a [frozen] table (logic, clock tree, placement, pins, pin order, outline) and asks
+for at least 0.006 ns of hold_slack_ns.
+
+An earlier candidate (commit 58cce43, runs/30_release_run.rst) failed sign-off's grid, ir, lvs,
+routing and drc checks on two faults of the stage's held-net route: no supply connections in the
+database read back from DEF (runs/31_hold_eco_supplies.rst), and 18 markers between new and held
+wiring that the held session did not report (runs/32_hold_eco_rules.rst). Both are mended in this
+release.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - release 1.2 candidate
+     - release 1.2
    * - hold slack, func and shift alike, SS / TT / FF
      - +28.3 / +16.7 / +1.3 ps
      - +28.3 / +17.2 / +9.6 ps
@@ -37,26 +46,16 @@ pins, pin order, outline) and asks for at least 0.006 ns of hold_slack_ns.
    * - cells added / moved / resized / removed (sign-off's frozen figures)
      - n/a
      - 69 / 0 / 0 / 0
-   * - nets rerouted
+   * - nets rerouted (sign-off's frozen figure)
      - n/a
-     - 116
+     - 122
    * - sign-off
      - SIGNOFF PASS, 28 passed
-     - SIGNOFF FAIL, 24 passed
+     - SIGNOFF PASS, 29 passed
 
-What passed in the candidate's run: slack (36 of 36), goals (the hold goal among them), frozen (6
-of 6), electrical, clocks, the function, logic and timing checks, and every own check (four-state
-run, scan shift through all 23 chains on the new netlist, the hand-off views rebuilt and read
-back, pin orders, the per-lane table, and the clock check at SS, FF and TT).
-
-What failed, and why (signoff/pending):
-
-- grid and ir: the finish step reads the database back from DEF, which has no global connection
-  rules, so the supply pins of every cell are on no net. Mended after the run: grid and ir pass on
-  the development build (runs/31_hold_eco_supplies.rst); no clean run has checked it.
-- lvs, routing and drc: the held-net route respected the held nets only as special wires; a delay
-  cell sits on M1 wiring of unedited nets, and new wires short or crowd held ones in 20 places,
-  while the session reported 0 markers.
+The hand-off items are those listed under release 1.1's Contents below, built by the same targets
+from the timing ECO's database 7_hold. What remains open is listed in doc/specification.rst, Known
+weaknesses; signoff/pending is empty.
 
 Release 1.1
 -----------

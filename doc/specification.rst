@@ -944,23 +944,25 @@ is release 1.1, and the base flow rebuilds it unchanged. Changes after release 1
 timing ECO stage (flow/hold.mk): it starts from 6_eco and its SPEF, adds delay cells where hold at
 FF is under 10 ps, in func and then in shift with func setup at SS as the limit, and routes only
 the nets whose pins change, with every other net held as special wires
-(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Its database 7_hold is the one that
+(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Nets with M1 wiring under a new cell
+are routed with them, and the router's checker runs over the routed nets afterwards; a held net
+that it finds against the new wiring stays a regular routed net in another route of the round
+(runs/32_hold_eco_rules.rst). Its database 7_hold is the one that
 sign-off reads, and sign-off's frozen check holds its logic, clock tree, placement, pins, pin order and outline
 to 6_eco.
 
-Release 1.2 is open. In its candidate (runs/30_release_run.rst, not signed off: the database has no
-supply connections and 20 routing markers between new and held wires) the stage adds 69 HB1xp67
-delay cells (47 on SRAM inputs, 10 on scan inputs, 12 on
-register data inputs) and rewires 116 of 56,040 signal nets. Sign-off reads hold at +9.6 ps at FF,
-+17.2 ps at TT and +28.3 ps at SS in both modes, and setup at +26.3 ps (func) and +30.8 ps (shift)
-at SS. The worst hold endpoint at FF is port 1's side-word SRAM input
-``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]`` (+9.6 ps); the next are register
-data inputs that took a delay cell and stand at +10.0 to +10.3 ps (``u_mapper.frame_p[0]`` of port
-0, ``u_staging.tail_payload`` of ports 0, 2 and 3, and receive FIFO entries). The SRAM inputs were
-the largest class before the stage (27 of the 49 endpoints under 10 ps in each mode) and are the
-closest after it. Their hold figures rest on the SRAMs' typical timing view, derated by 10%
-(*SRAM timing* in the integration notes): the macros' hold requirement at FF is not known from a
-view of that corner.
+Release 1.2 (runs/33_release_run.rst) is signed off. The stage adds 69 HB1xp67 delay cells (47 on
+SRAM inputs, 10 on scan inputs, 12 on register data inputs) and rewires 122 of 56,040 signal nets:
+116 whose pins changed, 2 with M1 wiring under a new cell, and 4 of the 8 held nets that were kept
+routed beside them. Sign-off reads hold at +9.6 ps at FF, +17.2 ps at TT and +28.3 ps at SS in both
+modes, and setup at +26.3 ps (func) and +30.8 ps (shift) at SS. The worst hold endpoint at FF is
+port 1's side-word SRAM input ``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]``
+(+9.6 ps); the next are register data inputs that took a delay cell and stand at +10.0 to +10.3 ps
+(``u_mapper.frame_p[0]`` of port 0, ``u_staging.tail_payload`` of ports 0, 2 and 3, and receive FIFO
+entries). The SRAM inputs were the largest class before the stage (27 of the 49 endpoints under 10
+ps in each mode) and are the closest after it. Their hold figures rest on the SRAMs' typical timing
+view, derated by 10% (*SRAM timing* in the integration notes): the macros' hold requirement at FF is
+not known from a view of that corner.
 
 Sizes
 -----
@@ -1126,17 +1128,12 @@ We also note two weaknesses of the design and its verification:
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 
-The signed-off layout is release 1.1's (runs/27_release_run.rst, the fifth clock tree of
-runs/25_clock_tree_fifth_attempt.rst with the ECO margins of runs/26_eco_reroute_margins.rst),
-whose hold at FF is met by +1.3 ps in both modes, on an SRAM write-data pin of port 1
-(``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``), whose timing view is
-typical only. The open release 1.2 candidate (runs/30_release_run.rst, the timing ECO of
-runs/29_hold_eco_stage.rst on that layout) adds these:
+The signed-off layout is release 1.2's (runs/33_release_run.rst): release 1.1's
+(runs/27_release_run.rst, the fifth clock tree of runs/25_clock_tree_fifth_attempt.rst with the
+ECO margins of runs/26_eco_reroute_margins.rst), whose hold at FF was met by +1.3 ps in both modes
+on an SRAM write-data pin of port 1, with the timing ECO of runs/29_hold_eco_stage.rst and
+runs/32_hold_eco_rules.rst on it. These remain:
 
-- Its layout fails sign-off: the finish step reads the database back from DEF, which carries no
-  global connection rules, so no cell's supply pin is on a net; and the held-net route, which sees
-  the held nets as special wires, left 2 shorts on M1 (one where a delay cell was legalized onto
-  M1 wiring of unedited nets) and 18 spacing markers between new and held wires while reporting 0.
 - Hold at FF is met by +9.6 ps in both modes, on an SRAM input of port 1, whose timing view is
   typical only (*Hold margin for flat chip timing*). That covers the 4 to 6 ps that flat timing
   has read worse elsewhere, but nothing here reads this block flat inside a chip.
@@ -1156,9 +1153,14 @@ runs/29_hold_eco_stage.rst on that layout) adds these:
   markers in its first iteration and is not in that stage; the timing ECO stage after it repairs
   hold on the rerouted layout, and routes only its own nets.
 - The timing ECO stage routes its nets in a session read from DEF, with every other net held as
-  special wires, and its result is a database read back from the spliced DEF. Nets that it did not
-  edit keep their wiring byte for byte (the stage's DEF comparison), but the router of that
-  session sees the held nets only as obstacles, not as nets it could move.
+  special wires, and its result is a database read back from the spliced DEF. The router of that
+  session keeps fewer rules against special wires than against routed nets, so the stage relies
+  on the router's checker after the route, over boxes 1 um around the routed nets and new cells,
+  and on keeping the held nets that it names routed in another route. The checker's markers on
+  one net alone are not counted, on the evidence of 514 such markers in release 1.1's signed-off
+  database; markers outside the boxes are not looked for, since nothing outside them changed.
+  Releasing the named held nets instead, or blocking the marker spots, did not converge
+  (runs/32_hold_eco_rules.rst). The nets kept routed may be moved by the router (4 of 8 were).
 - The reroute can leave short M6 hops on nets of the doubled rule, which M6.W.3 forbids below 641
   nm. A step at the end of the stage patches every such hop that the database holds, keeping 64 nm
   from other nets, fitting the patch into a free stretch of at least 642 nm where needed, and stops

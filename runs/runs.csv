@@ -61,3 +61,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 60_hold_eco_release_held_nets,hold_eco,,,,,22,,32_hold_eco_rules.rst
 61_hold_eco_routing_blockages,hold_eco,,,,,3,,32_hold_eco_rules.rst
 62_hold_eco_keep_held_nets_routed,hold_eco,26.3,,9.58,,0,,32_hold_eco_rules.rst
+63_release_1_2_make_signoff,signoff,26.3,,9.582,,0,8650,33_release_run.rst

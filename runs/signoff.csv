@@ -8,8 +8,8 @@ rate_transcoder,exceptions,33
 rate_transcoder,hold_slack_ns,0.009582
 rate_transcoder,max_delays_ns,0.941
 rate_transcoder,period_ns,0.941
-rate_transcoder,power_mw,124.099
-rate_transcoder,setup_slack_ns,0.026341
+rate_transcoder,power_mw,124.098
+rate_transcoder,setup_slack_ns,0.026344
 rate_transcoder,synth_cells,47085
 rate_transcoder,timed_endpoints,59046
-rate_transcoder,wire_length_um,461537
+rate_transcoder,wire_length_um,461540

@@ -12,30 +12,22 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Release 1.1 (doc/release.rst, tag v1.1) is the signed-off layout.** Its figures come from one
-clean `make signoff` at commit 76ccf63 (runs/27_release_run.rst), which ended in `SIGNOFF PASS
-rate_transcoder: 28 passed` with every own check passing; its hold at FF is +1.3 ps in both modes.
+**Release 1.2 (doc/release.rst, tag v1.2) is the signed-off layout.** Its figures come from one
+clean `make signoff` at commit b2bd18c (runs/33_release_run.rst), which ended in `SIGNOFF PASS rate_transcoder: 29 passed`
+with every own check passing. It adds a timing ECO stage after the base flow (flow/hold.mk): from
+release 1.1's database 6_eco, which the base flow rebuilt byte for byte, it adds 69 delay cells
+where hold at FF was under 10 ps and routes only their nets, with every other net held as special
+wires, and with the held nets that the router's checker finds beside the new wiring routed again
+(runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst, runs/32_hold_eco_rules.rst). Hold at FF
+rises from +1.3 ps to +9.6 ps in both modes; the figures below are release 1.2's.
 
-**Release 1.2 is open: it is not signed off.** It adds a timing ECO stage after the base flow
-(flow/hold.mk): from release 1.1's database 6_eco, which the base flow still rebuilds byte for
-byte, it adds 69 delay cells where hold at FF was under 10 ps and routes only their 116 nets, with
-every other net held as special wires (runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst).
-The clean `make signoff` at commit 58cce43 (runs/30_release_run.rst, 1 h 53 min) ended in
-`SIGNOFF FAIL rate_transcoder (not signed off): 24 passed; failed: grid, routing, ir, drc, lvs`.
-Timing meets the release's targets there: hold +28.3 / +17.2 / +9.6 ps at SS / TT / FF in both
-modes (goal at least +6 ps, passed), setup +26.3 / +30.8 ps at SS (at least +15 ps), and the frozen
-check against release 1.1 passes 6 of 6, with 69 cells added and none moved, resized or removed.
-Every own check passed on that database. The layout fails on two faults of the stage's held-net
-route, listed in signoff/pending with their cause: the database read back from DEF has no supply
-connections (global_connect had no rules), and the router of the held session broke 18 spacing
-rules and made 2 shorts between new and held wires while reporting 0 markers. The first fault is
-mended since (runs/31_hold_eco_supplies.rst: grid and ir pass on the development build's 7_hold,
-not yet in a clean run); the second stands in signoff/pending as routing, lvs and drc. No tag v1.2
-exists.
+Release 1.1 (tag v1.1, runs/27_release_run.rst, commit 76ccf63) stays buildable at its tag. An
+earlier 1.2 candidate at commit 58cce43 failed sign-off on two faults of the held-net route, both
+mended since (runs/30_release_run.rst, runs/31_hold_eco_supplies.rst, runs/32_hold_eco_rules.rst).
 
-Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): hold at FF in release
-1.1 has +1.3 ps (the reason for release 1.2), the worst hold endpoints are SRAM inputs whose timing
-view is typical only, the base flow's ECO stage sizes its reroute margins from this layout
+Weaknesses (doc/release.rst and doc/specification.rst, Known weaknesses): the worst hold endpoints
+are SRAM inputs whose timing view is typical only, the timing ECO's route relies on the router's
+checker for the rules between new and held wiring, the base flow's ECO stage sizes its reroute margins from this layout
 (runs/26_eco_reroute_margins.rst), two of the plan's finer clock budgets are missed (quarter means
 spread 23.5 ps against 15, quarter 3 55.2 ps against 50), mutants 7 and 18 survive with a derived
 reason, the write buffer's second entry is unreachable logic of 278 flops per port, and the north
@@ -47,39 +39,36 @@ fixed in the floorplan stage.
 
 ## Targets
 
-Figures of the signed-off release 1.1, from its release run, runs/27_release_run.rst: `make
-signoff` at commit 76ccf63, its sign-off run in build/signoff/release, unless the source says
-otherwise. The last rows give release 1.2's open candidate (runs/30_release_run.rst, commit
-58cce43), whose whole run runs/signoff.csv now records. SS is 0.63 V and 100 C with 5% OCV derates;
+Figures of the signed-off release 1.2, from its release run, runs/33_release_run.rst: `make
+signoff` at commit b2bd18c, its sign-off run in build/signoff/release and its own checks on the
+timing ECO's database 7_hold, unless the source says otherwise; runs/signoff.csv is that run's
+record. Release 1.1's figures are in runs/27_release_run.rst. SS is 0.63 V and 100 C with 5% OCV derates;
 the SRAMs have a typical view only, so figures through them are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= 0 | +25.9 / +30.8 ps | signoff slack |
-| hold slack, func, SS / TT / FF | >= 0 | +28.3 / +16.7 / +1.3 ps | signoff slack |
-| hold slack, shift, SS / TT / FF | >= 0 | +28.3 / +16.7 / +1.3 ps | signoff slack |
+| setup slack, func / shift, SS | >= +15 ps (release 1.2) | +26.3 / +30.8 ps | signoff slack |
+| hold slack, func, SS / TT / FF | >= +6 ps (goal) | +28.3 / +17.2 / +9.6 ps | signoff slack and goals |
+| hold slack, shift, SS / TT / FF | >= +6 ps (goal) | +28.3 / +17.2 / +9.6 ps | signoff slack and goals |
 | slew at SS | <= 320 ps | met, worst 269.9 ps | signoff electrical |
 | clock slew at TT | <= 60 ps | 36.4 ps | signoff clocks |
 | port skew | 5% of the period | core_clk 30.0 of 47.1 ps, rx_fclk2 52.9 of 64 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 338.5 / 63.8 ps | checks/clocks.tcl, 6_eco.spef |
-| core_clk insertion / skew, TT / FF | | 260.5 / 55.8 ps, 218.5 / 52.5 ps | checks/clocks.tcl, 6_eco.spef |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 338.5 / 63.5 ps | checks/clocks.tcl, 7_hold.spef |
+| core_clk insertion / skew, TT / FF | | 260.4 / 55.6 ps, 218.5 / 52.4 ps | checks/clocks.tcl, 7_hold.spef |
 | rx_fclk insertion per lane, SS | <= 350 ps | 215.7 to 224.1 ps | doc/lane_table.rst |
 | rx_fclk skew over 133 capture flops | <= 80 ps | 6.8 to 10.2 ps | doc/lane_table.rst |
 | static IR drop per rail, SS | <= 3% | 1.72% (worst rail) | signoff ir |
 | power at SS, workload | for IR | 124.1 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 router markers, 461,737 um of signal wire | signoff routing |
+| routing | M1 to M7, 0 markers | 0 router markers, 461,540 um of signal wire | signoff routing |
 | DRC | 0 markers | 0 in the drawn windows (91 of 451) | signoff drc |
 | hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | hold buffers in the clock tree stage | (R18) | 644 functional and 988 in the shift pass, from 7,686 | cts.log, shift_hold.log; runs/14_hold.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | build/signoff/release |
-| release 1.2: hold slack, func and shift, SS / TT / FF | >= +6 ps (goal) | +28.3 / +17.2 / +9.6 ps | signoff slack and goals, runs/30 |
-| release 1.2: setup slack, func / shift, SS | >= +15 ps | +26.3 / +30.8 ps | signoff slack, runs/30 |
-| release 1.2: frozen against release 1.1 | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 69 cells added, 116 nets rerouted | signoff frozen, runs/30 |
-| release 1.2: sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; grid, routing, ir, drc, lvs failed | runs/30, signoff/pending |
+| frozen against release 1.1 | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 69 cells added, 0 moved, resized or removed; 122 nets rerouted | signoff frozen |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | build/signoff/release |
 
 ## Using the repository
 
