@@ -73,7 +73,8 @@ define edit_database
     || { tail -3 $(SELFTEST)/$(2)_edit.log; exit 1; }
 endef
 
-check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views
+check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views \
+                selftest-hold selftest-hold-branch
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt

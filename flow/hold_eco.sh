@@ -6,12 +6,16 @@
 # After each round the result is extracted and timed in both modes at SS
 # and FF by flow/hold_table.tcl, one corner a session. A second round runs
 # where the first left an endpoint under the miss bound (7 ps) at FF. The stage stops on
-# negative hold, on func setup at SS below zero, on router markers or open
-# nets (in flow/hold_eco.tcl), and on an endpoint under 7 ps at FF that had
-# room for a cell: 6 ps is the acceptance figure, and this stage's timing
-# has read up to 0.7 ps above sign-off's. Endpoints without room are written
-# to OUT_STEM_no_room.txt with both slacks, and the stage completes.
+# negative hold or setup, on new slew or capacitance violations, and on an
+# endpoint under 7 ps at FF that had room for a cell (flow/hold_verdict.sh),
+# and on router markers or open nets (flow/hold_eco.tcl): 6 ps is the
+# acceptance figure, and this stage's timing has read up to 0.7 ps above
+# sign-off's. Endpoints without room, at their own pin or on a branch of
+# their data path, are written to OUT_STEM_no_room.txt with both slacks, and
+# the stage completes.
 set -euo pipefail
+# The raised setup floor of the data-path fix's test never reaches the stage.
+unset HOLD_TEST_SETUP_FLOOR
 input=$1
 out=$2
 work=$3
@@ -127,23 +131,9 @@ for round in 1 2; do
         measure $rw/result.odb round$round
         db=$rw/result.odb
     fi
-    # Negative hold or setup stops the stage.
-    if grep -h '^HOLD .* worst setup' $work/round${round}_*.log | awk '{ if ($6 + 0 < 0 || $10 + 0 < 0) bad = 1 } END { exit !bad }'; then
-        echo "HOLD ECO: negative slack after round $round"
-        exit 1
-    fi
-    # A slew or capacitance violation that the input did not have stops it.
-    for mode in func shift; do
-        for corner in SS FF; do
-            was=$(grep -h "^HOLD $mode $corner slew violations" $work/before_${mode}_${corner}.log)
-            now=$(grep -h "^HOLD $mode $corner slew violations" $work/round${round}_${mode}_${corner}.log)
-            [ -n "$now" ] || { echo "HOLD ECO: no slew figures for round $round, $mode at $corner"; exit 1; }
-            if [ "$was" != "$now" ]; then
-                echo "HOLD ECO: electrical checks changed after round $round, $mode at $corner: '$was' before, '$now' after"
-                exit 1
-            fi
-        done
-    done
+    # Negative hold or setup, or a slew or capacitance violation that the
+    # input did not have, stops the stage (flow/hold_verdict.sh).
+    flow/hold_verdict.sh round $work $round
     [ $last -eq 1 ] && break
     # A second round only where the first left a miss.
     left=$(awk -v aim=$aim '!/^#/ && $3 < aim' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | wc -l)
@@ -155,18 +145,7 @@ done
 # MISSES
 # An endpoint under the miss bound at FF is a miss; with room for a cell it
 # stops the stage, without it is written with both slacks.
-misses=$(awk -v miss=$miss '!/^#/ && $3 < miss {print $1}' $work/round${round}_func_FF.txt $work/round${round}_shift_FF.txt | sort -u)
-{
-    echo "# endpoint class hold_FF_ps func_setup_SS_ps reason: endpoints left under $miss ps at FF without room for a delay cell, written by flow/hold_eco.sh"
-    for name in $misses; do
-        grep -F "$name " $work/refused_all.txt | head -1 || true
-    done
-} > "${out}_no_room.txt"
-with_room=0
-for name in $misses; do
-    grep -q -F "$name " $work/refused_all.txt || { echo "HOLD ECO: $name stays under $miss ps at FF and had room"; with_room=1; }
-done
-[ $with_room -eq 0 ] || exit 1
+flow/hold_verdict.sh misses $work $round $miss $work/refused_all.txt "${out}_no_room.txt"
 python3 flow/def_nets.py "${input%.odb}.def" $rw/result.def <(sort -u $work/edited_all.txt) | sed 's/^/HOLD ECO stage DEF: /'
 for suffix in odb def v spef; do
     cp $rw/result.$suffix "$out".$suffix.new

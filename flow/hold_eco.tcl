@@ -6,8 +6,9 @@
 #
 #   func   times func at SS and FF on the round's input, writes func setup at
 #          SS for every register data pin and SRAM input, places the func
-#          delay cells and lists them; the database it writes serves the
-#          shift step only
+#          delay cells and lists them (at the endpoint, or for an endpoint
+#          without room there on a branch of its data path); the database it
+#          writes serves the shift step only
 #   shift  times shift on that database, honours the func table, and lists
 #          its own delay cells
 #   route  opens the incremental window on the round's input, places both
@@ -38,6 +39,12 @@ set out $env(HOLD_OUT)
 # 15 ps. The delay cells are tried from the shortest; RVT ones are slower.
 set aim 10.0
 set setup_floor 15.0
+# flow/hold_eco.sh clears this; only the data-path fix's test
+# (`make selftest-hold-branch`) raises the floor, so that endpoints lack room.
+if {[info exists env(HOLD_TEST_SETUP_FLOOR)]} {
+  set setup_floor $env(HOLD_TEST_SETUP_FLOOR)
+  puts "HOLD ECO test: setup floor raised to $setup_floor ps"
+}
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SLEW ON NEW NETS
@@ -359,6 +366,12 @@ proc rule_check {block routed cells work} {
 # fall to the floor. The room test reads func setup from the session in func
 # and from the func table in shift; scan inputs, which func does not limit,
 # are tested in their own mode.
+# Taking a trial cell out again joins its nets, but the joined net no longer
+# times as extracted in this session: on an SRAM address net of the
+# data-path fix's test, func setup at SS read 19.3 ps more and hold at FF
+# less than before the trial (runs/34_hold_eco_stops.rst). The rest of the
+# session reads that net so; the round's measurement after the route
+# extracts it again.
 proc undo_cell {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -387,6 +400,7 @@ proc place_cell {name class func_setup} {
   set inst [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $pin \
     -buffer_name hold_eco -net_name hold_eco_net]
   set db_inst [sta::sta_to_db_inst $inst]
+  dict set ::new_cells [$db_inst getName] 1
   foreach cell $::delay_cells {
     if {$cell ne [lindex $::delay_cells 0]} {
       replace_cell $inst [lindex [get_lib_cells */$cell] 0]
@@ -412,6 +426,95 @@ proc place_cell {name class func_setup} {
   return [checked_slew $inst $pin [list placed $cell $hold $before_setup $delay]]
 }
 
+# DATA-PATH FIX
+# An endpoint without room at its own pin takes the delay cell on a branch of
+# its data path that its setup-critical path does not share: going back from
+# the endpoint along the hold-critical path at FF, the first pin that the
+# setup-critical path at SS does not pass through. That pin is a cell input,
+# where the two paths meet, and a cell there delays the short path alone at
+# this endpoint. It goes in only where func setup at SS stays above the floor
+# through the new cell (every path through that branch, at every endpoint)
+# and at the endpoint itself, and is tried from the shortest until hold at
+# FF reaches the aim. The func step alone does this: the shift step knows
+# func setup only at register and SRAM inputs, not on inner branches, and an
+# endpoint without room there is reported. Returns the branch pin's name, or
+# a reason why there is none.
+proc branch_pin {name} {
+  # Names first, before any property read or the next search, either of
+  # which frees the paths found (see the search below).
+  set short [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]
+  if {$short eq ""} {
+    return [list "" no_paths]
+  }
+  set short_pins [lmap pin [[$short path] pins] {get_full_name $pin}]
+  set long [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]] 0]
+  if {$long eq ""} {
+    return [list "" no_paths]
+  }
+  set long_pins {}
+  foreach pin [[$long path] pins] {
+    dict set long_pins [get_full_name $pin] 1
+  }
+  foreach pin_name [lrange $short_pins 1 end] {
+    if {[dict exists $long_pins $pin_name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      return [list "" shared_to_the_start]
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[dict exists $::new_cells [$inst getName]]} {
+      return [list "" branch_on_a_new_cell]
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      return [list "" shared_to_the_start]
+    }
+    return [list $pin_name branch]
+  }
+  return [list "" shared_to_the_start]
+}
+
+proc branch_fix {name} {
+  lassign [branch_pin $name] branch reason
+  if {$branch eq ""} {
+    return [list none $reason]
+  }
+  set end [get_pins $name]
+  set pin [get_pins $branch]
+  set before_hold [get_property $end slack_min]
+  set before_setup [get_property $end slack_max]
+  set inst [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $pin \
+    -buffer_name hold_eco -net_name hold_eco_net]
+  set db_inst [sta::sta_to_db_inst $inst]
+  dict set ::new_cells [$db_inst getName] 1
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set previous ""
+  foreach cell $::delay_cells {
+    if {$cell ne [lindex $::delay_cells 0]} {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    }
+    set hold [get_property $end slack_min]
+    set through [get_property $output slack_max]
+    set setup [get_property $end slack_max]
+    if {$through < $::setup_floor || $setup < min($before_setup, $::setup_floor)} {
+      if {$previous eq ""} {
+        undo_cell $db_inst
+        return [list none [format "branch_%s_%.2f_through" $cell $through]]
+      }
+      replace_cell $inst [lindex [get_lib_cells */$previous] 0]
+      break
+    }
+    set previous $cell
+    if {$hold >= $::aim} {
+      break
+    }
+  }
+  return [checked_slew $inst $pin [list branch $previous [get_property $end slack_min] $before_setup \
+    [expr {$before_setup - [get_property $end slack_max]}] $branch [get_property $output slack_max]]]
+}
+
 proc checked_slew {inst pin result} {
   set slew [worst_new_slew $inst $pin]
   if {$slew > $::slew_bound} {
@@ -422,6 +525,7 @@ proc checked_slew {inst pin result} {
   return $result
 }
 set worst_slew 0.0
+set new_cells {}
 
 # FUNC AND SHIFT STEPS
 if {$step in {func shift}} {
@@ -478,6 +582,20 @@ if {$step in {func shift}} {
       set line [format "%s %s %s %.2f %.2f %.2f" $name $class $cell $hold \
         [expr {$setup_func eq "" ? $setup : $setup_func}] $delay]
       puts "HOLD ECO $step pass $pass $verdict $line"
+      if {$verdict eq "refused" && $step eq "func"} {
+        set refused_cell $cell
+        set fix [branch_fix $name]
+        if {[lindex $fix 0] eq "branch"} {
+          lassign $fix verdict cell hold setup delay branch through
+          puts [format "HOLD ECO %s pass %d branch %s %s %s %.2f %.2f %.2f at %s, setup through it %.2f" \
+            $step $pass $name $class $cell $hold $setup $delay $branch $through]
+          lappend placed "$cell $branch"
+          dict set tried $name 1
+          continue
+        }
+        set cell "${refused_cell}_[lindex $fix 1]"
+        puts "HOLD ECO $step pass $pass no branch for $name: [lindex $fix 1]"
+      }
       if {$verdict eq "placed"} {
         lappend placed "$cell $name"
         if {$setup_func ne ""} {

@@ -1,0 +1,1 @@
+s/slew violations \([0-9]*\),/slew violations 1\1,/
