@@ -241,6 +241,10 @@ that shows the case is closed, or the figure that keeps it open.
        a result at +2 ps would pass.
      - serious
      - The stage stops only on negative slack, new electrical violations, markers, open nets or a
-       miss that had room; endpoints without room go to 7_hold_no_room.txt with both slacks and
-       the build goes on; the hold goal makes a miss visible in sign-off.
-     - build/flow/7_hold_no_room.txt and the goals check in the release run
+       miss that had room; an endpoint without room at its own pin takes its cell on a branch of
+       its data path that the setup-critical path does not share, where there is one, and the
+       rest go to 7_hold_no_room.txt with both slacks and the build goes on; the hold goal makes a
+       miss visible in sign-off.
+     - build/flow/7_hold_no_room.txt and the goals check in the release run; ``make
+       selftest-hold``, which makes each stop fail on a bad copy of the stage's own results, and
+       ``make selftest-hold-branch`` for the data-path fix (runs/34_hold_eco_stops.rst)

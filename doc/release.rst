@@ -57,6 +57,19 @@ The hand-off items are those listed under release 1.1's Contents below, built by
 from the timing ECO's database 7_hold. What remains open is listed in doc/specification.rst, Known
 weaknesses; signoff/pending is empty.
 
+After release 1.2
+~~~~~~~~~~~~~~~~~
+
+Commit fe33ff4 changes the timing ECO stage without changing its result on this design
+(runs/34_hold_eco_stops.rst): its verdicts after each round move into flow/hold_verdict.sh,
+``make selftest-hold`` makes each of its stops (negative slack, a new slew violation, a miss with
+room, an open net, a short between routed and held wiring) fail on a bad copy of its own
+results, and an endpoint without room at its own pin takes its cell on a branch of its data path
+that its setup-critical path does not share (``make selftest-hold-branch``). On a build of the
+base flow from an empty folder, the stage at fe33ff4 wrote 7_hold.odb, .def and .v equal byte
+for byte to release 1.2's. This is not a new release: no clean ``make signoff`` in a fresh clone
+has been run at that commit.
+
 Release 1.1
 -----------
 

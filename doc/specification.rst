@@ -1140,10 +1140,20 @@ runs/32_hold_eco_rules.rst on it. These remain:
 - The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; one
   endpoint ends at +9.6 ps. A delay cell's driver net, routed again to the new cell, can reach its
   other loads on a shorter wire: two SRAM inputs that had no cell fell from over 10 ps to +3.4 and
-  +3.8 ps in the first round, and the second round repaired them. An endpoint without room for a
-  cell would only be listed (build/flow/7_hold_no_room.txt); the fix in its data path is not
-  scripted, since no endpoint lacked room here (the least func setup at SS before a cell was 276.5
-  ps).
+  +3.8 ps in the first round, and the second round repaired them. No endpoint of this layout
+  lacks room for a cell (the least func setup at SS before a cell was 276.5 ps), so the stage's
+  data-path fix has not acted on the signed-off layout. It is run by ``make
+  selftest-hold-branch`` on the base database with the setup floor raised to 450 ps
+  (runs/34_hold_eco_stops.rst): an endpoint without room at its own pin takes its cell on the
+  first pin of its hold-critical path that its setup-critical path does not pass through, where
+  func setup at SS through the new cell stays above the floor. It serves only where the two paths
+  part: an endpoint whose short and long paths are one path (as on most SRAM write-data pins)
+  gets no cell, since sizing the setup side at SS is not scripted, and the shift step fixes no
+  endpoint in its data path, because it knows func setup only at register and SRAM inputs. Such
+  endpoints go to build/flow/7_hold_no_room.txt with both slacks. In its func session, an
+  endpoint's net whose trial cell was taken out again no longer times as extracted (19.3 ps more
+  setup at SS on one SRAM address net in that test); the round's measurement after the route
+  extracts it again.
 - The base flow's ECO stage destroys and reroutes every wire, clock nets included, and decides its
   repairs before that reroute. Its margins for the reroute (a delay cell on every client capture input
   under 30 ps of shift hold, slew repaired 30% below the limit) are sized from what the reroute did

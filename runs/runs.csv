@@ -62,3 +62,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 61_hold_eco_routing_blockages,hold_eco,,,,,3,,32_hold_eco_rules.rst
 62_hold_eco_keep_held_nets_routed,hold_eco,26.3,,9.58,,0,,32_hold_eco_rules.rst
 63_release_1_2_make_signoff,signoff,26.3,,9.582,,0,8650,33_release_run.rst
+64_hold_eco_selftest_stops,hold_eco,,,,,7,,34_hold_eco_stops.rst
+65_hold_eco_data_path_fix_floor_450,hold_eco,,,10.03,,,,34_hold_eco_stops.rst
+66_hold_eco_rebuild_fe33ff4_make_signoff,signoff,26.3,,9.582,,0,8650,34_hold_eco_stops.rst

@@ -21,6 +21,14 @@ wires, and with the held nets that the router's checker finds beside the new wir
 (runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst, runs/32_hold_eco_rules.rst). Hold at FF
 rises from +1.3 ps to +9.6 ps in both modes; the figures below are release 1.2's.
 
+After the release, commit fe33ff4 (runs/34_hold_eco_stops.rst) tests every stop of the timing
+ECO stage on a bad copy of its own results (`make selftest-hold`) and gives endpoints without
+room at their own pin a delay cell on a branch of their data path (`make selftest-hold-branch`).
+No endpoint of the design lacks room, and on this session's build the stage rebuilt 7_hold byte
+for byte as release 1.2's; the sign-off run and own checks on it are in runs/34. No clean `make
+signoff` in a fresh clone has been run at fe33ff4 or later: release 1.2's figures below stay
+those of runs/33 at b2bd18c.
+
 Release 1.1 (tag v1.1, runs/27_release_run.rst, commit 76ccf63) stays buildable at its tag. An
 earlier 1.2 candidate at commit 58cce43 failed sign-off on two faults of the held-net route, both
 mended since (runs/30_release_run.rst, runs/31_hold_eco_supplies.rst, runs/32_hold_eco_rules.rst).
@@ -83,6 +91,8 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | `make checks` | the project's own checks on the timing ECO's database 7_hold: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views |
 | `make clock-table` | the mean clock arrivals at SS and FF for the integration notes' table |
 | `make check-selftest` | each own check on a bad input from tests/cases, where it must fail |
+| `make selftest-hold` | each stop of the timing ECO stage (negative slack, a new slew violation, a miss with room, an open net, a short between routed and held wiring) on a bad copy of the stage's results, where it must stop; unedited copies and a miss without room must pass |
+| `make selftest-hold-branch` | the timing ECO's data-path fix for endpoints without room, on the base database with the setup floor raised to 450 ps |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with its ASAP7 platform), Yosys with the slang
