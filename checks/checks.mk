@@ -15,7 +15,8 @@ SPEF_FF       := $(FINAL_SPEF)
 PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv doc/pins/west_bus_and_test.csv
 
 .PHONY: clock-table checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
-        selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench
+        selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench \
+        compare-rtl check-buffer selftest-buffer selftest-compare
 checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
 # SCAN SHIFT
@@ -25,6 +26,14 @@ check-scan: $(SCAN_DB) $(BUILD)/scan_chains_cts.txt
 # FOUR-STATE SIMULATION
 check-xprop:
 	checks/xprop.sh rtl $(CHECKS_BUILD)/xprop
+
+# RELEASE 1.2 AGAINST THE ONE-ENTRY WRITE BUFFER
+COMPARE_BASE ?= 790e86a
+compare-rtl:
+	checks/compare_rtl.sh $(COMPARE_BASE) rtl $(CHECKS_BUILD)/compare
+
+check-buffer:
+	checks/buffer_assertion.sh rtl $(CHECKS_BUILD)/buffer
 
 # CLOCKS, SLVT SHARE AND UTILIZATION
 # The extracted SPEF of the final database is used once it exists; before that the
@@ -74,7 +83,7 @@ define edit_database
 endef
 
 check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views \
-                selftest-hold selftest-hold-branch
+                selftest-hold selftest-hold-branch selftest-buffer selftest-compare
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt
@@ -98,6 +107,26 @@ selftest-bench:
 	@sed -i -f tests/cases/test_mode_lane0_bypass.sed $(SELFTEST)/bench_rtl/rate_transcoder.sv
 	@! cmp -s rtl/rate_transcoder.sv $(SELFTEST)/bench_rtl/rate_transcoder.sv || { echo "SELFTEST FAIL: test_mode_lane0_bypass.sed no longer applies"; exit 1; }
 	$(call expect_failure,bench,checks/bench_run.sh $(SELFTEST)/bench_rtl test_mode $(SELFTEST)/bench,^BENCH FAIL)
+
+# With the mapper's strobe spacing removed, a read can hold the write buffer's head
+# when the next superblock is taken, and the assertion must say so.
+selftest-buffer:
+	@rm -rf $(SELFTEST)/buffer_rtl
+	@mkdir -p $(SELFTEST)/buffer_rtl
+	@cp rtl/*.sv $(SELFTEST)/buffer_rtl/
+	@sed -i -f tests/cases/mapper_strobe_spacing.sed $(SELFTEST)/buffer_rtl/gmp_mapper.sv
+	@! cmp -s rtl/gmp_mapper.sv $(SELFTEST)/buffer_rtl/gmp_mapper.sv || { echo "SELFTEST FAIL: mapper_strobe_spacing.sed no longer applies"; exit 1; }
+	$(call expect_failure,buffer,checks/buffer_assertion.sh $(SELFTEST)/buffer_rtl $(SELFTEST)/buffer,Assertion failed.*superblock taken while a read holds)
+
+# A ready term that stalls a superblock by a cycle changes no port, only the cycles
+# in which superblocks are taken.
+selftest-compare:
+	@rm -rf $(SELFTEST)/compare_rtl
+	@mkdir -p $(SELFTEST)/compare_rtl
+	@cp rtl/*.sv $(SELFTEST)/compare_rtl/
+	@sed -i -f tests/cases/staging_ready_stall.sed $(SELFTEST)/compare_rtl/staging.sv
+	@! cmp -s rtl/staging.sv $(SELFTEST)/compare_rtl/staging.sv || { echo "SELFTEST FAIL: staging_ready_stall.sed no longer applies"; exit 1; }
+	$(call expect_failure,compare,checks/compare_rtl.sh $(COMPARE_BASE) $(SELFTEST)/compare_rtl $(SELFTEST)/compare,^DIFF .* taken )
 
 $(SELFTEST)/clock_buffer_moved.odb: $(BUILD)/4_cts.odb tests/cases/clock_buffer_moved.tcl
 	$(call edit_database,$<,clock_buffer_moved)

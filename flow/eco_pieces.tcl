@@ -1,12 +1,4 @@
-# SHORT DOUBLED-RULE PIECES ON M6
-# The deck forbids an M6 shape whose vertical edges are an even multiple of
-# the minimum width (32 nm) long and less than 641 nm apart. A short M6 hop of
-# a clock net of the doubled rule is such a shape, so each one gets a patch of
-# its own width that runs it out to 704 nm: centred on it, or else reaching
-# east or west from it. Where none of those fits, the longest patch of 642
-# to 704 nm that fits the free stretch of its track is taken. A patch must
-# keep 64 nm from every M6 shape of another net, or it would short or crowd
-# that net; a piece that no patch fits stops the stage, naming the piece.
+# M6 SHAPES AND ROOM
 
 # M6 rectangles of every net but one's own, as {net xMin yMin xMax yMax}:
 # wire segments, the M6 ends of vias, and special wires.
@@ -59,6 +51,7 @@ proc m6_shapes {block m6} {
 }
 
 # The first net other than own whose M6 shape comes within 64 nm of the box.
+# A patch closer than that would short or crowd the other net.
 proc m6_neighbour {shapes own x0 y0 x1 y1} {
   foreach shape $shapes {
     lassign $shape name sx0 sy0 sx1 sy1
@@ -91,6 +84,11 @@ proc m6_room {shapes own x0 y0 x1 y1} {
   return [list $low $high]
 }
 
+# SHORT DOUBLED-RULE PIECES
+# The deck forbids an M6 shape whose vertical edges are an even multiple of
+# the minimum width (32 nm) long and less than 641 nm apart. A short M6 hop of
+# a doubled-rule clock net is such a shape, so it is run out to 704 nm by a
+# patch of its own width.
 proc patch_short_m6_pieces {block} {
   set m6 [[$block getTech] findLayer M6]
   set found {}

@@ -1,16 +1,11 @@
 # TIMING ECO FOR HOLD MARGIN
-# A stage after the base ECO: delay cells on the hold endpoints under 10 ps
-# at FF, func then shift, on the signed-off database 6_eco (flow/hold_eco.sh,
-# flow/hold_eco.tcl). The base ECO stage reroutes the whole block; this one
-# routes only the nets whose pins change. It writes 7_hold.odb, .def, .v,
-# .spef and .gds, and reruns only when the content of its inputs changes.
-# The router's result depends on its thread count, so the count is pinned
-# and part of the key.
+# The router's result depends on its thread count, so the count is pinned and
+# made part of the key.
 HOLD_THREADS ?= 14
 HOLD_WORK    := $(BUILD)/hold
-# The edited nets are routed alone with every other net held as special
-# wires (flow/hold_held_route.tcl): the incremental detailed route of the
-# trial in runs/28_hold_eco_trial.rst rerouted nets that were never edited.
+# The edited nets are routed alone, with every other net held as special
+# wires. The incremental detailed route rerouted nets that were never edited
+# (runs/28_hold_eco_trial.rst).
 HOLD_METHOD  ?= held
 HOLD_INPUTS  := flow/hold_eco.tcl flow/hold_eco.sh flow/hold_verdict.sh flow/hold_table.tcl flow/hold_held_route.tcl \
                 flow/def_nets.py flow/def_splice.py $(SDC) $(SHIFT_SDC) \
@@ -35,20 +30,10 @@ $(BUILD)/7_hold.gds: $(BUILD)/7_hold.def $(BUILD)/klayout.lyt
 	$(call stream,$<,$@)
 
 # HOLD DISTRIBUTION AT FF
-# Endpoints under 6 and 10 ps by mode and class, on the base ECO's database
-# and on this stage's, from the stage's own measurements.
 hold-table: $(BUILD)/7_hold.spef
 	@grep -h '^HOLD ECO \(before\|round[0-9]\): HOLD' $(BUILD)/hold.log
 
 # SELF-TEST OF THE STAGE'S STOPS
-# Each stop of the stage on a bad copy of its own results: the verdicts of
-# flow/hold_verdict.sh on its measurements after its last round, edited by the sed
-# scripts in tests/cases (negative hold, a new slew violation, a miss with
-# room), and the finish step of flow/hold_eco.tcl on round 1's spliced DEF,
-# edited by tests/cases/hold_def_edit.py (an open net, and a short between a
-# routed and a held net, which the rule check must count and hand on as a
-# net to keep routed). The unedited copies must pass, and a miss that the
-# stage refused is reported without room and passes.
 HOLD_SELF = $(SELFTEST)/hold
 HOLD_LAST = $(shell test -f $(HOLD_WORK)/round2_func_FF.txt && echo 2 || echo 1)
 HOLD_FINISH = HOLD_STEP=finish HOLD_METHOD=held HOLD_IN=$(abspath $(BUILD)/6_eco.odb) \
@@ -110,16 +95,10 @@ selftest-hold-finish: $(BUILD)/7_hold.spef
 	    && ! grep -q . $(HOLD_SELF)/short/keep_next.txt; },^HOLD ECO rule marker: .*Short)
 
 # TEST OF THE DATA-PATH FIX
-# The func step on the base database with the setup floor raised to
-# HOLD_BRANCH_FLOOR ps, so that endpoints lack room at their own pin: at
-# least one must take its delay cell on a branch of its data path, every
-# such cell must leave func setup at SS through it at or above the floor,
-# and its branch pin must be in the step's list of cells for the route. The
-# step's database is then timed at FF in func with the base SPEF, one
-# corner alone (the step's own session reads a net without its extracted
-# wire once a trial cell has been taken out of it again), and every endpoint
-# fixed on a branch must read more hold than before its cell, and at least
-# the aim unless the largest cell was used.
+# The setup floor is raised so that endpoints lack room at their own pin and
+# must take their delay cell on a branch. The result is timed again in a
+# session of its own, because the func step's session reads a net without its
+# extracted wire once a trial cell has been taken out of it.
 HOLD_BRANCH_FLOOR ?= 450
 selftest-hold-branch: $(BUILD)/6_eco.spef | $(SEQ_LIBS)
 	@rm -rf $(HOLD_SELF)/branch

@@ -1,18 +1,5 @@
 #!/bin/bash
-# TIMING ECO STAGE
 # Usage: flow/hold_eco.sh INPUT.odb OUT_STEM WORK THREADS
-# Runs the rounds of flow/hold_eco.tcl on the signed-off database INPUT.odb
-# (its SPEF and DEF beside it) and writes OUT_STEM.odb, .def, .v and .spef.
-# After each round the result is extracted and timed in both modes at SS
-# and FF by flow/hold_table.tcl, one corner a session. A second round runs
-# where the first left an endpoint under the miss bound (7 ps) at FF. The stage stops on
-# negative hold or setup, on new slew or capacitance violations, and on an
-# endpoint under 7 ps at FF that had room for a cell (flow/hold_verdict.sh),
-# and on router markers or open nets (flow/hold_eco.tcl): 6 ps is the
-# acceptance figure, and this stage's timing has read up to 0.7 ps above
-# sign-off's. Endpoints without room, at their own pin or on a branch of
-# their data path, are written to OUT_STEM_no_room.txt with both slacks, and
-# the stage completes.
 set -euo pipefail
 # The raised setup floor of the data-path fix's test never reaches the stage.
 unset HOLD_TEST_SETUP_FLOOR
@@ -21,16 +8,17 @@ out=$2
 work=$3
 threads=$4
 aim=10
+# Sign-off accepts 6 ps, but this stage's timing has read up to 0.7 ps above
+# sign-off's, so a miss is counted under 7 ps.
 miss=7
-# The route method: incremental (global and detailed route in the window, as
-# sign-off's notes on ECO rounds describe) or held (the edited nets alone,
-# every other net held as special wires; see flow/hold_held_route.tcl).
+# The held method routes the edited nets alone, with every other net held as
+# special wires.
 method=${HOLD_METHOD:-incremental}
 openroad_run() {
     openroad -no_init -no_splash -threads "$threads" -exit "$@"
 }
 
-measure() {  # measure DB TAG: four sessions, two at a time
+measure() {  # measure DB TAG: four sessions at once
     local db=$1 tag=$2 pids=() mode corner sdc
     for mode in func shift; do
         sdc=$SDC_FILE
@@ -60,13 +48,14 @@ measure "$input" before
 db=$input
 : > $work/edited_all.txt
 : > $work/refused_all.txt
+# ROUNDS
 for round in 1 2; do
     rw=$work/round$round
     rm -rf "$rw"
     mkdir -p "$rw"
         for step in func shift route; do
-        # A round that places no cell routes nothing: the round before it,
-        # or the input in the first, stands as its result.
+        # A round that places no cell routes nothing, and the round before it,
+        # or the input in the first round, stands as its result.
         if [ $step = route ] && ! grep -q . $rw/func_cells.txt $rw/shift_cells.txt; then
             echo "HOLD ECO round $round: no delay cell to place"
             break
@@ -78,11 +67,6 @@ for round in 1 2; do
         grep '^HOLD ECO' $rw/$step.log | grep -v ' placed \| refused ' || true
     done
     # HELD ROUTE AND RULE CHECK
-    # The edited nets are routed with every other net held, their wiring is
-    # spliced into the placed DEF, and the finish step reads it back and runs
-    # the rule check. The held nets that its markers name are kept as routed
-    # regular nets in the next route, at most five times; markers left after
-    # the sixth route stop the stage.
     if [ "$method" = held ] && [ -s $rw/edited_nets.txt ]; then
         : > $rw/kept.txt
         for try in 1 2 3 4 5 6; do
@@ -143,8 +127,8 @@ for round in 1 2; do
 done
 
 # MISSES
-# An endpoint under the miss bound at FF is a miss; with room for a cell it
-# stops the stage, without it is written with both slacks.
+# A miss with room for a cell stops the stage. A miss without room is written
+# down with both slacks, and the stage goes on.
 flow/hold_verdict.sh misses $work $round $miss $work/refused_all.txt "${out}_no_room.txt"
 python3 flow/def_nets.py "${input%.odb}.def" $rw/result.def <(sort -u $work/edited_all.txt) | sed 's/^/HOLD ECO stage DEF: /'
 for suffix in odb def v spef; do

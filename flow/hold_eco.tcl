@@ -1,30 +1,4 @@
 # TIMING ECO FOR HOLD MARGIN
-# A change after release on the signed-off database: delay cells on the hold
-# endpoints under 10 ps at FF, in func and then in shift, routed in one
-# incremental window with every other cell locked and every other net's
-# wires kept. The steps, each a session of its own (HOLD_STEP):
-#
-#   func   times func at SS and FF on the round's input, writes func setup at
-#          SS for every register data pin and SRAM input, places the func
-#          delay cells and lists them (at the endpoint, or for an endpoint
-#          without room there on a branch of its data path); the database it
-#          writes serves the shift step only
-#   shift  times shift on that database, honours the func table, and lists
-#          its own delay cells
-#   route  opens the incremental window on the round's input, places both
-#          lists' cells, legalizes them with the rest locked, routes the
-#          changed nets, fills and writes the round's results
-#   finish with HOLD_METHOD held only: the route step releases the nets
-#          with M1 wiring under a changed cell and stops at the placed DEF,
-#          flow/hold_held_route.tcl routes the edited nets with every other
-#          net held, flow/def_splice.py takes their wiring into that DEF, and
-#          this step reads it back and checks the rules between routed and
-#          held wiring; it lists the held nets that a marker names, for
-#          flow/hold_eco.sh to route again beside them, or fills and writes
-#          the results
-#
-# HOLD_IN names the round's input database (its SPEF beside it) and
-# HOLD_OUT the stem of its results; HOLD_WORK holds the lists.
 
 set step $env(HOLD_STEP)
 set input $env(HOLD_IN)
@@ -33,31 +7,28 @@ set work $env(HOLD_WORK)
 set out $env(HOLD_OUT)
 
 # AIM AND ROOM
-# Repairs aim at 10 ps of hold at FF and are accepted at 6 ps by sign-off's
-# figures. A delay cell goes only where func setup at SS stays above 15 ps
-# with it, that is where the slack before exceeds the cell's SS delay plus
-# 15 ps. The delay cells are tried from the shortest; RVT ones are slower.
+# Repairs aim at 10 ps of hold at FF, above the 6 ps that sign-off accepts. A
+# delay cell goes in only where func setup at SS stays above 15 ps with it.
 set aim 10.0
 set setup_floor 15.0
-# flow/hold_eco.sh clears this; only the data-path fix's test
-# (`make selftest-hold-branch`) raises the floor, so that endpoints lack room.
+# Only the data-path fix's test raises the floor, so that endpoints lack room.
+# flow/hold_eco.sh clears it for the stage.
 if {[info exists env(HOLD_TEST_SETUP_FLOOR)]} {
   set setup_floor $env(HOLD_TEST_SETUP_FLOOR)
   puts "HOLD ECO test: setup floor raised to $setup_floor ps"
 }
+# The delay cells are tried from the shortest. RVT ones are slower.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SLEW ON NEW NETS
 # A new net has no parasitics until it is routed, so its slew is read on pin
-# loads alone and must stay 30% under the libraries' 320 ps limit, the base
-# ECO's margin, to cover the routed wire. The routed result is checked
-# against the limit itself in both modes at SS.
+# loads alone and held 30% under the libraries' 320 ps limit to cover the wire,
+# as in the base ECO. The routed result is checked against the limit itself.
 set slew_bound [expr {0.7 * 320.0}]
 
 # LIBRARIES, DATABASE AND PARASITICS
-# Setup at SS and hold at FF are read in one session, as the base flow's
-# repair does; the acceptance figures come from sign-off, one corner at a
-# time. The finish step reads the spliced DEF instead (below).
+# Setup at SS and hold at FF are read in one session, as in the base flow's
+# repair. The acceptance figures come from sign-off, one corner at a time.
 set method [expr {[info exists env(HOLD_METHOD)] ? $env(HOLD_METHOD) : "incremental"}]
 if {$step ne "finish"} {
   define_corners slow fast
@@ -163,10 +134,8 @@ proc read_lines {path} {
 }
 
 # NETS UNDER CELLS
-# The regular nets, not already in the dictionary skip, with a wire shape on
-# M1 or a via from M1 that overlaps one of the cells; the cells' boxes are
-# sorted into columns of 5 um so that each shape is tested against a few of
-# them. Wires beside a cell are left to the rule check after the route.
+# Only wires that overlap a cell are found, with no margin. Wires beside a cell
+# are left to the rule check after the route.
 proc nets_under_cells {block cells skip} {
   set dbu [$block getDbUnitsPerMicron]
   set m1 [[$block getTech] findLayer M1]
@@ -236,19 +205,9 @@ proc nets_under_cells {block cells skip} {
 }
 
 # RULE CHECK OF THE ROUTED NETS
-# The held session's router keeps fewer rules against special wires than
-# against routed ones (runs/30_release_run.rst: corner, end-of-line and
-# keep-out spacing broken between new wires and held ones, with the session
-# reporting no marker). The router's own checker (drt::check_drc) is run on
-# the read-back database over boxes around the routed nets and the changed
-# cells, 1 um wider and merged where they meet. A marker counts where one of
-# its sources is a routed net or a changed cell and it names another object;
-# every other marker lies between wires and cells that the round did not
-# touch. Markers that name one routed net alone are listed and not counted:
-# the checker finds 514 such markers (end-of-line, keep-out, spacing and
-# width within one net) on the signed-off base database 6_eco, whose
-# routing passed sign-off, against 54 between two nets (runs/32). Returns
-# the counted markers, each a list of type, layer, box and sources.
+# The held session's router broke corner, end-of-line and keep-out spacing
+# against held wires without reporting a marker (runs/30_release_run.rst), so
+# the router's own checker is run again on the database read back.
 proc rule_check {block routed cells work} {
   set dbu [$block getDbUnitsPerMicron]
   set grow $dbu
@@ -338,6 +297,9 @@ proc rule_check {block routed cells work} {
           set hit 1
         }
       }
+      # A marker on one routed net alone is listed but not counted. The checker
+      # finds 514 of them on 6_eco, whose routing passed sign-off
+      # (runs/32_hold_eco_rules.rst).
       if {$hit && [llength [lsort -unique $sources]] > 1} {
         dict set counted [list $type $layer $x0 $y0 $x1 $y1 $sources] 1
       } elseif {$hit} {
@@ -361,17 +323,9 @@ proc rule_check {block routed cells work} {
 }
 
 # DELAY CELL
-# A cell is put before the endpoint, then tried from the shortest until hold
-# at FF reaches the aim. It is taken out again where func setup at SS would
-# fall to the floor. The room test reads func setup from the session in func
-# and from the func table in shift; scan inputs, which func does not limit,
-# are tested in their own mode.
-# Taking a trial cell out again joins its nets, but the joined net no longer
-# times as extracted in this session: on an SRAM address net of the
-# data-path fix's test, func setup at SS read 19.3 ps more and hold at FF
-# less than before the trial (runs/34_hold_eco_stops.rst). The rest of the
-# session reads that net so; the round's measurement after the route
-# extracts it again.
+# Taking a trial cell out joins its nets again, but this session then times the
+# joined net without its extracted wire (runs/34_hold_eco_stops.rst). The
+# round's measurement after the route extracts it again.
 proc undo_cell {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -408,6 +362,8 @@ proc place_cell {name class func_setup} {
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     set delay [expr {$before_setup - $setup}]
+    # Scan inputs, which func does not limit, are judged on their own mode's
+    # setup.
     set room [expr {($::mode eq "func" || $class eq "scan" ? $before_setup : $func_setup) - $delay}]
     if {$room < $::setup_floor} {
       if {$cell eq [lindex $::delay_cells 0]} {
@@ -427,18 +383,10 @@ proc place_cell {name class func_setup} {
 }
 
 # DATA-PATH FIX
-# An endpoint without room at its own pin takes the delay cell on a branch of
-# its data path that its setup-critical path does not share: going back from
-# the endpoint along the hold-critical path at FF, the first pin that the
-# setup-critical path at SS does not pass through. That pin is a cell input,
-# where the two paths meet, and a cell there delays the short path alone at
-# this endpoint. It goes in only where func setup at SS stays above the floor
-# through the new cell (every path through that branch, at every endpoint)
-# and at the endpoint itself, and is tried from the shortest until hold at
-# FF reaches the aim. The func step alone does this: the shift step knows
-# func setup only at register and SRAM inputs, not on inner branches, and an
-# endpoint without room there is reported. Returns the branch pin's name, or
-# a reason why there is none.
+# An endpoint without room at its own pin takes its cell at the first pin of
+# its hold-critical path at FF, going back from the endpoint, that the
+# setup-critical path at SS does not pass through. A cell there delays the
+# short path alone.
 proc branch_pin {name} {
   # Names first, before any property read or the next search, either of
   # which frees the paths found (see the search below).
@@ -498,6 +446,8 @@ proc branch_fix {name} {
     set hold [get_property $end slack_min]
     set through [get_property $output slack_max]
     set setup [get_property $end slack_max]
+    # Setup is also read through the new cell, since the branch may feed other
+    # endpoints.
     if {$through < $::setup_floor || $setup < min($before_setup, $::setup_floor)} {
       if {$previous eq ""} {
         undo_cell $db_inst
@@ -541,11 +491,10 @@ if {$step in {func shift}} {
     }
   }
 
-  # Names first: a property read updates the timer, and paths found before
-  # it then crash this OpenROAD. A cell changes the load of its endpoint's
-  # driver and so the timing of that driver's other loads, so the search is
-  # repeated, three passes at most; an endpoint that a pass refused is not
-  # tried again.
+  # Endpoint names are taken first, because a property read updates the timer
+  # and paths found before it then crash this OpenROAD. A cell changes the load
+  # of its endpoint's driver and so the timing of the driver's other loads, so
+  # the search is repeated, three passes at most.
   set placed {}
   set refusals {}
   set tried {}
@@ -582,6 +531,8 @@ if {$step in {func shift}} {
       set line [format "%s %s %s %.2f %.2f %.2f" $name $class $cell $hold \
         [expr {$setup_func eq "" ? $setup : $setup_func}] $delay]
       puts "HOLD ECO $step pass $pass $verdict $line"
+      # Only the func step tries a branch, because the shift step knows func
+      # setup at register and SRAM inputs alone, not on inner branches.
       if {$verdict eq "refused" && $step eq "func"} {
         set refused_cell $cell
         set fix [branch_fix $name]
@@ -614,8 +565,8 @@ if {$step in {func shift}} {
 
   if {$step eq "func"} {
     # FUNC SETUP TABLE
-    # Func setup at SS, with the func cells in place, at every register data
-    # pin and every SRAM input, for the shift step's room test.
+    # The shift step's room test reads func setup at SS from here, taken with
+    # the func cells in place.
     set lines {}
     set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"]
     foreach inst [$block getInsts] {
@@ -635,6 +586,8 @@ if {$step in {func shift}} {
     }
     write_lines $work/func_setup.txt [concat [list "# pin func_setup_at_SS_ps, written by flow/hold_eco.tcl"] $lines]
     puts "HOLD ECO func setup at SS written for [llength $lines] pins"
+    # This database serves the shift step only. The route step starts again
+    # from the round's input.
     write_db $work/func.odb
   }
   report_corners "HOLD ECO AFTER $step"
@@ -713,12 +666,11 @@ if {$step eq "route"} {
   write_lines $work/changed_cells.txt [lsort [lmap inst $changed {$inst getName}]]
 
   # WIRES UNDER CHANGED CELLS
-  # Legalization knows no wires, so a cell may land where an unedited net
-  # runs on M1 through the gap that a filler held (runs/30_release_run.rst:
-  # a short inside hold_eco9340). The held session sees such a wire as a
-  # fixed shape and routes past it, so every net with an M1 shape or a via
-  # to M1 that overlaps a changed cell loses its wires here and is routed
-  # with the edited nets.
+  # Legalization knows no wires, so a cell may land on an unedited net's M1
+  # wire in a gap that a filler held, as hold_eco9340 did
+  # (runs/30_release_run.rst).
+  # The held session would route past such a wire and leave the short, so its
+  # net is released and routed with the edited nets.
   if {$method eq "held"} {
     set under [nets_under_cells $block $changed $edited]
     foreach net $under {
@@ -736,9 +688,8 @@ if {$step eq "route"} {
   write_lines $work/length_before.txt [list $length_before]
 
   # HELD-NET METHOD
-  # With HOLD_METHOD held, the edited nets are routed in a session of their own
-  # with every other net held (flow/hold_held_route.tcl), and the finish step
-  # reads the result back; this step ends with the placed DEF.
+  # The edited nets are routed in a session of their own, so this step ends
+  # with the placed DEF.
   if {$method eq "held"} {
     write_def $work/placed.def
     exit
@@ -797,8 +748,7 @@ if {$step eq "route"} {
   write_lines $work/edited_nets.txt [lsort [dict keys $edited]]
 }
 
-# FINISH STEP (HELD-NET METHOD)
-# The round's DEF with the edited nets' wiring spliced in is read back.
+# FINISH STEP OF HELD METHOD
 if {$step eq "finish"} {
   foreach lef $env(LEF_FILES) {
     read_lef $lef
@@ -827,13 +777,10 @@ if {$step eq "finish"} {
   }
 
   # RULES BETWEEN ROUTED AND HELD WIRES
-  # The nets of the round (edited, released under changed cells, and kept
-  # routed after an earlier check) are checked with the router's checker.
-  # Each held net that a counted marker names is written to keep_next.txt,
-  # and the step ends without results: flow/hold_eco.sh routes the round's
-  # nets again with those nets kept as regular routed nets beside them, so
-  # that the router keeps every rule between them (runs/32). A counted
-  # marker that names no held net stops the stage.
+  # A held net that a counted marker names is written to keep_next.txt, and the
+  # step ends without results. The round is routed again with that net as a
+  # regular routed net, so that the router keeps every rule against it
+  # (runs/32_hold_eco_rules.rst).
   if {[$block getGCellGrid] eq "NULL"} {
     error "HOLD ECO finish: the DEF read back has no GCell grid for the rule check"
   }
@@ -898,8 +845,8 @@ check_placement -verbose
 global_connect
 
 # RESULTS
-# The database and the DEF come before extraction, which drops the router's
-# patches.
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
 write_db $out.odb
 write_def $out.def
 write_verilog -remove_cells $physical $out.v

@@ -1,29 +1,15 @@
-# ROUTE OF THE EDITED NETS ALONE, WITH EVERY OTHER NET HELD
-# The special-net method of sign-off's notes on ECOs: in a scratch session
-# read from the DEF (the router crashes on this from the database), every
-# routed signal net that the round did not edit becomes a special net whose
-# shapes are special wires, so the router sees it as a fixed obstacle and
-# cannot rip it up. The router keeps fewer rules against special wires than
-# against routed ones (corner and end-of-line spacing), so the nets that the
-# finish step's rule check names stay regular, with their wires, in the
-# next route of the round (HELD_KEEP). Only the edited nets are then routed, globally and in
-# detail, and the DEF written here serves for their wiring alone, which
-# flow/def_splice.py takes into the round's own DEF.
-#
-# HELD_DEF   the round's DEF after placement, edited nets without wires
-# HELD_NETS  the edited nets, one a line, without wires in HELD_DEF
-# HELD_KEEP  nets that keep their wires and stay regular, from the finish
-#            step's rule check of an earlier route
-# HELD_OUT   the DEF to write
-# LEF_FILES  the flow's LEF files
+# LEF AND DEF
 set block_def $env(HELD_DEF)
 foreach lef $env(LEF_FILES) {
   read_lef $lef
 }
+# The design is read from the DEF, because the router crashes on nets held as
+# special wires in a session read from the database.
 read_def $block_def
 set block [ord::get_db_block]
 set tech [$block getTech]
 
+# EDITED NETS
 set edited {}
 set channel [open $env(HELD_NETS)]
 foreach line [split [read $channel] \n] {
@@ -33,11 +19,10 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 # NETS KEPT ROUTED
-# One a line: nets that the finish step's rule check found against the
-# wiring of the edited nets in an earlier route of this round
-# (flow/hold_eco.tcl). They stay regular nets with their wires, so the
-# router keeps every rule between them and the edited nets and may move
-# them; every other net is held.
+# The router keeps fewer rules against special wires than against routed ones,
+# corner and end-of-line spacing among them. The nets that the finish step's
+# rule check named stay regular with their wires, so that the router keeps
+# every rule between them and the edited nets.
 set kept {}
 set channel [open $env(HELD_KEEP)]
 foreach line [split [read $channel] \n] {
@@ -52,8 +37,8 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # HELD NETS
-# Each shape of the wire, segment, patch or via, becomes a box of a special
-# wire at the same place; a via keeps its definition and origin.
+# Every routed net that is neither edited nor kept becomes a special net, so
+# that the router sees its wires as fixed shapes and cannot rip them up.
 set held 0
 set boxes 0
 foreach net [$block getNets] {
@@ -100,7 +85,7 @@ foreach net [$block getNets] {
 puts "HOLD ECO held route: $held nets held as special wires ($boxes shapes), [dict size $edited] nets to route, [dict size $kept] nets kept routed beside them"
 
 # ROUTE
-# The same layers and adjustments as the flow's route stage; no timing is read.
+# The layers and adjustments match the flow's route stage. No timing is read.
 set_routing_layers -signal M1-M7 -clock M4-M7
 foreach {layer adjustment} {M1 0.8 M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -122,4 +107,6 @@ puts "HOLD ECO held route: $markers markers, [llength $open] open edited nets"
 if {$markers > 0 || [llength $open] > 0} {
   error "HOLD ECO held route left $markers markers and [llength $open] open nets ([lrange $open 0 9])"
 }
+# The held nets are special in this DEF, so flow/def_splice.py takes only the
+# routed nets' wiring from it.
 write_def $env(HELD_OUT)

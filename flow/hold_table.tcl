@@ -1,12 +1,6 @@
-# HOLD DISTRIBUTION
-# Times one mode at one corner, with that corner's libraries alone loaded, as
-# sign-off does, and prints worst setup and hold and the count of hold
-# endpoints under 6 and under 10 ps, by class: SRAM inputs, client capture
-# inputs, scan inputs and the rest. Every endpoint under 10 ps is written to
-# OUT with its class and slack. ODB, SPEF, CORNER (SS, TT or FF), MODE (func
-# or shift) and SDC name the inputs; LIB_FILES lists the SS libraries, whose
-# names are turned to the corner's. A path's slack property is in seconds,
-# the command options in the libraries' picoseconds.
+# LIBRARIES, DATABASE AND PARASITICS
+# Only the corner's own libraries are loaded, as sign-off does. LIB_FILES names
+# the SS libraries, and the corner's are found by name.
 set corner $env(CORNER)
 foreach lib $env(LIB_FILES) {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
@@ -33,10 +27,13 @@ proc endpoint_class {name} {
   return other
 }
 
+# ENDPOINTS UNDER 10 PS
 set counts {}
 foreach class {sram capture scan other} {
   dict set counts $class {6 0 10 0}
 }
+# A path's slack property is in seconds, while the command's options take the
+# libraries' picoseconds.
 set ends [lmap path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000000 \
                        -endpoint_path_count 1] {list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]}]
 set channel [open $env(OUT) w]
@@ -52,6 +49,7 @@ foreach item [lsort -real -index 1 $ends] {
   puts $channel [format "%s %s %.2f" $name $class $slack]
 }
 close $channel
+# WORST SLACKS AND COUNTS
 puts [format "HOLD %s %s worst setup %.2f ps, worst hold %.2f ps" $env(MODE) $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 dict for {class bounds} $counts {

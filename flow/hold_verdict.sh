@@ -1,19 +1,5 @@
 #!/bin/bash
-# TIMING ECO VERDICTS
-# The timing ECO stage's (flow/hold_eco.sh) judgements on its own
-# measurements, which flow/hold_table.tcl writes into WORK: TAG_MODE_CORNER.log
-# with the worst slacks and the electrical counts, and TAG_MODE_FF.txt with
-# every endpoint under 10 ps at FF. `make selftest-hold` runs them on bad
-# copies of the stage's measurements.
-#
-#   flow/hold_verdict.sh round WORK ROUND
-#       fails on negative setup or hold in the round's sessions, and on
-#       slew or capacitance counts that differ from the input's (before_*)
-#   flow/hold_verdict.sh misses WORK ROUND MISS REFUSED NO_ROOM
-#       every endpoint under MISS ps at FF after the round is a miss; misses
-#       that REFUSED (the stage's endpoints without room for a delay cell)
-#       lists are written to NO_ROOM with both slacks, and any other miss,
-#       which had room, fails
+# Usage: flow/hold_verdict.sh round WORK ROUND | misses WORK ROUND MISS REFUSED NO_ROOM
 set -euo pipefail
 verdict=$1
 work=$2
@@ -36,7 +22,8 @@ round)
         echo "HOLD ECO: negative slack after round $round"
         exit 1
     fi
-    # A slew or capacitance violation that the input did not have stops it.
+    # A slew or capacitance violation that the input did not have stops the
+    # stage.
     for mode in func shift; do
         for corner in SS FF; do
             was=$(grep -h "^HOLD $mode $corner slew violations" $work/before_${mode}_${corner}.log || true)
@@ -63,6 +50,8 @@ misses)
             exit 1
         fi
     done
+    # A miss that REFUSED lists had no room for a delay cell and is only
+    # written to NO_ROOM. Any other miss had room and fails.
     misses=$(awk -v miss=$miss '!/^#/ && $3 < miss {print $1}' "${tables[@]}" | sort -u)
     {
         echo "# endpoint class hold_FF_ps func_setup_SS_ps reason: endpoints left under $miss ps at FF without room for a delay cell, written by flow/hold_verdict.sh"

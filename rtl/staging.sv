@@ -44,20 +44,14 @@ module staging (
 
   // WRITE BUFFER
   logic         head_valid;
-  logic         tail_valid;
   logic         head_bank;
-  logic         tail_bank;
   logic [255:0] head_payload;
-  logic [255:0] tail_payload;
   logic [20:0]  head_side;
-  logic [20:0]  tail_side;
 
   logic head_write;
   logic push;
   logic head_load;
-  logic tail_load;
   logic head_gclk;
-  logic tail_gclk;
 
   // SRAM
   logic [1:0]   ram_ce;
@@ -67,24 +61,31 @@ module staging (
   logic [20:0]  side_rdata [2];
 
   // ACCEPT FROM THE TRANSCODER
-  // The buffer takes a superblock only while its second entry is free, which keeps the
-  // ready path short; reads and writes of one port are two cycles apart, so this never limits.
-  assign sb_ready = !tail_valid && !fill[wbank][6];
+  // One buffer entry is enough: the mapper takes no strobe in the cycle after an accepted one,
+  // so a bank is never read in two adjacent cycles, and the transcoder offers no superblock in
+  // the cycle after one is taken. A waiting head is therefore always written before the next
+  // superblock is taken (specification, Staging and memories).
+  assign sb_ready = !fill[wbank][6];
   assign push = sb_valid && sb_ready;
 
   // The head is written in any cycle in which its bank is not read.
   assign head_write = head_valid && !(read_en && (read_sel == head_bank));
 
-  assign head_load = (push && (!head_valid || head_write)) || (head_write && tail_valid);
-  assign tail_load = push && head_valid && !head_write;
+  assign head_load = push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
     end else begin
       head_valid <= head_load || (head_valid && !head_write);
-      tail_valid <= tail_load || (tail_valid && !head_write);
+    end
+  end
+
+  // A superblock taken while a read holds the head would overwrite it.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && head_valid && !head_write))
+        else $error("staging: superblock taken while a read holds the write buffer's head");
     end
   end
 
@@ -95,29 +96,10 @@ module staging (
     .gated_clk (head_gclk)
   );
 
-  clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (tail_load),
-    .scan_en   (scan_en),
-    .gated_clk (tail_gclk)
-  );
-
   always_ff @(posedge head_gclk) begin
-    if (tail_valid) begin
-      head_bank <= tail_bank;
-      head_side <= tail_side;
-      head_payload <= tail_payload;
-    end else begin
-      head_bank <= wbank;
-      head_side <= sb_side;
-      head_payload <= sb_data[256:1];
-    end
-  end
-
-  always_ff @(posedge tail_gclk) begin
-    tail_bank <= wbank;
-    tail_side <= sb_side;
-    tail_payload <= sb_data[256:1];
+    head_bank <= wbank;
+    head_side <= sb_side;
+    head_payload <= sb_data[256:1];
   end
 
   // SLOT READ REQUEST
