@@ -557,23 +557,33 @@ foreach gate $core_gates {
 puts "CTS core clock gates: $removed_count tree buffers removed, $clone_count clones added"
 
 # Each quarter's gates, clones included, are fed again in groups of at most
-# six nearby gates, each group from a feed buffer at its centre.
-foreach port {0 1 2 3} {
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] &&
-        [string match "core_clk_gates_${port}_*" [[[$inst findITerm CLK] getNet] getName]]} {
-      lappend gates $inst
+# six nearby gates, each group from a feed buffer at its centre. A clone joins
+# the quarter of its own nearest channel. Its gate's quarter was set before
+# cloning, and port 3's staging gate, 1.5 um west of the midpoint between two
+# channels, left four clones in the east on the west quarter's feeds, 20 to 50
+# ps late (runs/35_one_entry_buffer.rst).
+set quarter_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [string match "core_clk_gates_*" [[[$inst findITerm CLK] getNet] getName]]} {
+    lassign [center $inst] x
+    set nearest 0
+    foreach channel $channels port {0 1 2 3} {
+      if {abs($x - $channel) < abs($x - [lindex $channels $nearest])} {
+        set nearest $port
+      }
     }
-  }
-  foreach inst $gates {
+    dict lappend quarter_gates $nearest $inst
     [$inst findITerm CLK] disconnect
   }
-  foreach inst [$block getInsts] {
-    if {[string match "core_clk_gate_buf_${port}_*" [$inst getName]]} {
-      destroy_buffer $inst
-    }
+}
+foreach inst [$block getInsts] {
+  if {[string match "core_clk_gate_buf_*" [$inst getName]]} {
+    destroy_buffer $inst
   }
+}
+foreach port {0 1 2 3} {
+  set gates [expr {[dict exists $quarter_gates $port] ? [dict get $quarter_gates $port] : {}}]
   set quarter [lindex $quarters $port]
   set group_index 0
   foreach group [region_groups [lmap inst $gates {list {*}[center $inst] $inst}] 6] {
