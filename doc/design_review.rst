@@ -6,7 +6,8 @@ finding with a failing case worked through step by step. Findings R1 to R13 come
 The revised plan was read again in the same way, which gave S1 to S5. R14 to R18 came from reading
 the plan's revised clock tree and power sections against the first routed database. R19 to R23 came
 from reading the plan for the timing ECO after release 1.1 against release 1.1's database and the
-two incremental routes that had been stopped on this design. Every fix is in
+two incremental routes that had been stopped on this design. R24 to R26 came from working cases
+through the plan for release 2.0, the write buffer without its second entry. Every fix is in
 the specification or the flow, and no requirement was eased. The last column names the testbench run or flow item
 that shows the case is closed, or the figure that keeps it open.
 
@@ -248,3 +249,35 @@ that shows the case is closed, or the figure that keeps it open.
      - build/flow/7_hold_no_room.txt and the goals check in the release run; ``make
        selftest-hold``, which makes each stop fail on a bad copy of the stage's own results, and
        ``make selftest-hold-branch`` for the data-path fix (runs/34_hold_eco_stops.rst)
+   * - R24
+     - A ready term added for the one-entry buffer and written as ``!head_valid`` (instead of
+       ``!head_valid || head_write``) takes a superblock one cycle late at 100G with Cm = P. SRAM
+       writes and every port stay the same, so the bench, a comparison of the ports and coverage
+       all pass, while the bank's fill and the transcoder's timing differ.
+     - minor
+     - No term is added (R25). The comparison of release 1.2's RTL with the new RTL covers each
+       port's taken superblocks (``sb_valid && sb_ready``) in every core cycle as well as the
+       pins.
+     - ``make compare-rtl`` against 790e86a under all 12 bench runs (runs/35_one_entry_buffer.rst);
+       ``make selftest-compare``, where the stalling term leaves the pins alone and the comparison
+       fails on the first late superblock
+   * - R25
+     - An added ready term is never 0 while a superblock is offered in legal traffic, so a mutant
+       that forces it to 1 can never be caught, and an assertion on it fires alike on a correct and
+       on a lossy term once the strobe spacing is broken.
+     - minor
+     - The new RTL is release 1.2's with the second entry's constant substituted (``sb_ready =
+       !fill[wbank][6]``, ``head_load = push``). The specification names the two spacings that keep
+       one entry lossless as its conditions, and an assertion fails when a superblock is taken
+       while a read holds the head.
+     - the bench runs with the assertion live; ``make check-buffer`` (directed run, strobes in every
+       cycle) and ``make selftest-buffer``, where the assertion fires by its message once the
+       mapper's strobe spacing is removed (runs/35_one_entry_buffer.rst)
+   * - R26
+     - At 50.4% utilization, deriving the outline again from 52% takes the core height from 99.9 to
+       about 96.8 um and the die outside the locked area goal, and moves the west and north pins.
+     - minor
+     - The outline is not derived again in release 2.0. A utilization outside the floorplan
+       check's tolerance would stand in the pending list with its figure.
+     - the floorplan check, the clock check's utilization figure and sign-off's die area goal in
+       the release run

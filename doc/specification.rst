@@ -39,7 +39,7 @@ Lane L feeds port L. Per lane, in the order of the data flow:
        superblock and its side word in two or three stages, at most one superblock every two cycles
    * - staging write
      - ``core_clk``
-     - two-entry write buffer at the north mouth of the port's channel, writes the superblock into
+     - one-entry write buffer at the north mouth of the port's channel, writes the superblock into
        the write bank
    * - GMP mapper
      - ``core_clk``
@@ -121,6 +121,9 @@ The block is built with FIFO_DEPTH = 10, the top of the accepted range, which le
 margin for cycles in which the reader cannot take an entry. The plan had 8. The first synthesis gave
 44,666 cells at depth 8 and 47,133 at depth 10, against the planned 48,000, and depth 10 is the
 nearest. One step of FIFO_DEPTH (one entry in each of the four lanes) costs about 1,230 cells.
+Release 2.0 removed the write buffer's second entry, which never loaded (see Staging and memories),
+and the block now synthesizes to 43,417 cells (Sizes). FIFO_DEPTH stays at 10, the top of its
+accepted range, so the planned size is corrected to that count rather than made up with entries.
 
 Transcoder
 ~~~~~~~~~~
@@ -141,31 +144,38 @@ circular buffer with a 6-bit write address, a 6-bit read address and an occupanc
 macros are single-port, so a bank does one read or one write per cycle, and reads have priority
 because their latency is fixed.
 
-The write buffer holds two entries, in order, each ``{sb, side, bank}``. A superblock is taken when
-the second entry is free and the target bank's occupancy, counting entries for it in the buffer, is
-below 64. Taking it only on a free second entry keeps ``sb_ready`` a short path. The head entry is
-written in any cycle in which its bank is not read.
+The write buffer is one entry, the head ``{sb, side, bank}``, loaded straight from the
+transcoder's output whenever a superblock is taken. A superblock is taken when the target bank's
+occupancy, counting the head when it is for that bank, is below 64 (``sb_ready =
+!fill[wbank][6]``). The head is written in any cycle in which its bank is not read, and its
+registers are clock gated by the load.
 
-The second entry is never filled, whatever the inputs, because the port's own registers keep both
-spacings that it would absorb:
+One entry never loses a superblock under two conditions, both kept by the port's own registers. A
+change to either of them must revisit the write buffer.
 
-- Bank reads are never in adjacent cycles. A read follows the decision of an accepted strobe by one
-  cycle, and the mapper accepts no strobe in the cycle after an accepted one, whatever the framer
-  drives.
-- Superblocks are never offered in adjacent cycles. The transcoder's output becomes valid in the
-  cycle after the second entry of a pair is loaded, which empties the pair stage, and the pair stage
-  takes a new first entry only while the output is empty or being taken. A valid output and a
-  half-built pair never exist together, so the output is empty in the cycle after a superblock is
-  taken. This holds after a full-bank stall and after a change of write bank as well.
-- The second entry is loaded only by a superblock taken in a cycle t in which the head is valid and
-  a read of the head's bank blocks it. A head loaded in t - 1 would need superblocks in t - 1 and t.
-  A head loaded earlier and still valid in t was blocked by a read in t - 1, so no read falls in t
-  and the head is written then. The second entry is empty after reset, so by induction it stays
-  empty.
+- Strobe guard. Bank reads are never in adjacent cycles. A read follows the decision of an accepted
+  strobe by one cycle, and the mapper accepts no strobe in the cycle after an accepted one, whatever
+  the framer drives.
+- Transcoder gap. Superblocks are never offered in adjacent cycles. The transcoder's output becomes
+  valid in the cycle after the second entry of a pair is loaded, which empties the pair stage, and
+  the pair stage takes a new first entry only while the output is empty or being taken. A valid
+  output and a half-built pair never exist together, so the output is empty in the cycle after a
+  superblock is taken. This holds after a full-bank stall and after a change of write bank as well.
 
-The coverage check of the first whole sign-off run lists the load of the second entry and its
-registers as the only RTL lines that no bench run reaches. The entry is dead logic of 278 flops per
-port, kept because the RTL is frozen (see Known weaknesses).
+A superblock taken in cycle t therefore finds the head empty or being written. A head loaded in
+t - 1 would need superblocks in t - 1 and t. A head loaded earlier and still valid in t was blocked
+by a read in t - 1, so no read falls in t and the head is written then. An assertion in
+``staging``, read by simulation only, fails when a superblock is taken while a read holds the head.
+
+Up to release 1.2 the buffer had a second entry behind the head, for a superblock taken while a read
+blocked the head. By the argument above it never loaded, and the coverage check of the first whole
+sign-off run listed its load and registers as the only RTL lines that no bench run reached. Release
+2.0 removes it after RTL freeze for that reason, 278 flops, a clock gate and a 278-bit input mux per
+port. The new RTL is release 1.2's with the entry's valid flag replaced by its proven value 0, so
+every port behaves as before in every cycle. No term was added to ``sb_ready``, because in legal
+traffic it would never act and no test could catch a fault in it. A comparison of both RTL versions
+under every bench run (``make compare-rtl``) shows every port and every taken superblock equal in
+every core cycle (runs/35_one_entry_buffer.rst).
 
 The kit provides only a stub for the 64x256 and a model that ORs writes for the 64x21, so the
 project carries behavioural models of both (write on a clock edge with ``ce`` and ``we``, read into a
@@ -182,7 +192,8 @@ strobe in the cycle after an accepted strobe is ignored, gets no answer and sets
 - A port reads one bank per accepted strobe, so a bank is read at most once in any two consecutive
   cycles, and the head of the write buffer waits at most one cycle.
 - The transcoder offers at most one superblock every two cycles, so the waiting head has been
-  written before the next superblock arrives, and the second entry is never needed.
+  written before the next superblock arrives. The one-entry write buffer depends on both spacings
+  (see Staging and memories).
 - If strobes in consecutive cycles were accepted, a container near Cm = P would read a bank in up to
   P adjacent cycles and starve the writes (24 adjacent reads at Cm / P = 24 / 25).
 
@@ -195,11 +206,10 @@ Cm is fixed for a frame, so a bank must absorb one frame of arrivals that the fr
 yet cover. A frame of P strobes at one every two cycles lasts 2P cycles, and one more strobe period
 passes between the last decision of a frame and the first of the next, so the window is 2(P + 1)
 cycles. A 100G client with a +100 ppm offset delivers a superblock every 2.72 / 1.0001 = 2.7197 core
-cycles. The bank must hold the window's arrivals rounded up, the two write buffer entries and one
-superblock completed in the window's last cycle. Only one buffer entry is ever used, so the bound
-carries one entry of margin:
+cycles. The bank must hold the window's arrivals rounded up, the write buffer's entry and one
+superblock completed in the window's last cycle:
 
-   ceil(2(P + 1) / 2.7197) + 2 + 1 <= 64
+   ceil(2(P + 1) / 2.7197) + 1 + 1 <= 64
 
 .. list-table::
    :header-rows: 1
@@ -209,12 +219,11 @@ carries one entry of margin:
      - entries needed
    * - 81
      - 60.30
-     - 64
-   * - 82
-     - 61.04
-     - 65
+     - 63
 
-P is therefore at most 81. The FRAME register refuses a larger value, and its reset value is 81.
+P is at most 81, which leaves one superblock of margin. The FRAME register refuses a larger value,
+and its reset value is 81. Up to release 1.2 the bound counted both buffer entries (64 entries at
+P = 81), so P = 81 stays the limit and the register does not change.
 
 GMP mapper
 ~~~~~~~~~~
@@ -1020,9 +1029,17 @@ The first synthesis replaced the estimate. Cells include the 16 macros:
    * - 8
      - 44,666
      - 11,997
-   * - 10 (built)
+   * - 10, two-entry write buffer (release 1.2)
      - 47,133
      - 13,093
+   * - 10, one-entry write buffer (release 2.0, built)
+     - 43,417
+     - 11,981
+
+Release 2.0's first synthesis (runs/35_one_entry_buffer.rst) gave 3,684 cells and 1,116 flops
+fewer than release 1.2's of the same flow (47,101 cells), all of them in ``staging`` and its clock
+gates: 278 flops, a clock gate and the head's 278-bit input mux per port, with the buffers that fed
+both entries. The planned size of the block is therefore about 43,400 cells and 16 macros.
 
 Verification
 ------------
@@ -1105,9 +1122,9 @@ corners.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutants check with the twelve runs above (a run of the lock, design, bench and mutants
-checks) catches 28 of the 30 drawn mutants and 20 of the 20 in control logic. Two survivors remain,
-and no run at the interface can catch either.
+The sign-off mutants check with the twelve runs above catches 29 of the 30 mutants drawn on
+release 2.0's RTL and 20 of the 20 in control logic (runs/35_one_entry_buffer.rst). The survivor
+cannot be caught at the interface.
 
 - ``lane_ready_previous`` stuck at 1 in port 0's counters (``port_counters``, line 29) removes the
   guard on the first ready cycle of the drop count. With zero crossing delay the zeroed count
@@ -1115,16 +1132,17 @@ and no run at the interface can catch either.
   that cycle with or without the guard. Only a delay on the crossing, or a receive clock faster
   than the core clock, would separate the two, and the bench drives the pins alone at the
   interface's clocks.
-- ``seq[16]`` stuck at 0 in the side word that the head of port 1's write buffer takes from the
-  second entry (``staging``, line 106) changes no output for any inputs, because the second entry
-  is never loaded (see Staging and memories). The check's equivalence proof does not finish within
-  its time, so the mutant is counted as a survivor. A run that reaches seq = 65,536 would not help,
-  because the path is never taken.
 
-We also note two weaknesses of the design and its verification:
+Release 1.2's second survivor, ``seq[16]`` stuck at 0 in the side word taken from the write
+buffer's second entry, went with that entry. The testbench is held at release 1.2's for this
+release, so no test was added.
 
-- The second write buffer entry (278 flops and a clock gate per port, 1,112 flops in all) never
-  loads. The frozen RTL keeps it.
+We also note these weaknesses of the design and its verification:
+
+- The bench never makes the write buffer's assertion fire, even with the mapper's strobe spacing
+  removed: its only adjacent strobes are the spacing violations of the errors run, on a port whose
+  slots are mostly stuff. A directed run of one port with a strobe in every cycle
+  (``make selftest-buffer``) shows the assertion firing.
 - No simulation of the project applies crossing delays, so the order in which the zeroed drop count
   and the report arrive on a real crossing rests on the derivation in Resets alone.
 

@@ -6,11 +6,18 @@ superblocks, stages them in two SRAM banks per port and answers the line framer'
 GMP control. Each port runs at 10G, 25G or 100G and changes rate without losing a block, while the
 Cm of its container steps within the ramp limit of a hitless resize. The block is one flat level in
 ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB-Lite clock, about
-47,000 cells and 16 SRAM macros.
+43,400 cells and 16 SRAM macros.
 
 ![routed layout](doc/routed_layout.png)
 
 ## Status
+
+**Release 2.0 is being built and is not signed off yet.** It takes the write buffer's second
+entry, which never loads, out of the RTL (commit 1decd06, runs/35_one_entry_buffer.rst): every port
+and every taken superblock equal release 1.2's in every core cycle of every bench run, the block
+synthesizes to 43,417 cells (47,101 before) and 1,116 flops fewer, and the clock tree stage was
+mended for the new placement (commit 19c8e2e). Its clean `make signoff` has not finished; until
+it does, release 1.2 below is the signed-off layout.
 
 **Release 1.2 (doc/release.rst, tag v1.2) is the signed-off layout.** Its figures come from one
 clean `make signoff` at commit b2bd18c (runs/33_release_run.rst), which ended in `SIGNOFF PASS rate_transcoder: 29 passed`
@@ -38,10 +45,11 @@ are SRAM inputs whose timing view is typical only, the timing ECO's route relies
 checker for the rules between new and held wiring, the base flow's ECO stage sizes its reroute margins from this layout
 (runs/26_eco_reroute_margins.rst), two of the plan's finer clock budgets are missed (quarter means
 spread 23.5 ps against 15, quarter 3 55.2 ps against 50), mutants 7 and 18 survive with a derived
-reason, the write buffer's second entry is unreachable logic of 278 flops per port, and the north
-and south pin orders are not yet accepted by the neighbours.
+reason, and the north and south pin orders are not yet accepted by the neighbours.
 
-The RTL is frozen as of commit d484d68. The outline is a die of 401.76 x 102.60 um
+The RTL was frozen at commit d484d68 and changed once after freeze, at 1decd06 for release 2.0,
+to take out the write buffer's second entry that the coverage check and the specification show to
+be unreachable (doc/specification.rst, Staging and memories). The outline is a die of 401.76 x 102.60 um
 (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in doc/specification.rst and
 fixed in the floorplan stage.
 
@@ -92,6 +100,8 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | `make clock-table` | the mean clock arrivals at SS and FF for the integration notes' table |
 | `make check-selftest` | each own check on a bad input from tests/cases, where it must fail |
 | `make selftest-hold` | each stop of the timing ECO stage (negative slack, a new slew violation, a miss with room, an open net, a short between routed and held wiring) on a bad copy of the stage's results, where it must stop; unedited copies and a miss without room must pass |
+| `make compare-rtl` | the locked bench on release 1.2's RTL (790e86a) and on this RTL, with every port and each port's taken superblocks compared in every core cycle |
+| `make check-buffer` | a directed run of one port with a strobe in every cycle, for the write buffer's assertion; `make selftest-buffer` and `make selftest-compare` run both checks on bad RTL copies from tests/cases |
 | `make selftest-hold-branch` | the timing ECO's data-path fix for endpoints without room, on the base database with the setup floor raised to 450 ps |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
