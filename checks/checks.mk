@@ -16,7 +16,7 @@ PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv do
 
 .PHONY: clock-table checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench \
-        compare-rtl check-buffer selftest-buffer selftest-compare
+        compare-rtl check-buffer selftest-buffer selftest-compare inventory
 checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
 # SCAN SHIFT
@@ -34,6 +34,10 @@ compare-rtl:
 
 check-buffer:
 	checks/buffer_assertion.sh rtl $(CHECKS_BUILD)/buffer
+
+# CELLS, FLOPS, CLOCK TREE CELLS AND POWER AT SS
+inventory: $(FINAL_DB)
+	@ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=SS $(CHECK_OPENROAD) checks/inventory.tcl | grep -E '^(INVENTORY|FAIL)'
 
 # CLOCKS, SLVT SHARE AND UTILIZATION
 # The extracted SPEF of the final database is used once it exists; before that the
