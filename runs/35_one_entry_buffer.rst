@@ -237,3 +237,39 @@ inputs (155 against 13 buffer chains ending on an AOI21 A1 pin), which we did no
 The first run reached global route before it was stopped. That global route had no overflow,
 555,242 um of wire against 570,860 um in release 1.2, and setup at SS of +5.1 ps after repair
 against +6.6 ps. The release run restarted from an empty build at 19c8e2e.
+
+Global route
+------------
+
+The release run at 19c8e2e rebuilt the tree stage exactly as the development build did (the same
+CTS, LATENCY and TIMING lines). Its global route, from build/flow/global_route.log and
+shift_hold.log, against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - overflow
+     - 0
+     - 0
+   * - usage of routing resources
+     - 17.37%
+     - 16.97%
+   * - global route wire (um)
+     - 570,860
+     - 553,505
+   * - setup at SS before / after repair (ps)
+     - -25.3 / +6.6
+     - -36.7 / +4.6
+   * - hold at SS / FF after repair (ps)
+     - +21.0 / +10.0
+     - +25.8 / +10.0
+   * - hold buffers of the shift pass
+     - 988
+     - 981
+
+Setup at global route is 2 ps under release 1.2's and, as there, repaired from a negative figure
+before repair. Congestion is lower everywhere, with no layer over 34%. We judged the layout close
+enough to release 1.2's to route it in detail without changing a setting.

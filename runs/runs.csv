@@ -67,3 +67,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 66_hold_eco_rebuild_fe33ff4_make_signoff,signoff,26.3,,9.582,,0,8650,34_hold_eco_stops.rst
 67_release_2_0_first_tree_1decd06,global_route,5.1,0.0,9.7,0,,20342,35_one_entry_buffer.rst
 68_release_2_0_gate_quarters_19c8e2e,cts,7.9,0.0,4.8,,,20342,35_one_entry_buffer.rst
+69_release_2_0_global_route_19c8e2e,global_route,4.6,0.0,10.0,0,,21047,35_one_entry_buffer.rst
