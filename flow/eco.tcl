@@ -184,6 +184,12 @@ if {$step eq "func"} {
   unset_dont_use $delay_cells
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+  # SETUP MARGIN FOR THE REROUTE
+  # On the one-entry buffer's layout the reroute took 13.8 ps of func setup
+  # at SS from the core reset network, leaving 9.6 ps (runs/36_release_run.rst),
+  # so func setup is repaired to the 15 ps target plus that loss.
+  repair_timing -setup -setup_margin 30
+
   repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
   mend_hold
   report_corners "AFTER FUNC PASS"
@@ -222,6 +228,13 @@ if {$step eq "shift"} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $site_width}] $y
   }
+
+  # The shift constraints bound the reset pins through the test bypass to one
+  # core period across the whole reset network. The reroute took 35.3 ps of
+  # that on the one-entry buffer's layout, down to -17.1 ps
+  # (runs/36_release_run.rst), so shift setup is repaired with that loss over
+  # the 15 ps target.
+  repair_timing -setup -setup_margin 50
 
   repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 5
   mend_hold

@@ -1,0 +1,110 @@
+Release 2.0: clean make signoff at 19c8e2e
+==========================================
+
+One ``make signoff`` at commit 19c8e2e in a fresh clone, with ``build/`` a link to a new empty
+folder on the scratch disk. It started at 02:11:41 and rebuilt the one-entry buffer's layout through
+the base ECO stage, then stopped in the timing ECO stage on negative shift setup at SS. No sign-off
+run was made, so release 2.0 is not signed off by this run.
+
+Stages
+------
+
+Finish times are the modification times of each stage's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - synthesis
+     - 02:13:04
+   * - floorplan, placement, scan
+     - 02:21:11
+   * - clock tree and shift hold
+     - 02:32:50
+   * - power grid, global route
+     - 02:47:16
+   * - detailed route (0 violations after 13 iterations)
+     - 03:44:16
+   * - final stage
+     - 03:47:35
+   * - base ECO (func and shift passes, reroute, completion, M6 step), SPEF and GDS
+     - 05:01:04
+   * - timing ECO
+     - stopped after round 1
+
+The tree stage and global route repeated the development build's lines exactly
+(runs/35_one_entry_buffer.rst).
+
+The base ECO stage
+------------------
+
+From build/flow/eco.log, against release 1.2's release run (runs/33_release_run.rst):
+
+::
+
+    BEFORE ECO func slow setup 23.4 ps, hold 10.2 ps          (release 1.2: 21.6 ps, 7.8 ps)
+    BEFORE ECO shift slow setup -21.3 ps, hold 10.2 ps        (release 1.2: 47.8 ps, 2.8 ps)
+    BEFORE SHIFT PASS shift slow setup 18.2 ps, hold 10.2 ps
+    ECO 507 capture inputs under 30 ps took a delay cell      (release 1.2: 524)
+    ECO 723 cells changed, 1435 nets touched, 51869 wires destroyed
+    ECO route markers 0
+    ECO 1 short M6 pieces patched
+    AFTER ECO shift slow setup -17.1 ps, hold 15.8 ps         (release 1.2: 30.8 ps, 28.3 ps)
+    AFTER ECO func slow setup 9.6 ps, hold 24.0 ps            (release 1.2: 25.9 ps, 28.3 ps)
+    AFTER ECO func fast setup 197.0 ps, hold 4.9 ps
+
+The stage checks only that func setup at SS stays above zero, so it completed. The timing ECO stage
+measured the same figures before its first round (``HOLD ECO before: HOLD shift SS worst setup
+-17.13 ps``), placed 16 delay cells in round 1 and stopped on its verdict of negative slack.
+
+Cause
+-----
+
+Both misses lie on the core reset network, timed on 6_eco with its SPEF, one mode a session. The
+shift constraints bound the reset pins to one core period through the test bypass (``set_max_delay
+941 -ignore_clock_latency -from $resets``), and that bound now reaches every synchronously reset
+core register through the same buffer tree:
+
+::
+
+    Startpoint: core_rst_n (input port)
+    Endpoint: g_lane[1].u_port.u_staging.last_seq[4]$_SDFFE_PP0P_
+         1    5.2   30.0   32.2   33.3 v input4313/Y (BUFx2_ASAP7_75t_L)
+         2   27.0   15.2   30.9   64.2 v wire6201/Y (BUFx12f_ASAP7_75t_L)
+         2    1.4   15.3   90.3  154.5 v _37977_/Y (AND2x4_ASAP7_75t_L)
+         3    3.1   39.8   50.3  239.2 v _37978_/Y (AO21x1_ASAP7_75t_R)
+        12   19.1   36.7   52.5  291.7 v place3887/Y (BUFx10_ASAP7_75t_R)
+        24   36.4   51.5   73.4  365.2 v wire8822/Y (BUFx10_ASAP7_75t_R)
+         2    3.7   30.6   96.9  462.1 v place3870/Y (BUFx2_ASAP7_75t_R)
+        20   28.2   79.2   59.5  521.6 v place3869/Y (BUFx5_ASAP7_75t_R)
+        44   33.7   75.7  111.7  633.3 v place3868/Y (BUFx5_ASAP7_75t_L)
+         7    8.7   42.5   65.5  698.8 v place3867/Y (BUFx3_ASAP7_75t_R)
+         7   19.9   49.0   49.6  748.5 v load_slew5982/Y (BUFx6f_ASAP7_75t_R)
+        31   29.6   68.4   67.6  816.1 v wire5981/Y (BUFx6f_ASAP7_75t_R)
+         1    0.7   22.2  123.6  939.6 v _57947_/Y (OA211x2_ASAP7_75t_R)
+                             -17.1   slack (VIOLATED)
+
+In func the worst path runs from the reset synchroniser ``u_core_reset.u_sync.q`` through the
+same mux ``_37978_`` and buffers ``place3887`` and ``wire8822`` to a counter clock gate's enable, at
++9.6 ps. The tree that the placement stage's design repair built has long wires between its levels:
+a BUFx5 whose output wire adds 148 ps, and OA211 and OA21 stages of 123 and 134 ps behind nets of 31
+and 51 loads. The flow repairs setup in func with the test inputs held, so only the tree stage
+(placement parasitics, +12.7 ps in shift) saw the bypass path. The base ECO repairs hold alone, with
+a setup margin of 5 ps, and its reroute took 13.8 ps in func and 35.3 ps in shift from this
+network. Release 1.2's layout had 30.8 ps of shift setup after the same stage.
+
+Fix, first attempt
+------------------
+
+flow/eco.tcl repairs setup before it repairs hold: in the func pass with a margin of 30 ps (the
+15 ps target and the func loss measured here), and in the shift pass with a margin of 50 ps (the
+target and the shift loss). It is run on the development build from this run's 6_final, as a new
+base ECO stage and then the timing ECO and sign-off.
+
+Not checked
+-----------
+
+- No sign-off run and none of the own checks ran on this build, because the timing ECO stopped.
+- The margins of the first attempt are taken from this one reroute. Whether the reroute of a
+  repaired tree loses as much is what the attempt measures.
