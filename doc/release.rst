@@ -1,6 +1,32 @@
 Releases
 ========
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 takes the write buffer's second entry out of the RTL (commit 1decd06). The coverage
+check of release 1.2's first whole sign-off run listed its load and registers as the only RTL lines
+that no bench run reached, and the specification (Staging and memories) shows that it never loads,
+so this is a change after RTL freeze. The new RTL is release 1.2's with the entry's valid flag at
+its proven value 0. Every port and each port's taken superblocks equal release 1.2's in every core
+cycle of every bench run, and an assertion fails when a superblock is taken while a read holds the
+head (runs/35_one_entry_buffer.rst). The testbench is release 1.2's, byte for byte. doc/interface.rst
+does not change, since no port, register or behaviour changes.
+
+The block synthesizes to 43,417 cells (47,101 in release 1.2), with 1,116 flops and four clock
+gates fewer. The whole flow runs again from the new netlist with the outline and pin positions
+kept. The clock tree stage now puts each clock gate clone on the feeds of its own nearest quarter
+(commit 19c8e2e). The first clean ``make signoff`` (runs/36_release_run.rst) stopped in the timing
+ECO stage on -17.1 ps of shift setup at SS on the core reset network, after the base ECO's reroute,
+and the base ECO now repairs setup with margins for its reroute (commit b67faaf). Release 2.0 is
+not signed off until a clean ``make signoff`` passes.
+
+The timing ECO scripts lost their opening summaries, with the reasons kept beside the lines they
+explain. Run on release 1.2's base database 6_eco, the stage with the edited scripts wrote
+7_hold.odb, .def and .v byte for byte equal to release 1.2's, and its SPEF differed only in the
+date line (runs/36_release_run.rst). flow/eco_pieces.tcl, an input of the base ECO stage, changed
+in comments only, and the base ECO was not run again on release 1.2's database with it.
+
 Release 1.2
 -----------
 

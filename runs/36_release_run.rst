@@ -108,3 +108,22 @@ Not checked
 - No sign-off run and none of the own checks ran on this build, because the timing ECO stopped.
 - The margins of the first attempt are taken from this one reroute. Whether the reroute of a
   repaired tree loses as much is what the attempt measures.
+
+Timing ECO scripts without their headers
+----------------------------------------
+
+The six scripts of the timing ECO stage (flow/hold.mk, hold_eco.sh, hold_eco.tcl,
+hold_held_route.tcl, hold_table.tcl, hold_verdict.sh) as of commit 1decd06 were copied into a
+checkout of 31df5e2 (release 1.2's RTL and flow) whose build held release 1.2's base database
+6_eco, and ``make hold`` ran the stage alone. It ended with ``rc=0`` and wrote:
+
+::
+
+    7_hold.odb  588883ddf58b...   (release 1.2: 588883dd...)
+    7_hold.def  980ff7dd9296...   (release 1.2: 980ff7dd...)
+    7_hold.v    73bff64c951a...   (release 1.2: 73bff64c...)
+    7_hold.spef differs from the earlier build's only in its *DATE line
+
+flow/eco_pieces.tcl belongs to the base ECO stage. Its change was checked to touch comment lines
+only (the diff without comment lines is empty), and the base ECO stage was not run again on
+release 1.2's database with it.

@@ -68,3 +68,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 67_release_2_0_first_tree_1decd06,global_route,5.1,0.0,9.7,0,,20342,35_one_entry_buffer.rst
 68_release_2_0_gate_quarters_19c8e2e,cts,7.9,0.0,4.8,,,20342,35_one_entry_buffer.rst
 69_release_2_0_global_route_19c8e2e,global_route,4.6,0.0,10.0,0,,21047,35_one_entry_buffer.rst
+70_release_2_0_make_signoff_19c8e2e,hold_eco,-17.1,,4.9,,0,,36_release_run.rst

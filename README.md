@@ -12,12 +12,16 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Release 2.0 is being built and is not signed off yet.** It takes the write buffer's second
-entry, which never loads, out of the RTL (commit 1decd06, runs/35_one_entry_buffer.rst): every port
-and every taken superblock equal release 1.2's in every core cycle of every bench run, the block
-synthesizes to 43,417 cells (47,101 before) and 1,116 flops fewer, and the clock tree stage was
-mended for the new placement (commit 19c8e2e). Its clean `make signoff` has not finished; until
-it does, release 1.2 below is the signed-off layout.
+**Release 2.0 is not signed off yet.** It takes the write buffer's second entry, which never
+loads, out of the RTL (commit 1decd06, runs/35_one_entry_buffer.rst): every port and every taken
+superblock equal release 1.2's in every core cycle of every bench run (`make compare-rtl`), and the
+block synthesizes to 43,417 cells instead of 47,101, with 1,116 flops and four clock gates fewer.
+The clock tree stage was mended for the new placement (commit 19c8e2e). The clean `make signoff`
+at 19c8e2e (runs/36_release_run.rst) routed the new layout with 0 violations but stopped in the
+timing ECO stage: after the base ECO's reroute, shift setup at SS reads -17.1 ps and func setup
++9.6 ps, both on the core reset network, against the +15 ps target. Commit b67faaf repairs setup
+in the base ECO with margins taken from that reroute (first attempt), and is being run on a
+development build. Until a clean run passes, release 1.2 below is the signed-off layout.
 
 **Release 1.2 (doc/release.rst, tag v1.2) is the signed-off layout.** Its figures come from one
 clean `make signoff` at commit b2bd18c (runs/33_release_run.rst), which ended in `SIGNOFF PASS rate_transcoder: 29 passed`
