@@ -56,7 +56,17 @@ From build/flow/eco.log, against release 1.2's release run (runs/33_release_run.
 
 The stage checks only that func setup at SS stays above zero, so it completed. The timing ECO stage
 measured the same figures before its first round (``HOLD ECO before: HOLD shift SS worst setup
--17.13 ps``), placed 16 delay cells in round 1 and stopped on its verdict of negative slack.
+-17.13 ps``), placed 16 delay cells in round 1 and stopped on its verdict of negative slack, and
+``make signoff`` ended with status 2 at 05:25:
+
+::
+
+    HOLD func SS worst setup 9.58 ps, worst hold 26.44 ps
+    HOLD func FF worst setup 197.48 ps, worst hold 10.02 ps
+    HOLD shift SS worst setup -17.14 ps, worst hold 26.44 ps
+    HOLD shift FF worst setup 357.43 ps, worst hold 9.55 ps
+    HOLD ECO: negative slack after round 1
+    make: *** [Makefile:135: signoff] Error 2
 
 Cause
 -----
