@@ -112,12 +112,33 @@ flow/eco.tcl repairs setup before it repairs hold: in the func pass with a margi
 target and the shift loss). It is run on the development build from this run's 6_final, as a new
 base ECO stage and then the timing ECO and sign-off.
 
+The base ECO stage of the first attempt (development build, commit b67faaf, 05:09 to 06:31):
+
+::
+
+    AFTER FUNC PASS func slow setup 25.3 ps, hold 10.2 ps
+    final |       0 |       7 |        0 |      0 |     0 |    +0.0% |   55.637 | ... | g_lane\[1\].u_port.u_staging.last_seq\[6\]$_SDFFE_PP0P_/D
+    [INFO RSZ-0051] Resized 7 instances: 2 up, 0 up match, 0 down, 5 VT
+    ECO 734 cells changed, 1468 nets touched, 51869 wires destroyed
+    BEFORE SHIFT PASS shift slow setup 55.6 ps, hold 28.0 ps
+    ECO route markers 0
+    AFTER ECO shift slow setup 9.7 ps, hold 13.5 ps
+    AFTER ECO func slow setup 27.5 ps, hold 20.0 ps
+
+The func repair could not reach its margin (``RSZ-0062``, 25.3 ps left on a counter input), and the
+shift repair reached 55.6 ps by resizing seven cells of the reset network. The reroute then took
+45.9 ps of shift setup, 10.6 ps more than the first time, and left +9.7 ps, positive but under the
+15 ps target. Func setup rose to +27.5 ps. The loss is not a fixed amount that a margin can cover:
+it comes from rerouting the long nets of a reset network whose levels are far apart. The next
+attempt must make the network itself robust before the route, at the tree stage where the bypass
+path is first timed, or keep its wires through the ECO's reroute.
+
 Not checked
 -----------
 
-- No sign-off run and none of the own checks ran on this build, because the timing ECO stopped.
-- The margins of the first attempt are taken from this one reroute. Whether the reroute of a
-  repaired tree loses as much is what the attempt measures.
+- No sign-off run and none of the own checks ran on the clean build, because the timing ECO
+  stopped. The first attempt's development build continues with the timing ECO and sign-off.
+- Both margins come from single reroutes, and the second reroute lost more than the first.
 
 Timing ECO scripts without their headers
 ----------------------------------------
