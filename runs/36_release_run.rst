@@ -133,6 +133,18 @@ it comes from rerouting the long nets of a reset network whose levels are far ap
 attempt must make the network itself robust before the route, at the tree stage where the bypass
 path is first timed, or keep its wires through the ECO's reroute.
 
+The timing ECO stage then ran on that base without a stop: round 1 placed 37 delay cells and routed
+65 nets, and no endpoint was left under 10 ps at FF:
+
+::
+
+    HOLD ECO round1: HOLD func SS worst setup 27.42 ps, worst hold 26.94 ps
+    HOLD ECO round1: HOLD func FF worst setup 208.10 ps, worst hold 10.04 ps
+    HOLD ECO round1: HOLD shift SS worst setup 9.71 ps, worst hold 26.94 ps
+    HOLD ECO round1: HOLD shift FF worst setup 369.84 ps, worst hold 10.04 ps
+    HOLD ECO misses after round 1: 0 under 7 ps at FF, 0 without room
+    HOLD ECO stage DEF: nets whose wiring differ: 65, edited 65, not edited 0
+
 Not checked
 -----------
 
