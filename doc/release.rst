@@ -18,8 +18,10 @@ gates fewer. The whole flow runs again from the new netlist with the outline and
 kept. The clock tree stage now puts each clock gate clone on the feeds of its own nearest quarter
 (commit 19c8e2e). The first clean ``make signoff`` (runs/36_release_run.rst) stopped in the timing
 ECO stage on -17.1 ps of shift setup at SS on the core reset network, after the base ECO's reroute,
-and the base ECO now repairs setup with margins for its reroute (commit b67faaf). Release 2.0 is
-not signed off until a clean ``make signoff`` passes.
+and the base ECO now repairs setup with margins for its reroute (commit b67faaf). On a
+development build that left shift setup at +9.7 ps, under the 15 ps target, and sign-off found the
+netlist after scan stitching logically wrong (equiv and gate-level simulation fail). Release 2.0 is
+not signed off until both are mended and a clean ``make signoff`` passes.
 
 The timing ECO scripts lost their opening summaries, with the reasons kept beside the lines they
 explain. Run on release 1.2's base database 6_eco, the stage with the edited scripts wrote

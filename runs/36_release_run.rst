@@ -145,11 +145,50 @@ The timing ECO stage then ran on that base without a stop: round 1 placed 37 del
     HOLD ECO misses after round 1: 0 under 7 ps at FF, 0 without room
     HOLD ECO stage DEF: nets whose wiring differ: 65, edited 65, not edited 0
 
+Sign-off of the development build: the scan stage corrupts the netlist
+----------------------------------------------------------------------
+
+``make signoff`` on the first attempt's development build (06:31, commit b67faaf with the same
+stages as the clean run before the base ECO) ran sign-off on its 7_hold. Timing, routing, lvs,
+clocks, ir and the other physical checks passed, with setup at SS +27.4 / +9.7 ps (func / shift).
+Two function checks failed:
+
+::
+
+    FAIL  equiv        5 of 6 items passed
+        fail registers: 16 of 11981 registers' next states differ from the synthesised netlist:
+             g_lane[1].u_port.u_staging.head_side[14], g_lane[2].u_lane.u_fifo.g_entry[0..9].value[123],
+             u_reg_file.g_port[0].u_counters.drops[17..20], u_reg_file.read_word[17]
+    FAIL  gatesim      13 of 24 items passed
+        fail final/test=full_rate: ... ERROR port 1: LAST.seq read 672, model holds 2720
+        fail final/test=ppm: ... ERROR port 2: wrong superblock, got a superblock from no entry pair
+
+The synthesized netlist passes every bench run, and the final netlist does not. We traced one of
+the registers. In the final netlist the inverter ``_49721_`` that drives
+``g_lane[2].u_lane.capture_data[123]`` (the D input of all ten FIFO entries' bit 123) takes its
+input from the repair buffer ``wire6273``, which is driven by ``_04444_``, the QN output of
+``g_lane[2].u_lane.u_fifo.g_entry[7].value[50]``, instead of the capture register
+``g_lane[2].u_lane.u_capture.data[123]``. Reading the inverter's input net in each stage's database
+of the clean run:
+
+::
+
+    3_place: CONN _03958_ driver g_lane\[2\].u_lane.u_capture.data\[123\]$_DFF_P_/QN
+    3_scan:  CONN net6273 driver wire6273/Y
+    (4_cts, 4_grid, 5_1_grt, 5_route: the same as 3_scan)
+
+So the fault enters in the scan stage (flow/scan.tcl), which stitches the chains by reconnecting
+each SI pin to the previous flop's QN net and then runs ``repair_design`` on the new long nets
+(``Inserted 78 buffers in 33 nets``). The clean run at 19c8e2e carries the same connection in its
+6_final, so its layout is corrupt as well, whatever its timing. Release 1.2's scan stage, with the
+same script, passed equiv and gatesim. Whether the stitching or the repair makes the wrong
+connection is not yet known, and no other net has been checked.
+
 Not checked
 -----------
 
 - No sign-off run and none of the own checks ran on the clean build, because the timing ECO
-  stopped. The first attempt's development build continues with the timing ECO and sign-off.
+  stopped. The development build's sign-off is summarized above; its own checks were not read.
 - Both margins come from single reroutes, and the second reroute lost more than the first.
 
 Timing ECO scripts without their headers
