@@ -22,8 +22,12 @@ timing ECO stage: after the base ECO's reroute, shift setup at SS reads -17.1 ps
 +9.6 ps, both on the core reset network, against the +15 ps target. Commit b67faaf repairs setup
 in the base ECO with margins taken from that reroute (first attempt). On a development build it
 brought shift setup after the reroute to +9.7 ps and func setup to +27.5 ps: positive, but shift
-still misses the 15 ps target, because the reroute took 45.9 ps this time. Until a clean run
-passes with every target met, release 1.2 below is the signed-off layout.
+still misses the 15 ps target, because the reroute took 45.9 ps this time. Sign-off of that
+development build failed equiv (16 registers) and gate-level simulation of the final netlist: the
+scan stage's stitching and repair left the inverter of lane 2's `capture_data[123]` driven from
+another register (runs/36_release_run.rst), so the release 2.0 netlist after scan stitching is
+wrong and is the first thing to mend. Until a clean run passes with every target met, release 1.2
+below is the signed-off layout.
 
 **Release 1.2 (doc/release.rst, tag v1.2) is the signed-off layout.** Its figures come from one
 clean `make signoff` at commit b2bd18c (runs/33_release_run.rst), which ended in `SIGNOFF PASS rate_transcoder: 29 passed`
