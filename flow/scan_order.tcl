@@ -289,10 +289,21 @@ proc reorder_scan_chains {table sync_pattern} {
     }
 
     # The new tail drives the first buffer towards scan_out that is not a hold buffer.
+    # Every buffer from there to the port must drive the path alone. The scan
+    # stage's design repair can put a flop's functional loads behind a buffer on
+    # its scan_out net, and moving that buffer's input moved them to another
+    # flop (runs/36_release_run.rst).
     set tail_pin ""
-    foreach pin $path {
-      if {![scan_order::is_hold_buffer [$pin getInst]]} {
-        set tail_pin $pin
+    set pure {}
+    foreach pin $path next [lrange $path 1 end] {
+      set output [[[$pin getInst] findITerm Y] getNet]
+      set loads [llength [lsearch -all -inline -not -exact [lmap load [$output getITerms] {
+        expr {[$load isInputSignal] ? $load : ""}}] ""]]
+      lappend pure [expr {$loads == ($next eq "" ? 0 : 1)}]
+    }
+    for {set k 0} {$k < [llength $path]} {incr k} {
+      if {![scan_order::is_hold_buffer [[lindex $path $k] getInst]] && [lsearch [lrange $pure $k end] 0] < 0} {
+        set tail_pin [lindex $path $k]
         break
       }
     }

@@ -184,6 +184,30 @@ each SI pin to the previous flop's QN net and then runs ``repair_design`` on the
 same script, passed equiv and gatesim. Whether the stitching or the repair makes the wrong
 connection is not yet known, and no other net has been checked.
 
+The probe runs/probes/functional_roots.tcl lists, for every input pin of every logic cell but SI,
+SE and CLK, the driver found through buffers. Between the clean run's 3_place and 3_scan no such
+pin changed. Between 3_place and 4_cts_func six pins on three nets took another register's output,
+all others being commutative pins that the repair swapped:
+
+::
+
+    _49721_  data[123] of lane 2's capture bank  ->  g_lane[2].u_lane.u_fifo.g_entry[7].value[50]
+    _38226_  g_lane[1].u_port.u_transcoder.seq[11]  ->  g_lane[2].u_port.u_staging.head_payload[238]
+    _62891_, _62896_, _62899_, _64569_  u_reg_file.g_port[0].u_counters.drops[17]
+                                        ->  g_lane[0].u_port.u_transcoder.event_errors[0]
+
+The tree stage orders the chains again along the clock tree (flow/scan_order.tcl). Each chain's new
+tail is connected to the first buffer on the old tail's way to scan_out, by moving that buffer's
+input. Where the scan stage's design repair had put functional loads of the old last flop behind
+that buffer, they moved with it to the new last flop. Each of the three is a chain's old last flop.
+Release 1.2's netlist had no functional load behind such a buffer, so its flow passed.
+
+Fix (commit after this record): the new tail takes the first buffer towards scan_out, not a hold
+buffer, from which every buffer to the port drives the path alone. The tree stage run again with
+the fix from the clean run's 3_scan.odb, in a build of its own, gave the same CTS, LATENCY and
+TIMING lines, and the probe found no functional pin changed between 3_place and its 4_cts_func.
+Sign-off's equiv and gate-level simulation have not been run on a layout with the fix.
+
 Not checked
 -----------
 

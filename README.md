@@ -25,8 +25,10 @@ brought shift setup after the reroute to +9.7 ps and func setup to +27.5 ps: pos
 still misses the 15 ps target, because the reroute took 45.9 ps this time. Sign-off of that
 development build failed equiv (16 registers) and gate-level simulation of the final netlist: the
 scan stage's stitching and repair left the inverter of lane 2's `capture_data[123]` driven from
-another register (runs/36_release_run.rst), so the release 2.0 netlist after scan stitching is
-wrong and is the first thing to mend. Until a clean run passes with every target met, release 1.2
+another register (runs/36_release_run.rst). The cause is the tree stage's chain reordering, which
+moved a buffer that also drove functional loads; flow/scan_order.tcl is mended, and the tree stage
+run again with the fix changes no functional connection, but no layout with the fix has been
+signed off. Until a clean run passes with every target met, release 1.2
 below is the signed-off layout.
 
 **Release 1.2 (doc/release.rst, tag v1.2) is the signed-off layout.** Its figures come from one
