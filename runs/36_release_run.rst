@@ -163,7 +163,11 @@ Two function checks failed:
         fail final/test=full_rate: ... ERROR port 1: LAST.seq read 672, model holds 2720
         fail final/test=ppm: ... ERROR port 2: wrong superblock, got a superblock from no entry pair
 
-The synthesized netlist passes every bench run, and the final netlist does not. We traced one of
+The rtl check failed on the same 16 registers, and the run ended in ``SIGNOFF FAIL rate_transcoder
+(not signed off): 26 passed; failed: gatesim, equiv, rtl``. Mutants, coverage, drc and the hold goal
+passed. The project's own checks of that build were stopped before they ran, when the fix below
+changed a stage input. The synthesized netlist passes every bench run, and the final netlist does
+not. We traced one of
 the registers. In the final netlist the inverter ``_49721_`` that drives
 ``g_lane[2].u_lane.capture_data[123]`` (the D input of all ten FIFO entries' bit 123) takes its
 input from the repair buffer ``wire6273``, which is driven by ``_04444_``, the QN output of

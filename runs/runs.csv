@@ -70,3 +70,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 69_release_2_0_global_route_19c8e2e,global_route,4.6,0.0,10.0,0,,21047,35_one_entry_buffer.rst
 70_release_2_0_make_signoff_19c8e2e,hold_eco,-17.1,,4.9,,0,,36_release_run.rst
 71_release_2_0_base_eco_setup_margins_b67faaf,eco,9.7,,3.6,,0,,36_release_run.rst
+72_release_2_0_dev_signoff_b67faaf,signoff,9.7,,10.0,,0,,36_release_run.rst
