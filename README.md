@@ -114,6 +114,7 @@ the SRAMs have a typical view only, so figures through them are estimates.
 | `make selftest-hold` | each stop of the timing ECO stage (negative slack, a new slew violation, a miss with room, an open net, a short between routed and held wiring) on a bad copy of the stage's results, where it must stop; unedited copies and a miss without room must pass |
 | `make compare-rtl` | the locked bench on release 1.2's RTL (790e86a) and on this RTL, with every port and each port's taken superblocks compared in every core cycle |
 | `make check-buffer` | a directed run of one port with a strobe in every cycle, for the write buffer's assertion; `make selftest-buffer` and `make selftest-compare` run both checks on bad RTL copies from tests/cases |
+| `make inventory` | cells, flops, clock gates, clock tree buffers per clock and power at SS of the final database |
 | `make selftest-hold-branch` | the timing ECO's data-path fix for endpoints without room, on the base database with the setup floor raised to 450 ps |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
