@@ -35,11 +35,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical timing view only, so they take twice the design's derate.
+# The SRAM macros have a typical timing view only, so they take twice the design's derate, on
+# their arcs and on their setup and hold checks. A check is derated by its own factor: -late on
+# setup and -early on hold, so 1.10 makes each 10% harder.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x21]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x21]
 
 # MEAN CLOCK ARRIVALS
 source /opt/signoff/sdc.tcl

@@ -3,8 +3,8 @@ module port_counters (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        lane_ready,
   input  logic [15:0] drop_count,
+  input  logic        drop_counting,
   input  logic        event_sent,
   input  logic        event_stuffed,
   input  logic        event_empty,
@@ -19,20 +19,18 @@ module port_counters (
 );
 
   // DROP DELTA
-  // While the lane is in reset, and in its first cycle out of it, the count is followed without
-  // counting, because a lane reset moves the count back to zero and the registered count lags
-  // the ready level by one cycle.
+  // The lane's count steps by one per drop. drop_counting is low while the count may be
+  // restarting (rx_fifo, DROP COUNT IN CORE), and it is registered with the same lag as the
+  // count, so every step but the restart is added.
   logic [15:0] drop_previous;
   logic [15:0] drop_delta;
-  logic        lane_ready_previous;
 
   always_ff @(posedge clk) begin
     drop_previous <= drop_count;
-    lane_ready_previous <= lane_ready;
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !lane_ready || !lane_ready_previous) begin
+    if (reset || !drop_counting) begin
       drop_delta <= '0;
     end else begin
       drop_delta <= drop_count - drop_previous;

@@ -141,6 +141,7 @@ module rate_transcoder #(
   // LANES AND PORTS
   logic [3:0]        lane_ready;
   logic [3:0][15:0]  drop_count;
+  logic [3:0]        drop_counting;
   logic [3:0][6:0]   cfg_p;
   logic [3:0][6:0]   cfg_ramp;
   logic [3:0]        cmd_go;
@@ -178,13 +179,15 @@ module rate_transcoder #(
       .rx_data(rx_data[l]),
       .rx_valid(rx_valid[l]),
       .core_clk(core_clk),
-      .core_reset(core_reset || rx_reset_core[l]),
+      .core_reset(core_reset),
+      .lane_reset(rx_reset_core[l]),
       .fifo_take(fifo_take),
       .scan_en(scan_en),
       .fifo_valid(fifo_valid),
       .fifo_data(fifo_data),
       .lane_ready(lane_ready[l]),
-      .drop_count(drop_count[l])
+      .drop_count(drop_count[l]),
+      .drop_counting(drop_counting[l])
     );
 
     port_path u_port (
@@ -343,6 +346,7 @@ module rate_transcoder #(
     .last_seq(last_seq),
     .last_mode(last_mode),
     .drop_count(drop_count),
+    .drop_counting(drop_counting),
     .event_sent(event_sent),
     .event_stuffed(event_stuffed),
     .event_empty(event_empty),

@@ -8,12 +8,14 @@ module rx_fifo #(
   input  logic [131:0] write_data,
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         lane_reset,             // rx_reset in core_clk
   input  logic         fifo_take,
   input  logic         scan_en,
   output logic         fifo_valid,
   output logic [131:0] fifo_data,
   output logic         lane_ready,
-  output logic [15:0]  drop_count
+  output logic [15:0]  drop_count,
+  output logic         drop_counting
 );
 
   // POINTER CODE
@@ -119,13 +121,13 @@ module rx_fifo #(
     end
   end
 
-  // The report waits one cycle after the pointer and the drop count were cleared, so that
-  // neither is seen later than the report in the core clock.
+  // The report waits one cycle after the pointer was cleared, so that the pointer is not seen
+  // later than the report in the core clock.
   always_ff @(posedge rx_clk) begin
     if (rx_reset) begin
       write_cleared <= 1'b0;
     end else begin
-      write_cleared <= clear_request_rx && (write_gray == GRAY_FIRST) && (drop_gray == 16'd0);
+      write_cleared <= clear_request_rx && (write_gray == GRAY_FIRST);
     end
   end
 
@@ -134,10 +136,11 @@ module rx_fifo #(
 
   assign drop_next = binary_from_gray16(drop_gray) + 1'b1;
 
-  // The count restarts only under the core's clear request, which the core raises after it has
-  // stopped counting, so a lane reset never shows as a jump in the core.
+  // Every step is one drop. The count restarts one cycle after the report has risen, while the
+  // request still holds the write side, so the core sees the report before any bit of the
+  // restart and stops counting first (DROP COUNT IN CORE).
   always_ff @(posedge rx_clk) begin
-    if (clear_request_rx) begin
+    if (clear_request_rx && write_cleared) begin
       drop_gray <= '0;
     end else if (drop) begin
       drop_gray <= drop_next ^ (drop_next >> 1);
@@ -192,17 +195,22 @@ module rx_fifo #(
   end
 
   // LANE HANDSHAKE
-  // The request follows a four-phase order with write_cleared: it rises only while the report is
-  // low and falls only while it is high. A reset that comes before the report has fallen from the
-  // previous round therefore waits for it, and the read side never leaves reset on a stale report.
-  logic request_raise;
+  // Four-phase with write_cleared. While a reset is in effect the request is the inverse of the
+  // report, so a report that is high when the reset starts, from power-up or from an earlier
+  // round, or that rises during the reset, is taken back before the request rises again. Out of
+  // reset the request rises only while the report is low. The read side leaves reset only when
+  // the report rises to a request that was raised while the report was seen low in this reset,
+  // whatever the levels at its start; with the forwarded clock stopped it stays in reset.
+  logic hold_reset;
   logic request_release;
 
-  assign request_raise = (read_hold || core_reset) && !write_cleared_core;
-  assign request_release = read_hold && clear_request && write_cleared_core && !core_reset;
+  assign hold_reset = core_reset || lane_reset;
+  assign request_release = read_hold && clear_request && write_cleared_core && !hold_reset;
 
   always_ff @(posedge core_clk) begin
-    if (request_raise) begin
+    if (hold_reset) begin
+      clear_request <= !write_cleared_core;
+    end else if (read_hold && !write_cleared_core) begin
       clear_request <= 1'b1;
     end else if (request_release) begin
       clear_request <= 1'b0;
@@ -210,7 +218,7 @@ module rx_fifo #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (hold_reset) begin
       read_hold <= 1'b1;
     end else if (request_release) begin
       read_hold <= 1'b0;
@@ -224,7 +232,7 @@ module rx_fifo #(
   logic empty;
   logic read_enable;
 
-  assign read_reset = core_reset || read_hold;
+  assign read_reset = hold_reset || read_hold;
   assign empty = (read_gray == write_gray_core);
   assign fifo_valid = !read_reset && !empty;
   assign read_enable = fifo_take && fifo_valid;
@@ -245,8 +253,24 @@ module rx_fifo #(
   assign fifo_data = entry[read_address];
 
   // DROP COUNT IN CORE
+  // Counting stops when the core sees the report of a round with its request high, which is
+  // after the last drop made before the write side was held and before any bit of the restart,
+  // and resumes four cycles after the read side has left reset, when the restart has crossed.
+  // A lane reset therefore loses no drop made before it acts at the write side. After a core
+  // reset nothing is counted until the lane's first round is over.
+  logic [2:0] ready_age;
+
   always_ff @(posedge core_clk) begin
     drop_count <= binary_from_gray16(drop_gray_core);
+    ready_age <= {ready_age[1:0], lane_ready};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || (clear_request && write_cleared_core)) begin
+      drop_counting <= 1'b0;
+    end else if (lane_ready && (&ready_age)) begin
+      drop_counting <= 1'b1;
+    end
   end
 
 endmodule

@@ -8,12 +8,14 @@ module rx_lane #(
   input  logic         rx_valid,
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         lane_reset,
   input  logic         fifo_take,
   input  logic         scan_en,
   output logic         fifo_valid,
   output logic [131:0] fifo_data,
   output logic         lane_ready,
-  output logic [15:0]  drop_count
+  output logic [15:0]  drop_count,
+  output logic         drop_counting
 );
 
   logic [131:0] capture_data;
@@ -37,12 +39,14 @@ module rx_lane #(
     .write_data(capture_data),
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .lane_reset(lane_reset),
     .fifo_take(fifo_take),
     .scan_en(scan_en),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .lane_ready(lane_ready),
-    .drop_count(drop_count)
+    .drop_count(drop_count),
+    .drop_counting(drop_counting)
   );
 
 endmodule

@@ -93,7 +93,7 @@ module sb_transcoder (
     assign type_high = payload[7:4];
     assign type_low = payload[3:0];
 
-    // Valid types have distinct upper nibbles, each with exactly one lower nibble.
+    // The 15 valid types have distinct upper and distinct lower nibbles.
     always_comb begin
       case (type_high)
         4'h1: type_known = (type_low == 4'hE);
@@ -155,14 +155,14 @@ module sb_transcoder (
   end
 
   // SUPERBLOCK BUILD
-  // With a control block at j, the payloads below block j keep their place and everything
-  // above its type byte moves down eight bits. An all-data superblock takes the moved form
-  // too, so each bit is one 2:1 mux.
+  // IEEE 802.3, 91.5.2.5: with a control block among the four, sb[4:1] holds the data flags and
+  // sb[256:5] the four payloads in order without bits [7:4] of the first control block's type
+  // byte. Bits below that nibble keep their place and bits above it move down four. An all-data
+  // superblock takes the moved form too, so each bit is one 2:1 mux.
   logic [255:0] payloads;
   logic [3:0]   is_data;
   logic         all_data;
-  logic [2:0]   keep;               // region k lies below the first control block
-  logic [3:0]   first_type;
+  logic [2:0]   keep;               // region k lies below the first control block's nibble
 
   assign payloads = {high_payload, low_payload};
   assign is_data = {high_is_data, low_is_data};
@@ -171,20 +171,17 @@ module sb_transcoder (
   assign keep[1] = &is_data[1:0] && !all_data;
   assign keep[2] = &is_data[2:0] && !all_data;
 
-  assign first_type = !is_data[0] ? payloads[7:4]
-                    : !is_data[1] ? payloads[71:68]
-                    : !is_data[2] ? payloads[135:132]
-                    : payloads[199:196];
-
-  for (genvar i = 0; i < 248; i++) begin : g_shift
-    if (i < 192) begin : g_keep
-      assign sb_data[i+9] = keep[i/64] ? payloads[i] : payloads[i+8];
+  for (genvar i = 0; i < 252; i++) begin : g_shift
+    if (i < 4) begin : g_type_low
+      assign sb_data[i+5] = all_data ? payloads[i+4] : payloads[i];
+    end else if (i < 196) begin : g_keep
+      assign sb_data[i+5] = keep[(i-4)/64] ? payloads[i] : payloads[i+4];
     end else begin : g_move
-      assign sb_data[i+9] = payloads[i+8];
+      assign sb_data[i+5] = payloads[i+4];
     end
   end
 
-  assign sb_data[8:1] = all_data ? payloads[7:0] : {first_type, is_data};
+  assign sb_data[4:1] = all_data ? payloads[3:0] : is_data;
   assign sb_data[0] = all_data;
 
   // SEQUENCE AND SIDE WORD
