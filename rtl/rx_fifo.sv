@@ -136,11 +136,17 @@ module rx_fifo #(
 
   assign drop_next = binary_from_gray16(drop_gray) + 1'b1;
 
-  // Every step is one drop. The count restarts one cycle after the report has risen, while the
-  // request still holds the write side, so the core sees the report before any bit of the
-  // restart and stops counting first (DROP COUNT IN CORE).
+  // Every step is one drop. The count restarts two cycles after the report has risen, while the
+  // request still holds the write side, so the core has seen the report and stopped counting a
+  // cycle before any bit of the restart arrives (DROP COUNT IN CORE).
+  logic write_cleared_previous;
+
   always_ff @(posedge rx_clk) begin
-    if (clear_request_rx && write_cleared) begin
+    write_cleared_previous <= write_cleared;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (clear_request_rx && write_cleared && write_cleared_previous) begin
       drop_gray <= '0;
     end else if (drop) begin
       drop_gray <= drop_next ^ (drop_next >> 1);
@@ -255,20 +261,27 @@ module rx_fifo #(
   // DROP COUNT IN CORE
   // Counting stops when the core sees the report of a round with its request high, which is
   // after the last drop made before the write side was held and before any bit of the restart,
-  // and resumes four cycles after the read side has left reset, when the restart has crossed.
+  // and resumes seven cycles after the read side has left reset, once the restart has crossed.
   // A lane reset therefore loses no drop made before it acts at the write side. After a core
   // reset nothing is counted until the lane's first round is over.
-  logic [2:0] ready_age;
+  logic [2:0] ready_cycles;
 
   always_ff @(posedge core_clk) begin
     drop_count <= binary_from_gray16(drop_gray_core);
-    ready_age <= {ready_age[1:0], lane_ready};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_ready) begin
+      ready_cycles <= '0;
+    end else if (ready_cycles != 3'd7) begin
+      ready_cycles <= ready_cycles + 1'b1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_reset || (clear_request && write_cleared_core)) begin
       drop_counting <= 1'b0;
-    end else if (lane_ready && (&ready_age)) begin
+    end else if (ready_cycles == 3'd7) begin
       drop_counting <= 1'b1;
     end
   end
