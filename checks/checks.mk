@@ -16,7 +16,7 @@ PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv do
 
 .PHONY: clock-table checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench \
-        compare-rtl check-buffer selftest-buffer selftest-compare inventory
+        compare-rtl check-buffer selftest-buffer selftest-compare check-power-up selftest-power-up inventory
 checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
 # SCAN SHIFT
@@ -34,6 +34,11 @@ compare-rtl:
 
 check-buffer:
 	checks/buffer_assertion.sh rtl $(CHECKS_BUILD)/buffer
+
+# LANES WITH A STOPPED FORWARDED CLOCK THROUGH A CORE RESET
+check-power-up:
+	checks/lane_power_up.sh rtl $(CHECKS_BUILD)/power_up
+	checks/lane_power_up.sh rtl $(CHECKS_BUILD)/power_up_sync +stale_request_sync
 
 # CELLS, FLOPS, CLOCK TREE CELLS AND POWER AT SS
 inventory: $(FINAL_DB)
@@ -87,7 +92,7 @@ define edit_database
 endef
 
 check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views \
-                selftest-hold selftest-hold-branch selftest-buffer selftest-compare
+                selftest-hold selftest-hold-branch selftest-buffer selftest-compare selftest-power-up
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt
@@ -131,6 +136,16 @@ selftest-compare:
 	@sed -i -f tests/cases/staging_ready_stall.sed $(SELFTEST)/compare_rtl/staging.sv
 	@! cmp -s rtl/staging.sv $(SELFTEST)/compare_rtl/staging.sv || { echo "SELFTEST FAIL: staging_ready_stall.sed no longer applies"; exit 1; }
 	$(call expect_failure,compare,checks/compare_rtl.sh $(COMPARE_BASE) $(SELFTEST)/compare_rtl $(SELFTEST)/compare,^DIFF .* taken )
+
+# A request that keeps its high level through the core reset answers a report that powered up
+# high, so a lane with a stopped clock leaves reset and presents entries never written.
+selftest-power-up:
+	@rm -rf $(SELFTEST)/power_up_rtl
+	@mkdir -p $(SELFTEST)/power_up_rtl
+	@cp rtl/*.sv $(SELFTEST)/power_up_rtl/
+	@sed -i -f tests/cases/lane_request_kept.sed $(SELFTEST)/power_up_rtl/rx_fifo.sv
+	@! cmp -s rtl/rx_fifo.sv $(SELFTEST)/power_up_rtl/rx_fifo.sv || { echo "SELFTEST FAIL: lane_request_kept.sed no longer applies"; exit 1; }
+	$(call expect_failure,power_up,checks/lane_power_up.sh $(SELFTEST)/power_up_rtl $(SELFTEST)/power_up,^POWER-UP FAIL: .*while rx_fclk. was stopped)
 
 $(SELFTEST)/clock_buffer_moved.odb: $(BUILD)/4_cts.odb tests/cases/clock_buffer_moved.tcl
 	$(call edit_database,$<,clock_buffer_moved)

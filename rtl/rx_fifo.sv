@@ -207,11 +207,25 @@ module rx_fifo #(
   // reset the request rises only while the report is low. The read side leaves reset only when
   // the report rises to a request that was raised while the report was seen low in this reset,
   // whatever the levels at its start; with the forwarded clock stopped it stays in reset.
-  logic hold_reset;
-  logic request_release;
+  // The synchronisers into rx_clk can hold any value from power-up until the clock first runs,
+  // and they can then show the write side a request for up to two cycles that the core never
+  // raised. The report must therefore stay high for four core cycles before it is trusted.
+  logic       hold_reset;
+  logic [1:0] report_cycles;          // cycles the report has been seen high, up to 3
+  logic       request_release;
 
   assign hold_reset = core_reset || lane_reset;
-  assign request_release = read_hold && clear_request && write_cleared_core && !hold_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (!write_cleared_core) begin
+      report_cycles <= '0;
+    end else if (report_cycles != 2'd3) begin
+      report_cycles <= report_cycles + 1'b1;
+    end
+  end
+
+  assign request_release = read_hold && clear_request && write_cleared_core && (report_cycles == 2'd3)
+                           && !hold_reset;
 
   always_ff @(posedge core_clk) begin
     if (hold_reset) begin
