@@ -440,8 +440,9 @@ SRAM timing
 -----------
 
 The 16 SRAM macros (``fakeram7_64x256`` and ``fakeram7_64x21``) have a typical timing view only,
-which serves both corners. The constraints derate them by 10%, early and late, twice the derate of
-the cells. Every timing figure through them is therefore an estimate: the read path from the SRAM
+which serves both corners. The constraints derate their delay arcs by 10%, early and late, twice
+the derate of the cells, and their setup and hold checks by 10%, so that each check is 10% harder
+(the 50 ps setup and hold times of ``we_in`` read 55 ps). Every timing figure through them is therefore an estimate: the read path from the SRAM
 clock through the bank mux to the output registers, write data, addresses and enables into the
 macros, and hold at their inputs. The same holds for any chip-level timing that uses the block's
 views.

@@ -195,6 +195,8 @@ Block format
 ------------
 
 A 66-bit block ``b`` has the sync header in ``b[1:0]`` and the 64-bit payload in ``b[65:2]``.
+``b[65:2]`` is ``tx_coded<65:2>`` of IEEE 802.3, and the sync header is held with its first bit sent
+in ``b[1]`` (``b[1:0]`` = ``{tx_coded<0>, tx_coded<1>}``), so the data header 01 is 2'b01.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +211,8 @@ A 66-bit block ``b`` has the sync header in ``b[1:0]`` and the 64-bit payload in
      - invalid
 
 The valid block types are those of IEEE 802.3, clause 49 and clause 82: 0x1E, 0x2D, 0x33, 0x4B,
-0x55, 0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF. Their upper nibbles 1 to F
-are all different, so the upper nibble identifies the type.
+0x55, 0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF. Their lower nibbles are all
+different, so the lower nibble identifies the type.
 
 A block with an invalid sync header, and a control block with a type outside this list, is replaced
 by the error block before the superblock is built. The error block is a control block of type 0x1E
@@ -221,7 +223,7 @@ Superblock
 ~~~~~~~~~~
 
 The transcoder takes FIFO entries in pairs, in arrival order, and builds one superblock from each
-pair. The four blocks are numbered j = 0 to 3 in arrival order, so block 0 is ``[65:0]`` of the older
+pair as the 256B/257B transcoder of IEEE 802.3, 91.5.2.5 does. The four blocks are numbered j = 0 to 3 in arrival order, so block 0 is ``[65:0]`` of the older
 entry and block 3 is ``[131:66]`` of the newer. ``payload_j`` is block j's payload after any
 replacement.
 
@@ -248,11 +250,11 @@ Otherwise, with j* the first control block (the lowest j):
      - 0
    * - ``sb[4:1]``
      - ``{d3, d2, d1, d0}``, dj = 1 for a data block and 0 for a control block
-   * - ``sb[8:5]``
-     - ``payload_j*[7:4]``, the upper nibble of the first control block's type
-   * - ``sb[256:9]``
-     - the payloads in order j = 0 to 3, the lowest block at the lowest bits, block j* giving only
-       ``payload_j*[63:8]`` (56 bits) and every other block its 64 bits
+   * - ``sb[256:5]``
+     - the payloads in order j = 0 to 3, the lowest block at the lowest bits, without
+       ``payload_j*[7:4]``, the upper nibble of the first control block's type. The blocks below j*
+       fill ``sb[64*j*+4:5]``, ``payload_j*[3:0]`` follows in ``sb[64*j*+8:64*j*+5]`` and
+       ``payload_j*[63:8]`` and the later blocks fill the rest
 
 A superblock on a data answer appears on ``tx_dataP`` with ``sb[0]`` at bit 0.
 
@@ -410,11 +412,11 @@ Responses
    * - core register while ``BUS_STATUS.core_ready`` = 0
      - ERROR without wait states, not executed
    * - ``hsize`` other than word, or ``haddr[1:0]`` not 0
-     - ERROR, no effect
+     - ERROR after zero or more wait states, no effect
    * - unmapped address
-     - ERROR, no effect
+     - ERROR after zero or more wait states, no effect
    * - write to a read-only register
-     - ERROR, no effect
+     - ERROR after zero or more wait states, no effect
    * - refused command or refused FRAME write (below)
      - ERROR after wait states, no effect
 
@@ -731,7 +733,8 @@ Counters
    * - DROPS
      - FIFO entries (two blocks each) dropped because the FIFO was full
    * - ERRORS
-     - blocks replaced by the error block
+     - blocks replaced by the error block. Those of an unpaired entry that a lane reset discards, or
+       that still waits for its partner, may or may not be counted
 
 Counters are 32 bits wide and wrap. A read returns the count and clears the counter, and events in
 the read's own core cycle are counted after the clear, so the counter then holds them. No event is
@@ -772,12 +775,15 @@ No port accepts a transfer while the logic behind it is in reset:
 - A strobe in the first four core cycles after the core reset has been released internally is
   ignored, without an answer and without ``STATUS.strobe_error``. A strobe sampled ten or more
   rising edges of ``core_clk`` after the first edge that samples ``core_rst_n`` high is answered.
+  With ``test_mode`` high, strobes sampled at R to R + 3 are ignored and one sampled at R + 4 or
+  later is answered, R being the first ``core_clk`` edge that samples ``core_rst_n`` high.
 - After a core reset Cm is 0, so the first answers are stuff. ``tx_dataP`` is defined from the first
-  data answer on.
+  answer on.
 - A lane discards every block while it is in reset. Its FIFO read side stays in reset until the
-  write side has cleared its pointer, which needs ``rx_fclkL`` to run, so a lane whose forwarded
-  clock is stopped stays empty after a core reset until the clock runs again (``STATUS.lane_ready``
-  = 0 meanwhile).
+  write side has cleared its pointer in answer to a request of this reset, which needs ``rx_fclkL``
+  to run, so a lane whose forwarded clock stopped before the core reset stays empty after it until
+  the clock runs again (``STATUS.lane_ready`` = 0 meanwhile). If the clock stops during the core
+  reset, the FIFO is empty afterwards and ``lane_ready`` may read 1, or 0 until the clock runs.
 
 Leaving reset
 ~~~~~~~~~~~~~
@@ -795,7 +801,8 @@ when ``hresetn`` fell gets no response. The master must drive ``htrans`` = IDLE 
 low, as AHB requires.
 
 After ``core_rst_n`` rises, core register accesses end with ERROR until ``BUS_STATUS.core_ready``
-reads 1, a few ``hclk`` cycles later. The host polls BUS_STATUS.
+reads 1. It rises as the bus half's reset synchroniser releases, two to three ``hclk`` cycles after
+the pin. The host polls BUS_STATUS.
 
 Where requests meet
 -------------------
@@ -870,6 +877,5 @@ What a testbench can check
 - No answer appears without an accepted strobe, and the other ports are unchanged by one port's
   change or lane reset.
 
-The latency from the receive pins to a stored superblock is not part of this interface, so whether a
-data slot near an empty bank finds its superblock is checked by the counts and the order, not cycle
-by cycle.
+A superblock is stored at most 10 core cycles after the ``rx_fclkL`` edge that samples its second
+entry, while its bank has room.

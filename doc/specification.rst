@@ -71,8 +71,8 @@ write pointer and the pointer advances, unless the FIFO is full by the synchroni
 A full FIFO drops the entry, keeps its pointer and advances a 16-bit Gray drop count. The core
 synchronises the drop count bit by bit, converts it to binary and adds its changes to the port's
 DROPS counter. Blocks discarded while the lane is held are not drops. The drop count returns to 0
-only while the write side sees the core's clear request (see resets), and the core ignores its
-changes while the lane is not ready.
+only while the write side sees the core's clear request, and the core counts every other change
+(Resets, Drop count).
 
 The pointers step through indices 0 to 2 * FIFO_DEPTH - 1 and are encoded as
 Gray(i + 2^(k-1) - FIFO_DEPTH) with k = clog2(2 * FIFO_DEPTH). This is a window of the k-bit
@@ -135,6 +135,41 @@ since the last core reset. mode is the port's MODE in the cycle in which the sup
 transcoder. The output has valid and ready (``sb_ready`` from staging). A stall holds the pipeline
 and stops FIFO reads, and the lane's read-side reset discards an unpaired entry.
 
+The superblock's bits follow the 256B/257B transcoder of IEEE 802.3, 91.5.2.5. With a control block
+among the four, ``sb[4:1]`` holds the data flags and ``sb[256:5]`` the four payloads in order
+without bits [7:4] of the first control block's type. Below that nibble each bit keeps its place,
+and above it each bit moves down four, so every output bit is a 2:1 mux whose select comes from the
+first control block's position. An all-data superblock takes the moved form.
+
+Storage latency
+^^^^^^^^^^^^^^^
+
+The interface bounds the time from the receive pins to a stored superblock (written to the SRAM, so
+that a data slot can find it). We count from the ``rx_fclkL`` edge E that samples the superblock's
+second entry, with the crossing at its 0.941 ns bound and each synchroniser's first flop capturing
+at the first core edge after the pointer arrives, as for the smallest FIFO depth above. The bank
+must have room, so that the transcoder and the write buffer never wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at most (ns after E)
+   * - entry written, write pointer advances (next ``rx_fclkL`` edge)
+     - 1.280
+   * - pointer through both core flops, entry visible to the reader
+     - 4.103
+   * - entry taken into the transcoder's first stage
+     - 5.044
+   * - pair stage loaded, superblock offered
+     - 5.985
+   * - superblock taken into the write buffer's head
+     - 6.926
+   * - head written to the SRAM, or one cycle later when a read of that bank holds it
+     - 8.808
+
+8.808 ns is under 10 core cycles (9.41 ns), so the interface states 10.
+
 Staging and memories
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -179,8 +214,9 @@ every core cycle (runs/35_one_entry_buffer.rst).
 
 The kit provides only a stub for the 64x256 and a model that ORs writes for the 64x21, so the
 project carries behavioural models of both (write on a clock edge with ``ce`` and ``we``, read into a
-register that holds otherwise). The macros have a typical timing view only. Signoff derates them by
-10%, and every timing figure that rests on them is an estimate.
+register that holds otherwise). The macros have a typical timing view only. The constraints derate
+their arcs and their setup and hold checks by 10%, and every timing figure that rests on them is an
+estimate.
 
 Strobe spacing rule
 ^^^^^^^^^^^^^^^^^^^
@@ -432,34 +468,63 @@ between a request level in the core (``clear_request``) and a report level in th
 (``write_cleared``), each crossing through ``sync_cell``:
 
 - The read side is held (``read_hold`` = 1) from the first cycle of a core reset or of ``rx_rst_nL``
-  synchronised into the core. The request rises while the read side is held or in reset, but only
-  while the report, as seen in the core, is low.
-- While the write side sees the request, it holds its pointer at the first code, discards every
-  block and keeps its drop count at 0. The report is registered from the request and the pointer
-  register, so it rises one cycle after the pointer has reached the first code (or at once if the
-  pointer was there already), and the core never sees the pointer later than the report.
-- The read side leaves reset, and the request falls, in the first cycle in which the request is
-  high, the report is seen high and neither reset is in effect. The request falls only while the
-  report is high.
+  synchronised into the core.
+- While either reset is in effect, the request is the inverse of the report as seen in the core. It
+  rises while the report is low and falls while it is high. Once the resets are over and the read
+  side is still held, the request rises while the report is low.
+- While the write side sees the request, it holds its pointer at the first code and discards every
+  block. The report is registered from the request and the pointer register, so it rises one cycle
+  after the pointer has reached the first code (or at once if the pointer was there already), and
+  the core never sees the pointer later than the report.
+- The read side leaves reset, and the request falls, once the request is high, the report has been
+  seen high for four core cycles and neither reset is in effect.
 - The write side resumes when it sees the request fall, and drops the report.
 
-The report is forced to 0 under the lane's own reset (``rx_rst_nL`` synchronised in ``rx_fclkL``),
-which also holds the write side. A reset that comes before the report of the previous round has
-fallen leaves the request low until it has, so the read side never leaves reset on a stale report.
-The drop count returns to 0 only under the core's request, never under the lane reset alone, and
-the core ignores changes of the count while the lane is not ready. A lane whose forwarded clock is
-stopped stays empty through a core reset until its clock runs again, instead of presenting stale
-entries. ``STATUS.lane_ready`` is the inverse of ``read_hold``.
+A report that is high when a reset starts, from an earlier round or from power-up, or that rises
+during the reset, takes the request down, and the request rises again only after the report has
+been seen low. The read side therefore leaves reset only on a report that rose to a request raised
+in this reset, or after it while the read side was still held, whatever the levels were at the
+start. A lane whose forwarded clock stopped before a core reset stays empty until its clock runs
+again, instead of presenting stale entries. The report is forced to 0 under the lane's own reset
+(``rx_rst_nL`` synchronised in ``rx_fclkL``), which also holds the write side. With the clocks
+running, a core reset that lasts longer than a round repeats rounds, and entries written between two
+rounds are cleared by the next one. ``STATUS.lane_ready`` is the inverse of ``read_hold``.
 
-The port counters follow the drop count without counting while the lane is not ready and in the
-first cycle in which it is ready, because the count is registered once more after its synchroniser
-and lags the ready level by one cycle. The guard on the first ready cycle matters only if the zeroed
-count and the report reach the core in the same core cycle. The write side zeroes the count at least one
-``rx_fclkL`` edge before the report rises, and an ``rx_fclkL`` cycle (1.28 ns, at most 100 ppm
-shorter) is longer than a core cycle (0.941 ns). At least one core edge therefore falls between the
-two captures, and with zero crossing delay the count already reads 0 in the first ready cycle. In
-silicon each bit may take up to the set_max_delay bound of 0.941 ns, so the count can arrive as
-little as 0.34 ns before the report, within one core cycle, and the guard is needed there.
+The four cycles guard against the ``rx_fclkL`` synchronisers. Until the forwarded clock first runs
+they hold their power-up values, and when it starts they can show the write side, for up to two of
+its cycles, a request that the core never raised. The write side may answer that with a report of
+at most two cycles, three core samples. The core may have raised its request on the report's fall
+just before, and without the guard it would leave reset on the pulse while the write side then
+clears its pointer behind the read side. A report held for four core cycles answers a request that
+the write side has seen through both of its flops.
+
+Drop count
+^^^^^^^^^^
+
+The drop count steps by one for each dropped entry, so the core adds every change of it except the
+restart to 0. The write side restarts the count two of its cycles after the report has risen, while
+it still sees the request: the request cannot fall at the write side before the third ``rx_fclkL``
+edge after the report. The core stops counting (``drop_counting`` = 0) in the cycle after it sees
+the report with its request high, and after a core reset. It resumes seven cycles after the read
+side has left reset. With the crossings at their 0.941 ns bound and each first synchroniser flop
+capturing at the first edge after the data arrive:
+
+- The last drop before the write side is held comes two ``rx_fclkL`` edges before the report
+  (2.56 ns), so it reaches the core at least 1.62 ns, more than one core cycle, ahead of the
+  report and is counted. Under a lane reset, where the lane's own reset holds the write side, the
+  report comes only after the reset has ended, four or more cycles later.
+- Every bit of the restart arrives at least 2.56 - 0.941 = 1.62 ns after the report, so the core
+  has stopped counting at least one cycle before it.
+- The restart has crossed at most 0.7 ns after the read side leaves reset, because the release
+  waits four cycles of the report, and counting resumes only on values sampled five or more cycles
+  later. No new drop can come sooner, because the FIFO was cleared and
+  needs FIFO_DEPTH entries before the next one.
+
+A lane reset therefore loses no drop made before it acts at the write side, and counts none of the
+blocks discarded while it holds that side. After a core reset nothing is counted until the lane's
+first round has ended, which also keeps the count's power-up value out of DROPS. The port counters
+add the change of the registered count in each cycle in which ``drop_counting`` is 1, registered
+with the same lag as the count.
 
 Lane reset in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~
