@@ -61,7 +61,7 @@ reason = "top bit of each FIFO pointer, where synthesis merges the Gray register
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_lane.u_fifo.drop_gray"]
-reason = "Gray drop count of the write side, one bit changes per dropped entry, synchronised bit by bit into the core"
+reason = "Gray drop count of the write side, one bit changes per dropped entry, synchronised bit by bit into the core; its restart to 0 comes only while the core has stopped counting (rx_fifo, DROP COUNT IN CORE)"
 
 [[crossing]]
 scheme = "synchroniser"
