@@ -540,16 +540,17 @@ first ``rx_fclkL`` edge that samples the pin high, rk the k-th edge after it, an
 r0 to the next rising ``core_clk`` edge (0 < d <= 0.941 ns):
 
 - the report rises at r0,
-- the core captures it at the first core edge after r0, its synchroniser passes it on at the next,
-  and at the third (r0 + d + 1.882 ns) the read side leaves reset and the request falls,
-- the write side captures the falling request at the next ``rx_fclkL`` edge, which is r2 when
-  d < 2 x 1.28 - 2 x 0.941 = 0.678 ns and r3 otherwise, and sees it one edge later,
+- the core captures it at the first core edge after r0 and its synchroniser passes it on at the
+  next. The report must then be seen for four cycles, so at the sixth core edge (r0 + d + 4.705 ns)
+  the read side leaves reset and the request falls,
+- the write side captures the falling request at the next ``rx_fclkL`` edge, which is r4 when
+  d < 4 x 1.28 - 5 x 0.941 = 0.415 ns and r5 otherwise, and sees it one edge later,
 - it writes from the edge after that, and what it writes there was sampled by the capture bank one
-  edge earlier, so blocks are accepted from the ones sampled at r3 (d < 0.678 ns) or at r4
-  (d >= 0.678 ns) on.
+  edge earlier, so blocks are accepted from the ones sampled at r5 (d < 0.415 ns) or at r6
+  (d >= 0.415 ns) on.
 
 In functional mode the lane's synchroniser in ``rx_fclkL`` holds the report back by two edges, so
-the same steps, with d taken from r2, give r5 or r6. Both lie within the 16 ``rx_fclkL`` cycles
+the same steps, with d taken from r2, give r7 or r8. Both lie within the 16 ``rx_fclkL`` cycles
 that the interface allows. In the bench runs test_mode and resets, lane 0 is reset at six values of
 d spread over the core period, and the first accepted entry after each reset is checked against
 this rule. The test_mode run also checks one reset on each lane.
@@ -1135,11 +1136,14 @@ with ``+test=NAME``:
        with a command in flight at three points of the handshake (executed once or never), and
        ``core_rst_n`` with a command in flight and strobes during the reset. An access in the first
        cycle after each reset ends. Then six resets of lane 0 at 100G over the core clock phase: the
-       first accepted entry is sampled at the fifth or sixth ``rx_fclk0`` edge after the release
+       first accepted entry is sampled at the seventh or eighth ``rx_fclk0`` edge after the release
        edge, as the phase gives, and both occur
    * - stopped_clock
      - a stopped forwarded clock through a core reset: the lane stays empty, sends nothing stale and
-       resumes when its clock runs
+       resumes when its clock runs. Then 16 rounds on lane 1: a lane reset, the clock stopped 100 ps
+       after the report's edge and a 20 ns core reset falling 1.5 ns before to 0.6 ns after that
+       edge. Where the clock stopped first, ``lane_ready`` must read 0; in every round the bank
+       stays empty and no data is answered until the clock runs again
    * - command_busy
      - commands at the ends of the legal range, a target of 0 refused, a command and a FRAME write
        refused during a change, and a command swept across the cycle in which a change ends, with
@@ -1149,9 +1153,11 @@ with ``+test=NAME``:
        accesses, BUSY and IDLE transfers, another slave's wait states, and the first access after
        ``hresetn`` in its first cycle
    * - errors
-     - bad sync headers and block types, illegal FRAME and command values, broken strobe spacing,
-       and a full bank that makes the FIFO drop more than 2^15 entries, so every bit of the drop
-       count reaches DROPS
+     - one superblock for each position of the first control block (0 to 3) and each of the 15
+       types, checked against the layout of IEEE 802.3, 91.5.2.5 built in the testbench apart from
+       the model. Then bad sync headers and block types, illegal FRAME and command values, broken
+       strobe spacing, and a full bank that makes the FIFO drop more than 2^15 entries, so every
+       bit of the drop count reaches DROPS
    * - full_rate
      - 100G on all four ports at Cm = P = 81, strobes every second cycle, clients at 0 and
        +/-100 ppm, backlogs built and drained so that a bank is read and written in alternate cycles
@@ -1162,11 +1168,13 @@ with ``+test=NAME``:
        accesses right after ``hresetn`` act at the first edge that samples the pin (bus registers
        without wait states), and traffic passes the synchronisers that stay. After each lane reset,
        and six more of lane 0 over the core clock phase, the first accepted entry is sampled at the
-       third or fourth ``rx_fclkL`` edge after the release edge, as the phase gives, and both occur
+       fifth or sixth ``rx_fclkL`` edge after the release edge, as the phase gives, and both occur
    * - drop_reset
      - 40 rounds on lane 0 of FIFO overflow, drain and reset (lane reset and core reset with the
        forwarded clock stopped, alternately), with the write pointer at each of its 20 positions:
-       DROPS is exact before the reset and reads 0 with ``fifo_overflow`` clear after it
+       DROPS is exact before the reset and reads 0 with ``fifo_overflow`` clear after it. Then 10
+       rounds of a dropping lane reset with the pin swept over one ``rx_fclk0`` period: DROPS counts
+       every entry dropped before the pin fell, and at most those of the edges before the reset acts
 
 The receive lane also has a unit testbench, ``tests/fifo_depths/run.sh``, which builds the capture
 bank and FIFO at every FIFO_DEPTH from 6 to 10 and checks at each depth:
