@@ -1195,20 +1195,10 @@ corners.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutants check with the twelve runs above catches 29 of the 30 mutants drawn on
-release 2.0's RTL and 20 of the 20 in control logic (runs/35_one_entry_buffer.rst). The survivor
-cannot be caught at the interface.
-
-- ``lane_ready_previous`` stuck at 1 in port 0's counters (``port_counters``, line 29) removes the
-  guard on the first ready cycle of the drop count. With zero crossing delay the zeroed count
-  reaches the core at least one core cycle before the report (see Resets), so the delta is 0 in
-  that cycle with or without the guard. Only a delay on the crossing, or a receive clock faster
-  than the core clock, would separate the two, and the bench drives the pins alone at the
-  interface's clocks.
-
-Release 1.2's second survivor, ``seq[16]`` stuck at 0 in the side word taken from the write
-buffer's second entry, went with that entry. The testbench is held at release 1.2's for this
-release, so no test was added.
+The sign-off mutants check with the twelve runs above catches 30 of the 30 mutants drawn on this
+RTL and 20 of the 20 in control logic, and coverage reaches 484 of 484 lines and 234 of 234
+branches (commit c61e5a2, runs/37_port_faults.rst). Release 1.2's survivor, the guard on the first
+ready cycle of the drop count, went with that guard.
 
 We also note these weaknesses of the design and its verification:
 
@@ -1216,8 +1206,15 @@ We also note these weaknesses of the design and its verification:
   removed: its only adjacent strobes are the spacing violations of the errors run, on a port whose
   slots are mostly stuff. A directed run of one port with a strobe in every cycle
   (``make selftest-buffer``) shows the assertion firing.
-- No simulation of the project applies crossing delays, so the order in which the zeroed drop count
-  and the report arrive on a real crossing rests on the derivation in Resets alone.
+- The write buffer's assertion is held off only by the core reset, so with random power-up values
+  it can fire in the first two core cycles, before the reset synchroniser has asserted the reset
+  (one of ten runs of ``tb/lane_power_up_tb.sv`` from random power-up values). The
+  bench starts from zeros and the gate-level runs carry no assertion.
+- No simulation of the project applies crossing delays, so the order in which the last drop, the
+  report and the restarted drop count arrive on a real crossing rests on the derivation in Resets
+  (Drop count) alone. ``make check-power-up`` sets one synchroniser state from power-up by hand;
+  other power-up states of the ``rx_fclkL`` synchronisers rest on the derivation of the four-cycle
+  guard.
 
 The signed-off layout is release 1.2's (runs/33_release_run.rst): release 1.1's
 (runs/27_release_run.rst, the fifth clock tree of runs/25_clock_tree_fifth_attempt.rst with the

@@ -40,6 +40,7 @@ module rx_lane_tb #(
   // DESIGN
   logic         rx_reset = 1;
   logic         core_reset = 1;
+  logic         lane_reset = 1;           // rx_reset in core_clk
   logic [131:0] rx_data = '0;
   logic         rx_valid = 0;
   logic         fifo_take = 0;
@@ -47,6 +48,7 @@ module rx_lane_tb #(
   logic [131:0] fifo_data;
   logic         lane_ready;
   logic [15:0]  drop_count;
+  logic         drop_counting;
 
   rx_lane #(
     .FIFO_DEPTH(FIFO_DEPTH)
@@ -57,12 +59,14 @@ module rx_lane_tb #(
     .rx_valid(rx_valid),
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .lane_reset(lane_reset),
     .fifo_take(fifo_take),
     .scan_en(1'b0),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .lane_ready(lane_ready),
-    .drop_count(drop_count)
+    .drop_count(drop_count),
+    .drop_counting(drop_counting)
   );
 
   // CHECK BOOKKEEPING
@@ -118,7 +122,7 @@ module rx_lane_tb #(
     if (rx_valid) begin
       sent_data.push_back(rx_data);
       sent_time.push_back($realtime);
-      sent_in_reset.push_back(rx_reset || core_reset);
+      sent_in_reset.push_back(rx_reset || lane_reset || core_reset);
     end
 
     phase_count++;
@@ -189,21 +193,20 @@ module rx_lane_tb #(
   end
 
   // DROP COUNT
-  // The count moves by at most one per core cycle while the read side is up, because the write
-  // clock is slower than the core clock and the count crosses in Gray code.
+  // Steps are added as the port counters add them, in each cycle with drop_counting high, so the
+  // restart to 0 must fall in cycles where it is low. A counted step is at most one, because the
+  // write clock is slower than the core clock and the count crosses in Gray code.
   int          drops_seen = 0;
   logic [15:0] previous_drops = '0;
-  bit          previous_ready = 0;
 
   always @(posedge core_clk) begin
-    if (lane_ready && previous_ready) begin
+    if (drop_counting === 1'b1) begin
       if (drop_count - previous_drops > 16'd1)
-        fail($sformatf("drop_count stepped from %0d to %0d", previous_drops, drop_count));
+        fail($sformatf("drop_count stepped from %0d to %0d while counted", previous_drops, drop_count));
       else
         drops_seen += int'(drop_count - previous_drops);
     end
     previous_drops = drop_count;
-    previous_ready = lane_ready;
   end
 
   // COMMON TASKS
@@ -330,7 +333,8 @@ module rx_lane_tb #(
       fail("overflow: the last entry did not come out");
   endtask
 
-  // A lane reset holds both sides, a core reset only the read side
+  // A lane reset holds both sides, a core reset only the read side. The lane reset reaches the
+  // core through its own synchroniser, skew core cycles after it reaches the write side.
   task automatic test_reset(bit lane, int skew);
     realtime asserted;
     realtime released;
@@ -356,8 +360,12 @@ module rx_lane_tb #(
       end
       begin
         repeat (skew) @(negedge core_clk);
-        core_reset = 1;
+        if (lane)
+          lane_reset = 1;
+        else
+          core_reset = 1;
         repeat (8) @(negedge core_clk);
+        lane_reset = 0;
         core_reset = 0;
       end
     join
@@ -459,6 +467,7 @@ module rx_lane_tb #(
     repeat (6) @(negedge rx_clk);
     rx_reset = 0;
     @(negedge core_clk);
+    lane_reset = 0;
     core_reset = 0;
     released = $realtime;
     write_mode = WRITE_QUARTER;
