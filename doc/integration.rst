@@ -6,14 +6,10 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the ECO database 6_eco of release 1.1, built by the
-clean ``make signoff`` of runs/27_release_run.rst at commit 76ccf63, timed in OpenROAD with its
-extracted parasitics and the functional constraints, one corner per session, unless a paragraph
-names the timing ECO database 7_hold of release 1.2, the signed-off hand-off
-(runs/33_release_run.rst, commit b2bd18c). Release 1.2 adds 69 delay cells and rewires 122 nets on
-6_eco and changes nothing else; its per-lane table and clock check read the figures of release 1.1
-but for core_clk skew at SS (63.5 against 63.8 ps). SS is 0.63 V and 100 C. One extraction is read for both
-corners.
+Measured figures in these notes come from the signed-off hand-off of release 2.0, the timing ECO
+database 7_hold of runs/38_release_run.rst (flow stages at commit 20b1023, sign-off and own checks
+at commit 6b61cdc), timed in OpenROAD with its extracted parasitics and the functional constraints,
+one corner per session. SS is 0.63 V and 100 C. One extraction is read for both corners.
 
 Pins
 ----
@@ -109,56 +105,58 @@ mean arrival.
      - FF mean
      - FF earliest to latest
    * - ``core_clk``
-     - 6,994
-     - 294.8
-     - 257.1 to 315.3
-     - 184.0
-     - 155.5 to 203.3
+     - 5,898
+     - 285.9
+     - 257.7 to 315.5
+     - 178.8
+     - 158.7 to 196.4
    * - ``rx_fclk0``
-     - 1,497
-     - 161.4
-     - 150.8 to 213.5
-     - 97.6
-     - 91.0 to 125.0
+     - 1,498
+     - 163.0
+     - 151.6 to 210.7
+     - 98.7
+     - 91.0 to 125.3
    * - ``rx_fclk1``
-     - 1,497
-     - 162.0
-     - 150.0 to 212.3
-     - 97.9
-     - 89.7 to 125.1
+     - 1,498
+     - 159.6
+     - 146.9 to 199.4
+     - 97.3
+     - 88.6 to 119.0
    * - ``rx_fclk2``
-     - 1,497
-     - 159.9
-     - 149.3 to 213.4
-     - 96.7
-     - 89.7 to 125.6
-   * - ``rx_fclk3``
-     - 1,497
+     - 1,498
      - 163.5
-     - 152.4 to 207.4
-     - 100.0
-     - 92.4 to 124.2
+     - 155.2 to 187.3
+     - 100.5
+     - 94.1 to 109.3
+   * - ``rx_fclk3``
+     - 1,498
+     - 171.7
+     - 159.9 to 220.2
+     - 106.8
+     - 99.1 to 138.4
    * - ``hclk``
      - 115
-     - 109.4
-     - 103.7 to 125.9
-     - 69.3
-     - 64.9 to 82.4
+     - 107.4
+     - 105.0 to 110.4
+     - 66.0
+     - 62.9 to 68.9
 
-The 16 SRAM clock pins arrive at a mean of 291.1 ps (286.6 to 297.4 ps) at SS and 177.5 ps (173.3
-to 183.5 ps) at FF. The capture bank of each lane, which takes the north inputs, has a mean arrival
-of 195.2 to 203.6 ps at SS and 114.4 to 121.0 ps at FF.
+The 16 SRAM clock pins arrive at a mean of 288.4 ps (274.9 to 295.8 ps) at SS and 176.0 ps (169.0
+to 182.2 ps) at FF. The capture bank of each lane, which takes the north inputs, has a mean arrival
+of 175.7 to 211.8 ps at SS and 104.1 to 127.6 ps at FF. The table was written by ``make
+clock-table`` on that database.
 
 The forwarded receive clocks are not balanced by the chip, because each travels with its own lane's
 data, and the north budget in functional mode counts from the ``rx_fclkL`` pin. Their mean arrivals
 matter for the shift budgets.
 
 The project's clock check counts insertion as the latest late arrival at any register or SRAM
-clock pin. For ``core_clk`` it reads 338.5 ps of insertion and 63.8 ps of skew at SS, within the
-specification's 350 ps and 80 ps, and 218.5 ps and 52.5 ps at FF. The capture banks read at most
-224.1 ps of insertion and 10.2 ps of skew at SS. The per-lane table, doc/lane_table.rst, gives each
-lane's capture-flop slack, insertion and skew at SS and FF. It was written by checks/lane_table.tcl
-in the release run (runs/27_release_run.rst, commit 76ccf63), as were the pin orders in doc/pins/.
+clock pin. For ``core_clk`` it reads 338.7 ps of insertion and 62.7 ps of skew at SS, within the
+specification's 350 ps and 80 ps, 254.7 ps and 46.7 ps at TT and 211.5 ps and 41.7 ps at FF. The
+capture banks read at most 233.4 ps of insertion and 10.3 ps of skew at SS. The per-lane table,
+doc/lane_table.rst, gives each lane's capture-flop slack, insertion and skew at SS and FF. It was
+written by checks/lane_table.tcl in the release run (runs/38_release_run.rst), as were the pin
+orders in doc/pins/, which are unchanged since release 1.1.
 
 Port timing
 -----------
@@ -240,28 +238,23 @@ Hold margin for flat chip timing
 
 Chip-level timing that reads the block flat, with the chip's own clock arrival at the ports and its
 own wiring beside the edge, has read hold inside a block 4 to 6 ps worse than the block alone
-(sign-off's notes on closing). The signed-off release 1.1 has +1.3 ps of hold at FF in both modes,
-on port 1's SRAM write-data pin ``g_lane[1].u_port.u_staging.g_bank[0].u_payload.u_macro/wd_in[59]``
-(runs/27_release_run.rst), so a flat chip run is likely to read a hold miss there. The client
-capture inputs keep at least 9 ps in shift at FF.
+(sign-off's notes on closing). The block therefore keeps at least +6 ps of hold at sign-off.
 
-Release 1.2 keeps at least +6 ps and is signed off (runs/33_release_run.rst): its database 7_hold
-reads +9.6 ps at FF, +17.2 ps at TT and +28.3 ps at SS in both modes, with the 8 ps hold
-uncertainty in the constraints. Its worst endpoints at FF are port 1's side-word SRAM input
-``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]`` at +9.6 ps, then register data
-inputs at +10.0 to +10.3 ps (``g_lane[0].u_port.u_mapper.frame_p[0]``, the staging registers
-``tail_payload`` of ports 0, 2 and 3, and receive FIFO entries). A chip that reads the block flat
-should look at these endpoints first.
+Release 2.0 reads +10.0 ps at FF, +13.5 ps at TT and +15.9 ps at SS in func, and +9.6, +13.5 and
++15.9 ps in shift, with the 8 ps hold uncertainty in the constraints and the SRAMs' setup and hold
+checks derated by 10% (runs/38_release_run.rst). Its worst endpoints at FF are two client capture
+inputs in shift (``rx_data0[12]`` into ``g_lane[0].u_lane.u_capture.data[12]`` at +9.6 ps) and
+port 2's SRAM write-data pin ``g_lane[2].u_port.u_staging.g_bank[1].u_payload.u_macro/wd_in[92]``
+at +10.0 ps in func. A chip that reads the block flat should look at these endpoints first.
 
 Every hold figure at an SRAM input rests on the SRAMs' typical timing view (*SRAM timing*), so the
 SRAM endpoints' margin is an estimate in any corner.
 
-The base flow's ECO stage destroys and reroutes the whole block, and its result is release 1.1's
-database. Later changes are made by the timing ECO stage (flow/hold.mk), which starts from that
-database and routes only the nets whose pins it changes, with the few held nets that its rule
-check finds beside them; sign-off's frozen check holds logic, clock tree, placement, pins, pin
-order and outline against release 1.1, and passed on release 1.2. A change of this kind keeps the hand-off's pins and clock tree, so a chip's
-floorplan and clock balance made for release 1.1 still hold.
+The base flow's ECO stage destroys and reroutes the whole block and writes 6_eco. The timing ECO
+stage (flow/hold.mk) then starts from that database and routes only the nets whose pins it changes,
+with the few held nets that its rule check finds beside them. Sign-off's frozen check holds logic,
+clock tree, placement, pins, pin order and outline of its result against 6_eco. In release 2.0 it
+added 14 delay cells and rerouted 26 nets.
 
 Resets
 ------

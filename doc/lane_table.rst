@@ -5,12 +5,12 @@
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
    Lane  Corner  Setup slack (ps)  Hold slack (ps)  Insertion max (ps)  Insertion min (ps)  Skew (ps)  Parasitics        Result
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
-   0     SS      581.3             100.6            221.8               214.4               7.4        from 7_hold.spef  met
-   0     FF      612.6             42.8             129.5               123.6               5.9        from 7_hold.spef  met
-   1     SS      584.3             94.7             218.8               208.5               10.2       from 7_hold.spef  met
-   1     FF      614.3             37.7             128.9               121.0               7.9        from 7_hold.spef  met
-   2     SS      581.2             126.3            215.7               207.6               8.2        from 7_hold.spef  met
-   2     FF      611.2             52.7             126.7               119.6               7.0        from 7_hold.spef  met
-   3     SS      567.1             119.4            224.1               217.3               6.8        from 7_hold.spef  met
-   3     FF      604.9             48.7             133.5               127.0               6.4        from 7_hold.spef  met
+   0     SS      581.6             79.8             227.8               221.8               6.0        from 7_hold.spef  met
+   0     FF      616.8             26.7             134.5               129.0               5.4        from 7_hold.spef  met
+   1     SS      572.0             113.0            215.7               209.0               6.7        from 7_hold.spef  met
+   1     FF      607.5             47.0             127.9               122.4               5.5        from 7_hold.spef  met
+   2     SS      562.0             135.8            192.8               187.9               5.0        from 7_hold.spef  met
+   2     FF      601.9             57.5             113.8               110.1               3.7        from 7_hold.spef  met
+   3     SS      581.3             115.0            233.4               223.1               10.3       from 7_hold.spef  met
+   3     FF      615.2             49.4             140.4               131.8               8.7        from 7_hold.spef  met
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======

@@ -1,33 +1,77 @@
 Releases
 ========
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
-Release 2.0 takes the write buffer's second entry out of the RTL (commit 1decd06). The coverage
-check of release 1.2's first whole sign-off run listed its load and registers as the only RTL lines
-that no bench run reached, and the specification (Staging and memories) shows that it never loads,
-so this is a change after RTL freeze. The new RTL is release 1.2's with the entry's valid flag at
-its proven value 0. Every port and each port's taken superblocks equal release 1.2's in every core
-cycle of every bench run, and an assertion fails when a superblock is taken while a read holds the
-head (runs/35_one_entry_buffer.rst). The testbench is release 1.2's, byte for byte. doc/interface.rst
-does not change, since no port, register or behaviour changes.
+Release 2.0 is the layout that the flow builds from commit 20b1023, signed off at commit 6b61cdc
+(runs/38_release_run.rst): ``SIGNOFF PASS rate_transcoder: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``, with every one of the project's own checks passing. It is
+tagged v2.0.
 
-The block synthesizes to 43,417 cells (47,101 in release 1.2), with 1,116 flops and four clock
-gates fewer. The whole flow runs again from the new netlist with the outline and pin positions
-kept. The clock tree stage now puts each clock gate clone on the feeds of its own nearest quarter
-(commit 19c8e2e). The first clean ``make signoff`` (runs/36_release_run.rst) stopped in the timing
-ECO stage on -17.1 ps of shift setup at SS on the core reset network, after the base ECO's reroute,
-and the base ECO now repairs setup with margins for its reroute (commit b67faaf). On a
-development build that left shift setup at +9.7 ps, under the 15 ps target, and sign-off found the
-netlist after scan stitching logically wrong (equiv and gate-level simulation fail). Release 2.0 is
-not signed off until both are mended and a clean ``make signoff`` passes.
+Against release 1.2 (commit 790e86a, tag v1.2) it changes the RTL, the constraints and the flow,
+and the whole flow runs again with the outline, pin positions and pin orders kept:
 
-The timing ECO scripts lost their opening summaries, with the reasons kept beside the lines they
-explain. Run on release 1.2's base database 6_eco, the stage with the edited scripts wrote
-7_hold.odb, .def and .v byte for byte equal to release 1.2's, and its SPEF differed only in the
-date line (runs/36_release_run.rst). flow/eco_pieces.tcl, an input of the base ECO stage, changed
-in comments only, and the base ECO was not run again on release 1.2's database with it.
+- The write buffer's second entry, which never loads, is gone (runs/35_one_entry_buffer.rst). The
+  coverage check listed its load as the only RTL that no bench run reached, and the specification
+  shows that it never loads. With only that change, every port and each port's taken superblocks
+  were equal to release 1.2's in every core cycle of every bench run (``make compare-rtl`` at
+  1decd06).
+- Superblocks with a control block follow IEEE 802.3, 91.5.2.5: the four payloads in order in
+  ``sb[256:5]`` without the upper nibble of the first control block's type. Release 1.2 put that
+  nibble in ``sb[8:5]`` and moved the blocks below it, and a far end that reverse-transcodes by the
+  standard recovered wrong types and misplaced payloads.
+- The lane handshake takes back a report that is high at the start of a reset or rises during it,
+  and trusts a report only after four core cycles. A lane whose forwarded clock stopped before a
+  core reset, or that powers up with the handshake's levels high, now stays empty until its clock
+  runs. The first accepted entry after a lane reset moves two ``rx_fclkL`` edges later, inside the
+  16 cycles of the interface.
+- DROPS counts every drop made before a lane reset acts at the write side; release 1.2 lost the
+  last ones.
+- The SRAMs' setup and hold checks are derated by 10%, as the documents stated; release 1.2 derated
+  only their arcs.
+- The flow's clock tree stage puts each clock gate clone on its own nearest quarter (19c8e2e), the
+  base ECO repairs setup with margins for its reroute (b67faaf), and the tree stage's scan reorder
+  no longer moves a buffer that also drives functional loads (2065f67).
+
+The testbench is no longer release 1.2's: its model builds superblocks by the standard, and the
+errors, stopped_clock, drop_reset, resets and test_mode runs carry the new checks
+(runs/37_port_faults.rst). ``make check-power-up`` adds a directed power-up run of the lane
+handshake. doc/interface.rst changes in the superblock layout, the block numbering against IEEE
+802.3, the resets, counters, responses and the storage latency of a superblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - cells synthesized / placed
+     - 47,085 / 53,246
+     - 43,407 / 49,830
+   * - flops, clock gates
+     - 13,097, 141
+     - 12,005, 125
+   * - setup at SS, func / shift
+     - +26.3 / +30.8 ps
+     - +25.2 / +95.6 ps
+   * - hold at FF, func / shift
+     - +9.6 / +9.6 ps
+     - +10.0 / +9.6 ps
+   * - core_clk insertion / skew at SS
+     - 338.5 / 63.5 ps
+     - 338.7 / 62.7 ps
+   * - power at SS, workload
+     - 124.1 mW
+     - 123.8 mW
+   * - IR drop, worst rail
+     - 1.72%
+     - 2.14%
+
+The hand-off items are those listed under release 1.1's Contents below, built by the same targets
+from the release 2.0 build. Its weaknesses are listed in the specification (Known weaknesses): the
+SRAMs' typical-only views, the DRC deck on 91 of 451 windows, the plan's finer clock budgets
+missed, no flat chip run, and no simulation with crossing delays.
 
 Release 1.2
 -----------

@@ -1026,18 +1026,15 @@ that it finds against the new wiring stays a regular routed net in another route
 sign-off reads, and sign-off's frozen check holds its logic, clock tree, placement, pins, pin order and outline
 to 6_eco.
 
-Release 1.2 (runs/33_release_run.rst) is signed off. The stage adds 69 HB1xp67 delay cells (47 on
-SRAM inputs, 10 on scan inputs, 12 on register data inputs) and rewires 122 of 56,040 signal nets:
-116 whose pins changed, 2 with M1 wiring under a new cell, and 4 of the 8 held nets that were kept
-routed beside them. Sign-off reads hold at +9.6 ps at FF, +17.2 ps at TT and +28.3 ps at SS in both
-modes, and setup at +26.3 ps (func) and +30.8 ps (shift) at SS. The worst hold endpoint at FF is
-port 1's side-word SRAM input ``g_lane[1].u_port.u_staging.g_bank[1].u_side.u_macro/wd_in[18]``
-(+9.6 ps); the next are register data inputs that took a delay cell and stand at +10.0 to +10.3 ps
-(``u_mapper.frame_p[0]`` of port 0, ``u_staging.tail_payload`` of ports 0, 2 and 3, and receive FIFO
-entries). The SRAM inputs were the largest class before the stage (27 of the 49 endpoints under 10
-ps in each mode) and are the closest after it. Their hold figures rest on the SRAMs' typical timing
-view, derated by 10% (*SRAM timing* in the integration notes): the macros' hold requirement at FF is
-not known from a view of that corner.
+Release 2.0 (runs/38_release_run.rst) is signed off. Before the timing ECO stage, 11 endpoints in
+func and 14 in shift were under 10 ps at FF (3 of them SRAM inputs, with the SRAMs' checks derated
+by 10%), none under 6 ps. The stage adds 14 delay cells and reroutes 26 nets. Sign-off reads hold at
++10.0 ps at FF, +13.5 ps at TT and +15.9 ps at SS in func, and +9.6, +13.5 and +15.9 ps in shift,
+and setup at +25.2 ps (func) and +95.6 ps (shift) at SS. The worst hold endpoints at FF are two
+client capture inputs in shift (+9.6 ps at ``g_lane[0].u_lane.u_capture.data[12]``) and port 2's
+SRAM write-data pin ``g_bank[1].u_payload.u_macro/wd_in[92]`` in func (+10.0 ps). The SRAM inputs'
+hold figures rest on the SRAMs' typical timing view, derated by 10% (*SRAM timing* in the
+integration notes): the macros' hold requirement at FF is not known from a view of that corner.
 
 Sizes
 -----
@@ -1098,14 +1095,19 @@ The first synthesis replaced the estimate. Cells include the 16 macros:
    * - 10, two-entry write buffer (release 1.2)
      - 47,133
      - 13,093
-   * - 10, one-entry write buffer (release 2.0, built)
+   * - 10, one-entry write buffer
      - 43,417
      - 11,981
+   * - 10, one-entry write buffer with the lane handshake and drop count mended (release 2.0,
+       built)
+     - 43,423
+     - 12,005
 
 Release 2.0's first synthesis (runs/35_one_entry_buffer.rst) gave 3,684 cells and 1,116 flops
 fewer than release 1.2's of the same flow (47,101 cells), all of them in ``staging`` and its clock
 gates: 278 flops, a clock gate and the head's 278-bit input mux per port, with the buffers that fed
-both entries. The planned size of the block is therefore about 43,400 cells and 16 macros.
+both entries. The mends of the lane handshake and drop count (runs/37_port_faults.rst) add 24 flops
+and six cells. The planned size of the block is therefore about 43,400 cells and 16 macros.
 
 Verification
 ------------
@@ -1216,21 +1218,19 @@ We also note these weaknesses of the design and its verification:
   other power-up states of the ``rx_fclkL`` synchronisers rest on the derivation of the four-cycle
   guard.
 
-The signed-off layout is release 1.2's (runs/33_release_run.rst): release 1.1's
-(runs/27_release_run.rst, the fifth clock tree of runs/25_clock_tree_fifth_attempt.rst with the
-ECO margins of runs/26_eco_reroute_margins.rst), whose hold at FF was met by +1.3 ps in both modes
-on an SRAM write-data pin of port 1, with the timing ECO of runs/29_hold_eco_stage.rst and
-runs/32_hold_eco_rules.rst on it. These remain:
+The signed-off layout is release 2.0's (runs/38_release_run.rst), a new run of the whole flow on
+this RTL. These remain:
 
-- Hold at FF is met by +9.6 ps in both modes, on an SRAM input of port 1, whose timing view is
-  typical only (*Hold margin for flat chip timing*). That covers the 4 to 6 ps that flat timing
-  has read worse elsewhere, but nothing here reads this block flat inside a chip.
-- The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; one
-  endpoint ends at +9.6 ps. A delay cell's driver net, routed again to the new cell, can reach its
-  other loads on a shorter wire: two SRAM inputs that had no cell fell from over 10 ps to +3.4 and
-  +3.8 ps in the first round, and the second round repaired them. No endpoint of this layout
-  lacks room for a cell (the least func setup at SS before a cell was 276.5 ps), so the stage's
-  data-path fix has not acted on the signed-off layout. It is run by ``make
+- Hold at FF is met by +9.6 ps (shift, two client capture inputs) and +10.0 ps (func, an SRAM
+  write-data pin of port 2), and the SRAM figures rest on a typical-only view (*Hold margin for
+  flat chip timing*). That covers the 4 to 6 ps that flat timing has read worse elsewhere, but
+  nothing here reads this block flat inside a chip.
+- The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; two
+  endpoints end at +9.6 ps. A delay cell's driver net, routed again to the new cell, can reach its
+  other loads on a shorter wire: on release 1.2's layout two SRAM inputs that had no cell fell from
+  over 10 ps to +3.4 and +3.8 ps in the first round, and the second round repaired them. No
+  endpoint of release 2.0's layout lacked room for a cell, so the stage's data-path fix has not
+  acted on a signed-off layout. It is run by ``make
   selftest-hold-branch`` on the base database with the setup floor raised to 450 ps
   (runs/34_hold_eco_stops.rst): an endpoint without room at its own pin takes its cell on the
   first pin of its hold-critical path that its setup-critical path does not pass through, where
@@ -1245,9 +1245,11 @@ runs/32_hold_eco_rules.rst on it. These remain:
 - The base flow's ECO stage destroys and reroutes every wire, clock nets included, and decides its
   repairs before that reroute. Its margins for the reroute (a delay cell on every client capture input
   under 30 ps of shift hold, slew repaired 30% below the limit) are sized from what the reroute did
-  to this layout: up to 24.3 ps of capture-input hold at FF, through the mean arrival's reference
-  register behind a split gate feed, and up to 40% more slew on one net. Another layout can move
-  more. A repair after the reroute, in an incremental route window, reached a million router
+  to release 1.1's layout: up to 24.3 ps of capture-input hold at FF, through the mean arrival's
+  reference register behind a split gate feed, and up to 40% more slew on one net. Another layout
+  can move more. Its setup margins (30 ps in func, 50 ps in shift) come from the one-entry buffer's
+  first layout, where the reroute took up to 45.9 ps of shift setup on the core reset network
+  (runs/36_release_run.rst); on release 2.0's layout that network had 94.6 ps before the stage. A repair after the reroute, in an incremental route window, reached a million router
   markers in its first iteration and is not in that stage; the timing ECO stage after it repairs
   hold on the rerouted layout, and routes only its own nets.
 - The timing ECO stage routes its nets in a session read from DEF, with every other net held as
@@ -1262,10 +1264,12 @@ runs/32_hold_eco_rules.rst on it. These remain:
 - The reroute can leave short M6 hops on nets of the doubled rule, which M6.W.3 forbids below 641
   nm. A step at the end of the stage patches every such hop that the database holds, keeping 64 nm
   from other nets, fitting the patch into a free stretch of at least 642 nm where needed, and stops
-  the stage where none fits. In the release run it patched four.
+  the stage where none fits. In release 2.0's run it found none.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. For the short doubled-rule hops a scan of the whole DEF covers the rest
   (runs/probes/, runs/23_clock_tree_fourth_attempt.rst).
 - The core clock tree meets insertion and skew at SS (350 and 80 ps) but two of the plan's finer
-  budgets are missed on the routed database: the quarters' mean arrivals spread by 23.5 ps against
-  15, and quarter 3's spread is 55.2 ps against 50 (Clock figures).
+  budgets are missed on release 2.0's timing ECO database (checks/clocks.tcl in its release run):
+  the means of the quarters' free, gated and macro pins spread from 297.6 to 326.8 ps at SS against
+  15 ps (183.8 to 199.6 ps at FF), and the spread within a quarter is 49.4 to 59.5 ps at SS against
+  50, missed in quarters 0, 2 and 3. The table in Clock figures is release 1.1's.

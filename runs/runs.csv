@@ -71,3 +71,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 70_release_2_0_make_signoff_19c8e2e,hold_eco,-17.1,,4.9,,0,,36_release_run.rst
 71_release_2_0_base_eco_setup_margins_b67faaf,eco,9.7,,3.6,,0,,36_release_run.rst
 72_release_2_0_dev_signoff_b67faaf,signoff,9.7,,10.0,,0,,36_release_run.rst
+73_release_2_0_port_faults_cts_20b1023,cts,10.2,0.0,3.9,,,,38_release_run.rst
+74_release_2_0_port_faults_global_route_20b1023,global_route,8.4,0.0,10.0,0,,,38_release_run.rst
+75_release_2_0_port_faults_base_eco_20b1023,eco,25.2,,7.5,,0,,38_release_run.rst
+76_release_2_0_port_faults_hold_eco_20b1023,hold_eco,25.2,,9.64,,0,,38_release_run.rst
+77_release_2_0_make_signoff_6b61cdc,signoff,25.2,,9.639,,0,8020,38_release_run.rst
