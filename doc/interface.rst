@@ -853,7 +853,9 @@ Where requests meet
    * - a FIFO that is full when an entry arrives
      - the entry (two blocks) is dropped, DROPS adds one and ``STATUS.fifo_overflow`` is set. Every
        other entry is delivered once and in order, and the transcoder pairs the entries that were
-       kept. Blocks discarded while the lane is in reset are not counted as drops
+       kept. Blocks discarded while the lane is in reset are not counted as drops. Every entry
+       dropped before ``rx_rst_nL`` falls is counted, and one dropped at the edges after the fall,
+       before the reset takes effect, may or may not be
    * - a data slot that finds no stored superblock in the read bank
      - answered as stuff (``tx_stuffP`` = 1, ``tx_dataP`` = 0). EMPTY_SLOTS and STUFFED add one,
        ``STATUS.empty_slot`` is set and the accumulator moves as for a data slot
