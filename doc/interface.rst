@@ -880,4 +880,4 @@ What a testbench can check
   change or lane reset.
 
 A superblock is stored at most 10 core cycles after the ``rx_fclkL`` edge that samples its second
-entry, while its bank has room.
+entry, if ``rx_fclkL`` runs on for one more cycle, while its bank has room.
