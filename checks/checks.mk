@@ -137,8 +137,9 @@ selftest-compare:
 	@! cmp -s rtl/staging.sv $(SELFTEST)/compare_rtl/staging.sv || { echo "SELFTEST FAIL: staging_ready_stall.sed no longer applies"; exit 1; }
 	$(call expect_failure,compare,checks/compare_rtl.sh $(COMPARE_BASE) $(SELFTEST)/compare_rtl $(SELFTEST)/compare,^DIFF .* taken )
 
-# A request that keeps its high level through the core reset answers a report that powered up
-# high, so a lane with a stopped clock leaves reset and presents entries never written.
+# A write side taken as live without its beat keeps the request through the core reset and answers
+# a report that powered up high, so a lane with a stopped clock leaves reset and presents entries
+# never written.
 selftest-power-up:
 	@rm -rf $(SELFTEST)/power_up_rtl
 	@mkdir -p $(SELFTEST)/power_up_rtl

@@ -123,12 +123,13 @@ set_false_path -hold -from $resets
 set_false_path -from $resets -to $west_out
 
 # CROSSINGS INTO core_clk
-# Gray write pointers, Gray drop counts and the cleared reports of the lanes, and the bus request
+# Gray write pointers, Gray drop counts, the cleared reports and beats of the lanes, and the bus request
 # level, enter through two-flop synchronisers. The first stage is bounded to one core period.
 set core_first_stages [get_cells {
     *u_fifo.g_write_pointer_sync*.u_sync.meta*
     *u_fifo.g_drop_sync*.u_sync.meta*
     *u_fifo.u_write_cleared_sync.meta*
+    *u_fifo.u_write_beat_sync.meta*
     *u_req_sync.meta*
 }]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks "rx_fclk* hclk"] -to $core_first_stages

@@ -131,6 +131,18 @@ module rx_fifo #(
     end
   end
 
+  // The beat toggles in every cycle in which the write side sees the request, so the core can tell
+  // a write side that is holding now from a report left by a stopped clock or by power-up.
+  logic write_beat;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_reset) begin
+      write_beat <= 1'b0;
+    end else if (clear_request_rx) begin
+      write_beat <= !write_beat;
+    end
+  end
+
   // DROP COUNT
   logic [15:0] drop_next;
 
@@ -175,6 +187,7 @@ module rx_fifo #(
 
   // CROSSINGS INTO CORE
   logic                     write_cleared_core;
+  logic                     write_beat_core;
   logic [POINTER_WIDTH-1:0] write_gray_core;
   logic [15:0]              drop_gray_core;
 
@@ -182,6 +195,12 @@ module rx_fifo #(
     .clk(core_clk),
     .d(write_cleared),
     .q(write_cleared_core)
+  );
+
+  sync_cell u_write_beat_sync (
+    .clk(core_clk),
+    .d(write_beat),
+    .q(write_beat_core)
   );
 
   for (genvar b = 0; b < POINTER_WIDTH; b++) begin : g_write_pointer_sync
@@ -201,20 +220,28 @@ module rx_fifo #(
   end
 
   // LANE HANDSHAKE
-  // Four-phase with write_cleared. While a reset is in effect the request is the inverse of the
-  // report, so a report that is high when the reset starts, from power-up or from an earlier
-  // round, or that rises during the reset, is taken back before the request rises again. Out of
-  // reset the request rises only while the report is low. The read side leaves reset only when
-  // the report rises to a request that was raised while the report was seen low in this reset,
-  // whatever the levels at its start; with the forwarded clock stopped it stays in reset.
-  // The synchronisers into rx_clk can hold any value from power-up until the clock first runs,
-  // and they can then show the write side a request for up to two cycles that the core never
-  // raised. The report must therefore stay high for four core cycles before it is trusted.
+  // Four-phase with write_cleared. In reset the request stays high while the write side is live
+  // (its beat changed within four samples), so a long reset repeats no round. Otherwise the request
+  // is the inverse of the report, which takes back a report left by a stopped clock, by power-up or
+  // by an earlier round. The read side leaves reset only on the report of a live write side.
+  // The rx_clk synchronisers can show the write side a request that the core never raised for two
+  // cycles after power-up, so the report must be seen high for four cycles. A request raised again
+  // after a short fall must be high for ten, so that a report dropped on that fall reaches the core.
   logic       hold_reset;
+  logic [2:0] beat_seen;              // the last three samples of the beat before write_beat_core
+  logic       write_live;
   logic [1:0] report_cycles;          // cycles the report has been seen high, up to 3
+  logic [3:0] request_cycles;         // cycles the request has been high, up to 9
   logic       request_release;
 
   assign hold_reset = core_reset || lane_reset;
+
+  always_ff @(posedge core_clk) begin
+    beat_seen <= {beat_seen[1:0], write_beat_core};
+  end
+
+  assign write_live = (write_beat_core != beat_seen[0]) || (beat_seen[0] != beat_seen[1])
+                      || (beat_seen[1] != beat_seen[2]);
 
   always_ff @(posedge core_clk) begin
     if (!write_cleared_core) begin
@@ -224,12 +251,20 @@ module rx_fifo #(
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!clear_request) begin
+      request_cycles <= '0;
+    end else if (request_cycles != 4'd9) begin
+      request_cycles <= request_cycles + 1'b1;
+    end
+  end
+
   assign request_release = read_hold && clear_request && write_cleared_core && (report_cycles == 2'd3)
-                           && !hold_reset;
+                           && (request_cycles == 4'd9) && write_live && !hold_reset;
 
   always_ff @(posedge core_clk) begin
     if (hold_reset) begin
-      clear_request <= !write_cleared_core;
+      clear_request <= write_live || !write_cleared_core;
     end else if (read_hold && !write_cleared_core) begin
       clear_request <= 1'b1;
     end else if (request_release) begin

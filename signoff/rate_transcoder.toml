@@ -70,6 +70,11 @@ reason = "four-phase levels of the lane reset handshake, each held until the oth
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_lane*.u_lane.u_fifo.write_beat"]
+reason = "toggle of the lane's write side while it sees the clear request, synchronised into the core, which only asks whether it changed within its last four samples"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_bridge_bus.req", "u_bridge_core.ack"]
 reason = "four-phase request and acknowledge levels of the register handshake"
 

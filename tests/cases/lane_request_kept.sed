@@ -1,1 +1,1 @@
-s/clear_request <= !write_cleared_core;/clear_request <= clear_request || !write_cleared_core;/
+s/assign write_live = (write_beat_core/assign write_live = 1'b1 || (write_beat_core/
