@@ -223,15 +223,17 @@ module rx_fifo #(
   // Four-phase with write_cleared. In reset the request stays high while the write side is live
   // (its beat changed within four samples), so a long reset repeats no round. Otherwise the request
   // is the inverse of the report, which takes back a report left by a stopped clock, by power-up or
-  // by an earlier round. The read side leaves reset only on the report of a live write side.
-  // The rx_clk synchronisers can show the write side a request that the core never raised for two
-  // cycles after power-up, so the report must be seen high for four cycles. A request raised again
-  // after a short fall must be high for ten, so that a report dropped on that fall reaches the core.
+  // by an earlier round. The report counts only while the write side is live, which refreshes it
+  // every cycle. The rx_clk synchronisers can show the write side a request that the core never
+  // raised for two cycles after power-up, so the report must be seen for four cycles. A request
+  // raised while the report was still high must be high for ten, so that a report dropped on its
+  // short fall reaches the core first.
   logic       hold_reset;
   logic [2:0] beat_seen;              // the last three samples of the beat before write_beat_core
   logic       write_live;
   logic [1:0] report_cycles;          // cycles the report has been seen high, up to 3
   logic [3:0] request_cycles;         // cycles the request has been high, up to 9
+  logic       raised_on_report;       // request raised while the report was seen high
   logic       request_release;
 
   assign hold_reset = core_reset || lane_reset;
@@ -244,7 +246,7 @@ module rx_fifo #(
                       || (beat_seen[1] != beat_seen[2]);
 
   always_ff @(posedge core_clk) begin
-    if (!write_cleared_core) begin
+    if (!write_cleared_core || !write_live) begin
       report_cycles <= '0;
     end else if (report_cycles != 2'd3) begin
       report_cycles <= report_cycles + 1'b1;
@@ -259,8 +261,14 @@ module rx_fifo #(
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!clear_request) begin
+      raised_on_report <= write_cleared_core;
+    end
+  end
+
   assign request_release = read_hold && clear_request && write_cleared_core && (report_cycles == 2'd3)
-                           && (request_cycles == 4'd9) && write_live && !hold_reset;
+                           && (!raised_on_report || (request_cycles == 4'd9)) && write_live && !hold_reset;
 
   always_ff @(posedge core_clk) begin
     if (hold_reset) begin
