@@ -63,7 +63,8 @@
       "+test=drop_reset",
       "+test=full_rate",
       "+test=ppm",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=core_reset_release"
     ]
   },
   "spec": "doc/specification.rst",

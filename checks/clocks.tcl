@@ -153,6 +153,23 @@ foreach key [lsort [dict keys $groups]] {
   }
   puts [format "tap %s %-6s %5d pins, arrival %.1f to %.1f ps, mean %.1f ps  (information)" \
     $number $kind $count $earliest $latest [expr {$total / $count}]]
+  lappend group_means [expr {$total / $count}]
+  dict lappend quarter_pins $number {*}[dict get $groups $key]
+}
+
+# QUARTER BUDGETS
+# The plan's finer budgets: the means above within 15 ps of each other, and
+# 50 ps of spread within a quarter.
+if {[info exists group_means]} {
+  set spreads {}
+  foreach number [lsort [dict keys $quarter_pins]] {
+    lassign [clock_arrivals [dict get $quarter_pins $number]] count latest earliest missing
+    lappend spreads [format "%.1f" [expr {$latest - $earliest}]]
+  }
+  set low [tcl::mathfunc::min {*}$group_means]
+  set high [tcl::mathfunc::max {*}$group_means]
+  puts [format "quarters    means %.1f to %.1f ps (spread %.1f ps, plan 15), spread within quarters 0 to 3 %s ps (plan 50)  (information)" \
+    $low $high [expr {$high - $low}] [join $spreads ", "]]
 }
 
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -465,30 +465,37 @@ checks both.
 
 A two-sided unit leaves reset only when both sides agree. For a lane this is a four-phase handshake
 between a request level in the core (``clear_request``) and a report level in the lane clock
-(``write_cleared``), each crossing through ``sync_cell``:
+(``write_cleared``), each crossing through ``sync_cell``. A third level, the write side's beat
+(``write_beat``), toggles in every ``rx_fclkL`` cycle in which the write side sees the request and
+crosses the same way. The core takes the write side as live while the beat has changed within its
+last four samples. The beat's value changes at least every 1.28 ns, so four samples 0.94 ns apart
+always see a change while the write side runs and sees the request.
 
 - The read side is held (``read_hold`` = 1) from the first cycle of a core reset or of ``rx_rst_nL``
   synchronised into the core.
-- While either reset is in effect, the request is the inverse of the report as seen in the core. It
-  rises while the report is low and falls while it is high. Once the resets are over and the read
+- While either reset is in effect, the request is high while the write side is live, and is
+  otherwise the inverse of the report as seen in the core. Once the resets are over and the read
   side is still held, the request rises while the report is low.
 - While the write side sees the request, it holds its pointer at the first code and discards every
   block. The report is registered from the request and the pointer register, so it rises one cycle
   after the pointer has reached the first code (or at once if the pointer was there already), and
   the core never sees the pointer later than the report.
 - The read side leaves reset, and the request falls, once the request is high, the report has been
-  seen high for four core cycles and neither reset is in effect.
+  seen high for four core cycles in which the write side was live, the write side is still live and
+  neither reset is in effect. A request that rose while the report was seen high must also have
+  been high for ten cycles.
 - The write side resumes when it sees the request fall, and drops the report.
 
-A report that is high when a reset starts, from an earlier round or from power-up, or that rises
-during the reset, takes the request down, and the request rises again only after the report has
-been seen low. The read side therefore leaves reset only on a report that rose to a request raised
-in this reset, or after it while the read side was still held, whatever the levels were at the
-start. A lane whose forwarded clock stopped before a core reset stays empty until its clock runs
-again, instead of presenting stale entries. The report is forced to 0 under the lane's own reset
-(``rx_rst_nL`` synchronised in ``rx_fclkL``), which also holds the write side. With the clocks
-running, a core reset that lasts longer than a round repeats rounds, and entries written between two
-rounds are cleared by the next one. ``STATUS.lane_ready`` is the inverse of ``read_hold``.
+A report that stays high while the write side is live is made again in every ``rx_fclkL`` cycle from
+the request that the write side sees, so it answers the request held in this reset. A report left
+high by a stopped clock, by power-up or by an earlier round comes without a beat. It takes the
+request down, and the request rises again only after the report has been seen low, so the read side
+never leaves reset on it. A lane whose forwarded clock stopped before a core reset stays empty
+until its clock runs again, instead of presenting stale entries. The report is forced to 0 under
+the lane's own reset (``rx_rst_nL`` synchronised in ``rx_fclkL``), which also holds the write side
+and stops the beat. With the clocks running, a core reset of any length keeps the request high
+once the write side has answered it, so no round repeats. ``STATUS.lane_ready`` is the inverse of
+``read_hold``.
 
 The four cycles guard against the ``rx_fclkL`` synchronisers. Until the forwarded clock first runs
 they hold their power-up values, and when it starts they can show the write side, for up to two of
@@ -496,7 +503,18 @@ its cycles, a request that the core never raised. The write side may answer that
 at most two cycles, three core samples. The core may have raised its request on the report's fall
 just before, and without the guard it would leave reset on the pulse while the write side then
 clears its pointer behind the read side. A report held for four core cycles answers a request that
-the write side has seen through both of its flops.
+the write side has seen through both of its flops. Counting only while the write side is live keeps
+a frozen power-up report out of the count when a clock starts as a core reset ends, because the
+report falls at the same edges at which the first beats come.
+
+The ten cycles cover a request that rises again after a short fall, which happens when a core reset
+starts just after a lane has left reset and the write side is still live. The write side may or may
+not see the fall. If it sees it and takes an entry, it drops its report for two or more of its
+cycles, and if it takes none, the FIFO is unchanged. That fall reaches the core at most
+0.941 + 2 x 1.28 + 0.941 + 2 x 0.941 = 6.32 ns, under seven core cycles, after the request rose
+again, with the crossings at their 0.941 ns bound. Ten cycles leave one more for a synchroniser
+that resolves late and two of margin, and until then the report of the last round cannot release
+the read side.
 
 Drop count
 ^^^^^^^^^^
@@ -550,10 +568,54 @@ r0 to the next rising ``core_clk`` edge (0 < d <= 0.941 ns):
   (d >= 0.415 ns) on.
 
 In functional mode the lane's synchroniser in ``rx_fclkL`` holds the report back by two edges, so
-the same steps, with d taken from r2, give r7 or r8. Both lie within the 16 ``rx_fclkL`` cycles
-that the interface allows. In the bench runs test_mode and resets, lane 0 is reset at six values of
-d spread over the core period, and the first accepted entry after each reset is checked against
-this rule. The test_mode run also checks one reset on each lane.
+the same steps, with d taken from r2, give r7 or r8. The beat starts at the report's edge, and the
+request rose on a low report, so neither the live condition nor the ten cycles delay the release.
+With each crossing at its 0.941 ns bound, the report is through both core flops 2.82 ns after it
+rises and the falling request reaches the write side 3.50 ns after the release, so the first
+accepted entry is sampled at most 2.56 + 2.82 + 3.76 + 3.50 = 12.65 ns after r0, r9 at the latest.
+Both lie within the 16 ``rx_fclkL`` cycles that the interface allows. In the bench runs test_mode
+and resets, lane 0 is reset at six values of d spread over the core period, and the first accepted
+entry after each reset is checked against this rule. The test_mode run also checks one reset on
+each lane.
+
+Leaving a core reset
+~~~~~~~~~~~~~~~~~~~~
+
+With the clocks running, a core reset from normal operation finds the request low, the report low
+and no beat, so the request rises one cycle after the reset synchroniser asserts, at a core edge
+e1. Let T be the time at which ``core_rst_n`` rises at the pin. The synchroniser asserts at most
+2.82 ns after the pin falls, and a reset is held for at least four cycles, so e1 <= T. With each
+crossing at its 0.941 ns bound and each first synchroniser flop capturing at the first edge after
+the level arrives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at most (ns after e1)
+   * - request seen by the write side (crossing and two ``rx_fclkL`` flops)
+     - 3.50
+   * - pointer at the first code, beat toggles
+     - 4.78
+   * - report rises
+     - 6.06
+   * - report through both core flops, the beat one sample or more before it
+     - 8.88
+   * - report seen for four live cycles, read side leaves reset, request falls
+     - 12.65
+   * - falling request seen by the write side, which samples the first accepted entry at that edge
+     - 16.15
+
+If the reset lasts longer than this round, the request stays high while the write side is live, and
+the read side leaves reset in the cycle after the synchroniser releases, at most T + 3.76 ns, so
+the first accepted entry is sampled at most T + 7.26 ns. In either case C is at most T + 16.15 ns,
+12.6 ``rx_fclkL`` cycles, within the 16 that the interface allows. A core reset that starts just
+after the lane has left reset finds the request low with the write side still live, and raises
+the request again at e1. If the write side never sees the fall, the request age releases the read
+side at e1 + 9.41 ns, and if it does, its report falls and rises again through the steps above, so
+the same bound holds. The bench run core_reset_release sweeps the reset's width over a handshake
+round on all four lanes at 100G, and resets the core just after a lane reset at offsets spread
+over the lane's release.
 
 Scan and clock gating
 ---------------------
