@@ -695,22 +695,60 @@ proc tree_means {roots} {
   return $found
 }
 
+# A chain of BUFx2 adds more than 16 ps a buffer once legalised, and the
+# six buffers ahead of each south tap overshot by about 20 ps, which no pass
+# took back (runs/39_core_reset_release.rst). The first pass therefore fills
+# four fifths of each gap, later passes use the delay that each tree's own
+# buffers added, and a tree that ends late loses buffers again.
 set delay_count 0
 proc balance {roots adjusted targets passes step} {
   global delay_buffer delay_count
   set roots [dict create {*}[concat {*}[lmap net $roots {list [$net getName] $net}]]]
   set adjusted [lmap net $adjusted {$net getName}]
+  set added {}
+  set before {}
+  set steps {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     set inserted 0
+    set removed 0
     dict for {clock means} [tree_means $roots] {
       if {![dict exists $targets $clock]} {
         dict set targets $clock [tcl::mathfunc::max {*}[dict values $means]]
       }
       set target [dict get $targets $clock]
       dict for {tree latency} $means {
-        set count [expr {round(($target - $latency) / $step)}]
         set input [driver_input [dict get $roots $tree]]
-        if {$count <= 0 || $input eq "NULL" || $tree ni $adjusted} {
+        if {$input eq "NULL" || $tree ni $adjusted} {
+          continue
+        }
+        set buffers [expr {[dict exists $added $tree] ? [dict get $added $tree] : {}}]
+        set tree_step [expr {[dict exists $steps $tree] ? [dict get $steps $tree] : $step}]
+        if {[dict exists $before $tree]} {
+          lassign [dict get $before $tree] last_latency last_count
+          if {$last_count != 0} {
+            set tree_step [expr {min(2.0 * $step, max(0.5 * $step, ($latency - $last_latency) / $last_count))}]
+            dict set steps $tree $tree_step
+          }
+        }
+        set early [expr {$target - $latency}]
+        if {$pass == 0} {
+          set count [expr {int(0.8 * $early / $tree_step)}]
+        } else {
+          set count [expr {round($early / $tree_step)}]
+        }
+        set count [expr {max($count, -[llength $buffers])}]
+        dict set before $tree [list $latency $count]
+        if {$count == 0} {
+          continue
+        }
+        if {$count < 0} {
+          for {set k 0} {$k < -$count} {incr k} {
+            remove_buffers [lindex $buffers end]
+            set buffers [lrange $buffers 0 end-1]
+            incr removed
+          }
+          dict set added $tree $buffers
+          puts [format "CTS balance %s %s %.1f ps late, %d buffers removed" $clock $tree [expr {-$early}] [expr {-$count}]]
           continue
         }
         lassign [center [$input getInst]] x y
@@ -718,13 +756,15 @@ proc balance {roots adjusted targets passes step} {
           incr delay_count
           insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [pin_name $input]] -location [list $x $y] \
             -buffer_name ${clock}_delay_buf_$delay_count -net_name ${clock}_delay_$delay_count
+          lappend buffers [[[[$input getNet] getFirstOutput] getInst] getName]
           incr inserted
         }
-        puts [format "CTS balance %s %s %.1f ps early, %d buffers" $clock $tree [expr {$target - $latency}] $count]
+        dict set added $tree $buffers
+        puts [format "CTS balance %s %s %.1f ps early, %d buffers (%.1f ps each)" $clock $tree $early $count $tree_step]
       }
     }
-    puts "CTS balance pass $pass, $inserted delay buffers"
-    if {$inserted == 0} {
+    puts "CTS balance pass $pass, $inserted delay buffers added, $removed removed"
+    if {$inserted == 0 && $removed == 0} {
       break
     }
     # Legalised first, so that each pass measures the added buffers where
@@ -735,7 +775,7 @@ proc balance {roots adjusted targets passes step} {
   return $targets
 }
 set tree_nets [concat $tree_nets $macro_nets [lsearch -all -inline -not -exact $clone_nets NULL]]
-set targets [balance $tree_nets $tree_nets {} 4 16.0]
+set targets [balance $tree_nets $tree_nets {} 6 16.0]
 dict for {clock target} $targets {
   puts [format "CTS target %s %.1f ps" $clock $target]
 }
