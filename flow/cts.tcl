@@ -193,7 +193,8 @@ foreach port {0 1 2 3} {
   set south [expr {[dict exists $tap_sinks "$port south"] ? [dict get $tap_sinks "$port south"] : {}}]
   move_sinks $south [lindex $south_taps $port]
   set quarter [lindex $quarters $port]
-  set gates [lsort -real -index 0 [lmap pin [dict get $tap_sinks "$port gates"] {list [lindex [center [$pin getInst]] 0] $pin}]]
+  set gates [expr {[dict exists $tap_sinks "$port gates"] ? [dict get $tap_sinks "$port gates"] : {}}]
+  set gates [lsort -real -index 0 [lmap pin $gates {list [lindex [center [$pin getInst]] 0] $pin}]]
   set groups [expr {([llength $gates] + 5) / 6}]
   for {set group 0} {$group < $groups} {incr group} {
     set first [expr {$group * [llength $gates] / $groups}]
