@@ -63,8 +63,7 @@
       "+test=drop_reset",
       "+test=full_rate",
       "+test=ppm",
-      "+test=test_mode",
-      "+test=core_reset_release"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

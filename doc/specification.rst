@@ -613,9 +613,9 @@ the first accepted entry is sampled at most T + 7.26 ns. In either case C is at 
 after the lane has left reset finds the request low with the write side still live, and raises
 the request again at e1. If the write side never sees the fall, the request age releases the read
 side at e1 + 9.41 ns, and if it does, its report falls and rises again through the steps above, so
-the same bound holds. The bench run core_reset_release sweeps the reset's width over a handshake
-round on all four lanes at 100G, and resets the core just after a lane reset at offsets spread
-over the lane's release.
+the same bound holds. The bench run resets ends by sweeping the reset's width over a handshake
+round (19.0 to 23.0 ns in 100 ps steps) on all four lanes at 100G, and by resetting the core just
+after a lane reset at 71 offsets spread over the lane's release.
 
 Scan and clock gating
 ---------------------
