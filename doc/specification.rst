@@ -1201,7 +1201,10 @@ with ``+test=NAME``:
        ``core_rst_n`` with a command in flight and strobes during the reset. An access in the first
        cycle after each reset ends. Then six resets of lane 0 at 100G over the core clock phase: the
        first accepted entry is sampled at the seventh or eighth ``rx_fclk0`` edge after the release
-       edge, as the phase gives, and both occur
+       edge, as the phase gives, and both occur. Then 41 core resets of 19.0 to 23.0 ns with every
+       lane at 100G and room in every bank: on every lane the first carried entry is sampled at
+       most 7.26 ns after ``core_rst_n`` rises and none after it is lost. Last, 71 core resets just
+       after a lane 0 reset, around its release: C within 16 cycles of the later pin
    * - stopped_clock
      - a stopped forwarded clock through a core reset: the lane stays empty, sends nothing stale and
        resumes when its clock runs. Then 16 rounds on lane 1: a lane reset, the clock stopped 100 ps
