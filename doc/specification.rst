@@ -1263,9 +1263,10 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The sign-off mutants check with the twelve runs above catches 30 of the 30 mutants drawn on this
-RTL and 20 of the 20 in control logic, and coverage reaches 484 of 484 lines and 234 of 234
-branches (commit c61e5a2, runs/37_port_faults.rst). Release 1.2's survivor, the guard on the first
-ready cycle of the drop count, went with that guard.
+RTL and 20 of the 20 in control logic, and coverage reaches 499 of 499 lines and 242 of 242
+branches (commit 8e98ca7, runs/39_core_reset_release.rst). Its first draw on the new handshake left
+the report counter's saturation stuck at 1, which delays the release after a long core reset by up
+to three cycles; the resets run's bound of 7.26 ns for such a reset now catches it.
 
 We also note these weaknesses of the design and its verification:
 
@@ -1281,7 +1282,14 @@ We also note these weaknesses of the design and its verification:
   report and the restarted drop count arrive on a real crossing rests on the derivation in Resets
   (Drop count) alone. ``make check-power-up`` sets one synchroniser state from power-up by hand;
   other power-up states of the ``rx_fclkL`` synchronisers rest on the derivation of the four-cycle
-  guard.
+  guard. Likewise C after a core reset with the crossings at their bounds (at most T + 16.15 ns)
+  rests on the derivation in Leaving a core reset; the bench, without crossing delays, reads at
+  most 5.26 ns.
+- The core takes a write side as live only while its beat changes within four core samples,
+  which holds for a forwarded clock period under about 2.8 ns (four samples span 2.82 ns). A slower
+  or gapped forwarded clock looks stopped, the request then follows the inverse of the report, and
+  a long core reset repeats rounds as in release 2.0. That is safe but can take C past 16 cycles.
+  The interface rates the forwarded clocks at 781.25 MHz.
 
 The signed-off layout is release 2.0's (runs/38_release_run.rst), a new run of the whole flow on
 this RTL. These remain:
