@@ -44,6 +44,26 @@ measure() {  # measure DB TAG: four sessions at once
 
 mkdir -p "$work"
 rm -f "$out".odb "$out".def "$out".v "$out".spef "$out"_no_room.txt
+
+# SETUP MARGIN
+# Func, then shift on its result. Where a cell was swapped, the result is the
+# stage's input.
+vt=$work/vt
+rm -rf "$vt"
+mkdir -p "$vt"
+cp "${input%.odb}.spef" $vt/result.spef
+VT_IN=$input VT_SPEF=$vt/result.spef VT_OUT=$vt/func MODE=func SDC=$SDC_FILE \
+    openroad_run flow/setup_vt.tcl > $vt/func.log 2>&1 \
+    && VT_IN=$vt/func.odb VT_SPEF=$vt/result.spef VT_OUT=$vt/result VT_FINAL=1 MODE=shift SDC=$SHIFT_SDC_FILE \
+    openroad_run flow/setup_vt.tcl > $vt/shift.log 2>&1 \
+    || { echo "HOLD ECO: setup margin step failed, see $vt"; exit 1; }
+grep -h '^HOLD ECO vt' $vt/func.log $vt/shift.log
+for mode in func shift; do
+    grep -q 'cells swapped$' $vt/$mode.log || { echo "HOLD ECO: no setup margin figures in $vt/$mode.log"; exit 1; }
+done
+if ! grep -q ', 0 cells swapped$' $vt/func.log || ! grep -q ', 0 cells swapped$' $vt/shift.log; then
+    input=$vt/result.odb
+fi
 measure "$input" before
 db=$input
 : > $work/edited_all.txt
