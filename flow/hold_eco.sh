@@ -92,10 +92,20 @@ for round in 1 2; do
         for try in 1 2 3 4 5 6; do
             echo "HOLD ECO round $round held route, try $try"
             sort -u $rw/edited_nets.txt $rw/kept.txt > $rw/routed_nets.txt
-            HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_OUT=$rw/held.def \
-                openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1 \
-                && python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/routed_nets.txt $rw/spliced.def >> $rw/held_$try.log 2>&1 \
-                || { tail -5 $rw/held_$try.log; echo "HOLD ECO: round $round held route failed, see $rw/held_$try.log"; exit 1; }
+            rm -f $rw/held_keep.txt
+            if ! HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_OUT=$rw/held.def \
+                openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
+                grep '^HOLD ECO' $rw/held_$try.log || true
+                if [ -s $rw/held_keep.txt ] && [ $try -lt 6 ]; then
+                    { cat $rw/held_keep.txt; echo; } >> $rw/kept.txt
+                    continue
+                fi
+                tail -5 $rw/held_$try.log
+                echo "HOLD ECO: round $round held route failed, see $rw/held_$try.log"
+                exit 1
+            fi
+            python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/routed_nets.txt $rw/spliced.def >> $rw/held_$try.log 2>&1 \
+                || { tail -5 $rw/held_$try.log; echo "HOLD ECO: round $round splice failed, see $rw/held_$try.log"; exit 1; }
             grep '^HOLD ECO\|^def_splice' $rw/held_$try.log || true
             rm -f $rw/keep_next.txt
             HOLD_STEP=finish HOLD_METHOD=$method HOLD_IN=$db HOLD_OUT=$rw/result HOLD_WORK=$rw \

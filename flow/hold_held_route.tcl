@@ -104,6 +104,22 @@ dict for {name value} $edited {
   }
 }
 puts "HOLD ECO held route: $markers markers, [llength $open] open edited nets"
+# Held nets that a marker names are routed beside the edited nets in the next
+# try, since the router cannot move a special wire.
+if {$markers > 0 && ![llength $open]} {
+  set report [open [file rootname $env(HELD_OUT)]_drc.rpt]
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {![dict exists $edited $name] && ![dict exists $kept $name]} {
+      dict set names $name 1
+    }
+  }
+  close $report
+  set channel [open [file rootname $env(HELD_OUT)]_keep.txt w]
+  puts -nonewline $channel [join [dict keys $names] \n]
+  close $channel
+  puts "HOLD ECO held route: held nets in markers, routed in the next try: [dict keys $names]"
+}
 if {$markers > 0 || [llength $open] > 0} {
   error "HOLD ECO held route left $markers markers and [llength $open] open nets ([lrange $open 0 9])"
 }
