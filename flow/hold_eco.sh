@@ -89,15 +89,25 @@ for round in 1 2; do
     # HELD ROUTE AND RULE CHECK
     if [ "$method" = held ] && [ -s $rw/edited_nets.txt ]; then
         : > $rw/kept.txt
+        : > $rw/released.txt
         for try in 1 2 3 4 5 6; do
             echo "HOLD ECO round $round held route, try $try"
             sort -u $rw/edited_nets.txt $rw/kept.txt > $rw/routed_nets.txt
             rm -f $rw/held_keep.txt
-            if ! HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_OUT=$rw/held.def \
-                openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
+            if ! HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_RELEASE=$rw/released.txt \
+                HELD_OUT=$rw/held.def openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
                 grep '^HOLD ECO' $rw/held_$try.log || true
+                # A held net in a marker is kept routed next time, and a kept
+                # net in a marker again is routed afresh.
                 if [ -s $rw/held_keep.txt ] && [ $try -lt 6 ]; then
-                    { cat $rw/held_keep.txt; echo; } >> $rw/kept.txt
+                    while read -r name; do
+                        [ -n "$name" ] || continue
+                        if grep -qxF "$name" $rw/kept.txt; then
+                            echo "$name" >> $rw/released.txt
+                        else
+                            echo "$name" >> $rw/kept.txt
+                        fi
+                    done < <(cat $rw/held_keep.txt; echo)
                     continue
                 fi
                 tail -5 $rw/held_$try.log

@@ -35,6 +35,20 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+# Kept nets that a marker of an earlier try named again are routed afresh.
+set released {}
+if {[info exists env(HELD_RELEASE)] && [file exists $env(HELD_RELEASE)]} {
+  set channel [open $env(HELD_RELEASE)]
+  foreach line [split [read $channel] \n] {
+    if {$line ne "" && [dict exists $kept $line]} {
+      odb::dbWire_destroy [[$block findNet $line] getWire]
+      dict unset kept $line
+      dict set edited $line 1
+      dict set released $line 1
+    }
+  }
+  close $channel
+}
 
 # HELD NETS
 # Every routed net that is neither edited nor kept becomes a special net, so
@@ -104,13 +118,13 @@ dict for {name value} $edited {
   }
 }
 puts "HOLD ECO held route: $markers markers, [llength $open] open edited nets"
-# Held nets that a marker names are routed beside the edited nets in the next
-# try, since the router cannot move a special wire.
+# Held or kept nets that a marker names are kept routed or routed afresh in
+# the next try, since the router cannot move a special wire.
 if {$markers > 0 && ![llength $open]} {
   set report [open [file rootname $env(HELD_OUT)]_drc.rpt]
   set names {}
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {![dict exists $edited $name] && ![dict exists $kept $name]} {
+    if {![dict exists $edited $name] || [dict exists $released $name]} {
       dict set names $name 1
     }
   }
@@ -118,7 +132,7 @@ if {$markers > 0 && ![llength $open]} {
   set channel [open [file rootname $env(HELD_OUT)]_keep.txt w]
   puts -nonewline $channel [join [dict keys $names] \n]
   close $channel
-  puts "HOLD ECO held route: held nets in markers, routed in the next try: [dict keys $names]"
+  puts "HOLD ECO held route: nets in markers, kept or routed afresh in the next try: [dict keys $names]"
 }
 if {$markers > 0 || [llength $open] > 0} {
   error "HOLD ECO held route left $markers markers and [llength $open] open nets ([lrange $open 0 9])"
