@@ -829,11 +829,11 @@ from the root. The tree builder makes the levels below each tap.
   (``BUFx16f``) for every group of at most six nearby clock gates, placed at the group's centre,
   and a ``BUFx8`` beside each of the quarter's four macro clock pins.
 - Every core register that no gate drives goes to a tap of its nearest channel, the south tap
-  below the macro row and the north tap elsewhere. In this release the north taps of quarters 0 to
-  3 take 273, 577, 508 and 135 registers directly and the south taps 278, 265, 273 and 253. The
-  quarters' 5, 15, 15 and 5 core clock gates of the RTL are 20, 30, 30 and 21 gates once cloned
-  (below), and hang on 4, 5, 5 and 4 feeds. With the gated registers and the macros, the quarters
-  hold 1,503, 2,114, 2,053 and 1,340 clock pins.
+  below the macro row and the north tap elsewhere. In release 2.1 the north taps of quarters 0 to
+  3 take 300, 670, 490 and 78 registers directly and the south taps 281, 263, 270 and 266. The
+  quarters' 8, 11, 17 and 0 core clock gates of the RTL are 19, 29, 23 and 14 gates once cloned
+  (below), since a clone joins the quarter of its own nearest channel, and hang on 4, 5, 4 and 3
+  feeds. With the gated registers and the macros, the quarters hold QPINS clock pins.
 
 The pin net, trunk, branch, quarter and tap nets carry a rule of twice the spacing on every layer
 and twice the width on M6 and M7 only. A doubled width on M4 and M5 left 62 markers where the wide
@@ -851,12 +851,12 @@ other register to them.
 
 Below the taps, the tree builder is given every tap, every gated net and the lanes' branches, with
 ``BUFx4``, ``BUFx8`` and ``BUFx12f``, leaf clusters of at most 16 sinks within 20 um and its levels
-balanced (1,911 buffers). Its own nets keep the default rule, because its rule can stop timing
+balanced (1,740 buffers in release 2.1). Its own nets keep the default rule, because its rule can stop timing
 repair after the tree. Afterwards each of its leaf buffers that drives registers only and stands
-more than 10 um from their centre is moved there (103 in this release), because the builder left
+more than 10 um from their centre is moved there (109 in release 2.1), because the builder left
 some 50 to 90 um away, with over 100 ps of slew at their clock pins. Each register that the
 builder left on a net that also drives tree buffers, a level above its neighbours, then moves to
-the nearest leaf buffer below that net (8 registers), because those registers set the skew
+the nearest leaf buffer below that net (7 registers), because those registers set the skew
 (runs/23_clock_tree_fourth_attempt.rst).
 
 Below each core clock gate the builder put a root buffer, a middle level of two to eight buffers
@@ -864,13 +864,13 @@ and the leaf buffers: three buffer levels, over wires that spread each gate's re
 quarter. At SS, from the gate's clock input to a register of port 1's staging tree, that took
 153.8 ps at placement, and the staging trees were the latest trees, which every other tree was
 padded to (runs/25_clock_tree_fifth_attempt.rst). The tree stage therefore removes the buffers
-between each core gate and its leaf buffers (132 in this release), groups the leaf buffers by place
+between each core gate and its leaf buffers (100 in release 2.1), groups the leaf buffers by place
 into groups of at most five, and clones the gate once for every group but the first, at the
 group's centre. A clone takes the gate's clock feed, enable and test enable nets, so every register
-keeps its gating. The 40 core gates become 101 (61 clones), and each drives its leaf buffers
+keeps its gating. The 36 core gates become 85 (49 clones), and each drives its leaf buffers
 directly, one buffer level below the gate; the counters' gates stay single and lose their root
 buffer. The gate feeds are then regrouped by place as above. The receive lanes' FIFO gates keep the
-builder's tree. 1,779 of the builder's buffers remain.
+builder's tree. 1,640 of the builder's buffers remain.
 
 The macros' clock pins are left off while the builder runs, because it would clock them on a tree
 of their own well ahead of the registers. Each is then driven by its own ``BUFx8`` fed from its
@@ -882,21 +882,28 @@ Balancing
 The builder balances each net on its own, so the trees below the taps, the gate feeds, the macro
 buffers and the lanes' branches are levelled against each other afterwards. At placement parasitics,
 each tree that arrives early against the latest tree of its clock gets ``BUFx2`` delay buffers ahead
-of its driver, one for each 16 ps. The target is the latest tree at the first measurement and stays
-fixed over the passes, so that an overshoot does not drag the whole clock later. Each pass
-legalises the placement before it measures again. In this release the targets were 316.8 ps for
-``core_clk``, 190.4 to 193.0 ps for the receive clocks and 112.3 ps for ``hclk``, and three passes
-placed 434 delay buffers. Each macro buffer and each south tap took 6 of them (96 to 104 ps early),
-each north tap 2 or 3 (28 to 44 ps), each counter gate 2 or 3, the other core gates 1 to 4, each
-lane's capture branch 4 and its FIFO branch 5 or 6.
+of its driver. The target is the latest tree at the first measurement and stays fixed over the
+passes, so that an overshoot does not drag the whole clock later. Each pass legalises the placement
+before it measures again. A legalised buffer in a chain adds about 19 ps, not the 16 ps that the
+first pass assumes, so the first pass fills four fifths of each gap, and each later pass divides a
+tree's gap by the delay that its own buffers added in the pass before. A tree that ends late by
+more than half a buffer gives buffers back. Release 2.0 rounded each gap once and never gave one
+back, and its south taps, six buffers each, ended 20 to 30 ps after every other tree on the routed
+database, which set both quarter budgets (runs/39_core_reset_release.rst).
+
+In release 2.1 the targets were 320.3 ps for ``core_clk``, 174.2 to 214.2 ps for the receive clocks
+and 109.7 ps for ``hclk``. Four passes placed 399 delay buffers and took 15 back, leaving 384. Each
+macro buffer kept 6 of them (about 102 ps early at first), each south tap 5, each north tap 1 to 3,
+each counter gate 3, the other core gates 1 to 4, each lane's capture branch 2 to 4 and its FIFO
+branch 4.
 
 Receive and bus trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each ``rx_fclkL`` pin sits in the middle of its quarter of the north edge and drives only its lane.
 A ``BUFx12f`` below the pin drives three branches, each from a ``BUFx12f`` at the centre of its
-loads: the capture bank (133 flops), the lane's 44 other ungated flops (pointers, drop count and
-synchronisers) and the ten clock gates of the FIFO entries. The tree builder makes the levels below,
+loads: the capture bank (133 flops), the lane's 46 other ungated flops (pointers, drop count,
+handshake and synchronisers) and the ten clock gates of the FIFO entries. The tree builder makes the levels below,
 and balancing then delays the capture branch to the lane's latest tree. ``hclk`` has a small tree of
 the builder's at the west end. Every clock buffer is LVT.
 
@@ -1076,10 +1083,12 @@ project's sign-off configuration (``hold_slack_ns`` at least 0.006).
 
 The layout is built in two parts. The base flow ends in its ECO stage (flow/route.mk, flow/eco.tcl),
 which decides its hold and slew repairs on the route stage's parasitics, then destroys every wire
-of the block, clock nets included, routes it again and patches short M6 hops; its database 6_eco
-is release 1.1, and the base flow rebuilds it unchanged. Changes after release 1.1 are made by the
-timing ECO stage (flow/hold.mk): it starts from 6_eco and its SPEF, adds delay cells where hold at
-FF is under 10 ps, in func and then in shift with func setup at SS as the limit, and routes only
+of the block, clock nets included, routes it again and patches short M6 hops (database 6_eco). The
+timing ECO stage (flow/hold.mk) starts from 6_eco and its SPEF. Where a path has less than 15 ps of
+setup at SS in either mode, each RVT cell on it first takes its LVT twin, which has the same
+footprint and pins, so no wire changes (flow/setup_vt.tcl). In release 2.1 the reroute had left
+chain 7's ``scan_out`` path at +13.3 ps, and two RVT wire buffers on it were swapped. The stage
+then adds delay cells where hold at FF is under 10 ps, in func and then in shift with func setup at SS as the limit, and routes only
 the nets whose pins change, with every other net held as special wires
 (runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Nets with M1 wiring under a new cell
 are routed with them, and the router's checker runs over the routed nets afterwards; a held net

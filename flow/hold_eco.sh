@@ -90,7 +90,7 @@ for round in 1 2; do
     if [ "$method" = held ] && [ -s $rw/edited_nets.txt ]; then
         : > $rw/kept.txt
         : > $rw/released.txt
-        for try in 1 2 3 4 5 6; do
+        for try in 1 2 3 4 5 6 7 8 9 10; do
             echo "HOLD ECO round $round held route, try $try"
             sort -u $rw/edited_nets.txt $rw/kept.txt > $rw/routed_nets.txt
             rm -f $rw/held_keep.txt
@@ -99,7 +99,7 @@ for round in 1 2; do
                 grep '^HOLD ECO' $rw/held_$try.log || true
                 # A held net in a marker is kept routed next time, and a kept
                 # net in a marker again is routed afresh.
-                if [ -s $rw/held_keep.txt ] && [ $try -lt 6 ]; then
+                if [ -s $rw/held_keep.txt ] && [ $try -lt 10 ]; then
                     while read -r name; do
                         [ -n "$name" ] || continue
                         if grep -qxF "$name" $rw/kept.txt; then
@@ -127,7 +127,7 @@ for round in 1 2; do
                 [ -f $rw/result.spef ] || { echo "HOLD ECO: round $round finish wrote no results"; exit 1; }
                 break
             fi
-            if [ $try -eq 6 ]; then
+            if [ $try -eq 10 ]; then
                 echo "HOLD ECO: round $round rule markers left after $try held routes, see $rw/finish_$try.log"
                 exit 1
             fi
