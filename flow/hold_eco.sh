@@ -42,6 +42,20 @@ measure() {  # measure DB TAG: four sessions at once
     done
 }
 
+# A held net that a marker names is kept routed in the next held route, and
+# a kept net named again is routed afresh.
+take_nets() {  # take_nets LIST ROUND_WORK
+    local name
+    while read -r name; do
+        [ -n "$name" ] || continue
+        if grep -qxF "$name" $2/kept.txt; then
+            echo "$name" >> $2/released.txt
+        else
+            echo "$name" >> $2/kept.txt
+        fi
+    done < <(cat "$1"; echo)
+}
+
 mkdir -p "$work"
 rm -f "$out".odb "$out".def "$out".v "$out".spef "$out"_no_room.txt
 
@@ -97,17 +111,8 @@ for round in 1 2; do
             if ! HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_RELEASE=$rw/released.txt \
                 HELD_OUT=$rw/held.def openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
                 grep '^HOLD ECO' $rw/held_$try.log || true
-                # A held net in a marker is kept routed next time, and a kept
-                # net in a marker again is routed afresh.
                 if [ -s $rw/held_keep.txt ] && [ $try -lt 10 ]; then
-                    while read -r name; do
-                        [ -n "$name" ] || continue
-                        if grep -qxF "$name" $rw/kept.txt; then
-                            echo "$name" >> $rw/released.txt
-                        else
-                            echo "$name" >> $rw/kept.txt
-                        fi
-                    done < <(cat $rw/held_keep.txt; echo)
+                    take_nets $rw/held_keep.txt $rw
                     continue
                 fi
                 tail -5 $rw/held_$try.log
@@ -131,7 +136,7 @@ for round in 1 2; do
                 echo "HOLD ECO: round $round rule markers left after $try held routes, see $rw/finish_$try.log"
                 exit 1
             fi
-            cat $rw/keep_next.txt >> $rw/kept.txt
+            take_nets $rw/keep_next.txt $rw
         done
         # The kept nets count as rerouted in the comparisons below.
         cp $rw/routed_nets.txt $rw/edited_nets.txt

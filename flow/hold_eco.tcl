@@ -806,12 +806,25 @@ if {$step eq "finish"} {
       }
     }
   }
+  # A marker between routed nets alone names the kept nets in it, which the
+  # next route takes afresh (flow/hold_eco.sh).
+  if {[llength $markers] > 0 && [dict size $keep] == 0} {
+    set edited_names [read_lines $work/edited_nets.txt]
+    foreach marker $markers {
+      foreach source [lindex $marker end] {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && [dict exists $routed $name] && $name ni $edited_names} {
+          dict set keep $name 1
+        }
+      }
+    }
+  }
   write_lines $work/keep_next.txt [lsort [dict keys $keep]]
   if {[llength $markers] > 0} {
     if {[dict size $keep] == 0} {
       error "HOLD ECO finish: [llength $markers] rule markers on routed nets and changed cells, and no held net that they name"
     }
-    puts "HOLD ECO finish: [llength $markers] rule markers, [dict size $keep] held nets to keep routed in the next route ([dict keys $keep])"
+    puts "HOLD ECO finish: [llength $markers] rule markers, [dict size $keep] nets to keep routed or route afresh in the next route ([dict keys $keep])"
     exit
   }
   if {[check_antennas -report_file $work/antennas.rpt] > 0} {
