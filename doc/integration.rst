@@ -6,9 +6,9 @@ faces the client PCS, its south long edge faces the line framer, and the registe
 ports enter at the west short edge. The chip carries three copies, one per 400G client group. The
 ports and registers are specified in *Interface*, and the design behind them in *Specification*.
 
-Measured figures in these notes come from the signed-off hand-off of release 2.0, the timing ECO
-database 7_hold of runs/38_release_run.rst (flow stages at commit 20b1023, sign-off and own checks
-at commit 6b61cdc), timed in OpenROAD with its extracted parasitics and the functional constraints,
+Measured figures in these notes come from the signed-off hand-off of release 2.1, the timing ECO
+database 7_hold of runs/39_core_reset_release.rst (flow stages at commits 48a4905 to cf11984,
+sign-off and own checks at commit cf11984), timed in OpenROAD with its extracted parasitics and the functional constraints,
 one corner per session. SS is 0.63 V and 100 C. One extraction is read for both corners.
 
 Pins
@@ -105,45 +105,45 @@ mean arrival.
      - FF mean
      - FF earliest to latest
    * - ``core_clk``
-     - 5,898
-     - 285.9
-     - 257.7 to 315.5
-     - 178.8
-     - 158.7 to 196.4
+     - 5,938
+     - 290.0
+     - 265.4 to 307.8
+     - 181.5
+     - 168.4 to 199.0
    * - ``rx_fclk0``
-     - 1,498
-     - 163.0
-     - 151.6 to 210.7
-     - 98.7
-     - 91.0 to 125.3
+     - 1,499
+     - 162.1
+     - 154.5 to 192.3
+     - 98.4
+     - 92.9 to 114.9
    * - ``rx_fclk1``
-     - 1,498
-     - 159.6
-     - 146.9 to 199.4
-     - 97.3
-     - 88.6 to 119.0
+     - 1,499
+     - 161.5
+     - 151.3 to 204.3
+     - 97.7
+     - 90.3 to 122.2
    * - ``rx_fclk2``
-     - 1,498
-     - 163.5
-     - 155.2 to 187.3
-     - 100.5
-     - 94.1 to 109.3
+     - 1,499
+     - 168.6
+     - 156.6 to 173.4
+     - 105.4
+     - 91.9 to 109.7
    * - ``rx_fclk3``
-     - 1,498
-     - 171.7
-     - 159.9 to 220.2
-     - 106.8
-     - 99.1 to 138.4
+     - 1,499
+     - 170.3
+     - 159.1 to 216.6
+     - 105.5
+     - 98.6 to 134.1
    * - ``hclk``
      - 115
-     - 107.4
-     - 105.0 to 110.4
-     - 66.0
-     - 62.9 to 68.9
+     - 107.2
+     - 104.3 to 111.1
+     - 64.9
+     - 62.3 to 67.7
 
-The 16 SRAM clock pins arrive at a mean of 288.4 ps (274.9 to 295.8 ps) at SS and 176.0 ps (169.0
-to 182.2 ps) at FF. The capture bank of each lane, which takes the north inputs, has a mean arrival
-of 175.7 to 211.8 ps at SS and 104.1 to 127.6 ps at FF. The table was written by ``make
+The 16 SRAM clock pins arrive at a mean of 291.4 ps (283.8 to 296.9 ps) at SS and 178.4 ps (172.8
+to 182.4 ps) at FF. The capture bank of each lane, which takes the north inputs, has a mean arrival
+of 160.2 to 212.7 ps at SS and 95.5 to 128.1 ps at FF. The table was written by ``make
 clock-table`` on that database.
 
 The forwarded receive clocks are not balanced by the chip, because each travels with its own lane's
@@ -151,11 +151,11 @@ data, and the north budget in functional mode counts from the ``rx_fclkL`` pin. 
 matter for the shift budgets.
 
 The project's clock check counts insertion as the latest late arrival at any register or SRAM
-clock pin. For ``core_clk`` it reads 338.7 ps of insertion and 62.7 ps of skew at SS, within the
-specification's 350 ps and 80 ps, 254.7 ps and 46.7 ps at TT and 211.5 ps and 41.7 ps at FF. The
-capture banks read at most 233.4 ps of insertion and 10.3 ps of skew at SS. The per-lane table,
+clock pin. For ``core_clk`` it reads 330.6 ps of insertion and 45.9 ps of skew at SS, within the
+specification's 350 ps and 80 ps, 255.5 ps and 37.0 ps at TT and 213.1 ps and 32.3 ps at FF. The
+capture banks read at most 234.0 ps of insertion and 9.2 ps of skew at SS. The per-lane table,
 doc/lane_table.rst, gives each lane's capture-flop slack, insertion and skew at SS and FF. It was
-written by checks/lane_table.tcl in the release run (runs/38_release_run.rst), as were the pin
+written by checks/lane_table.tcl in the release run (runs/39_core_reset_release.rst), as were the pin
 orders in doc/pins/, which are unchanged since release 1.1.
 
 Port timing
@@ -240,12 +240,12 @@ Chip-level timing that reads the block flat, with the chip's own clock arrival a
 own wiring beside the edge, has read hold inside a block 4 to 6 ps worse than the block alone
 (sign-off's notes on closing). The block therefore keeps at least +6 ps of hold at sign-off.
 
-Release 2.0 reads +10.0 ps at FF, +13.5 ps at TT and +15.9 ps at SS in func, and +9.6, +13.5 and
-+15.9 ps in shift, with the 8 ps hold uncertainty in the constraints and the SRAMs' setup and hold
-checks derated by 10% (runs/38_release_run.rst). Its worst endpoints at FF are two client capture
-inputs in shift (``rx_data0[12]`` into ``g_lane[0].u_lane.u_capture.data[12]`` at +9.6 ps) and
-port 2's SRAM write-data pin ``g_lane[2].u_port.u_staging.g_bank[1].u_payload.u_macro/wd_in[92]``
-at +10.0 ps in func. A chip that reads the block flat should look at these endpoints first.
+Release 2.1 reads +9.5 ps at FF, +16.4 ps at TT and +26.4 ps at SS in both modes, with the 8 ps
+hold uncertainty in the constraints and the SRAMs' setup and hold checks derated by 10%
+(runs/39_core_reset_release.rst). Its worst endpoint at FF is port 1's transcoder register
+``g_lane[1].u_port.u_transcoder.high_payload[33]`` from ``entry[35]`` at +9.5 ps, and the
+timing ECO stage left five endpoint figures between 7 and 10 ps at FF. A chip that reads the block
+flat should look at these endpoints first.
 
 Every hold figure at an SRAM input rests on the SRAMs' typical timing view (*SRAM timing*), so the
 SRAM endpoints' margin is an estimate in any corner.
@@ -253,8 +253,8 @@ SRAM endpoints' margin is an estimate in any corner.
 The base flow's ECO stage destroys and reroutes the whole block and writes 6_eco. The timing ECO
 stage (flow/hold.mk) then starts from that database and routes only the nets whose pins it changes,
 with the few held nets that its rule check finds beside them. Sign-off's frozen check holds logic,
-clock tree, placement, pins, pin order and outline of its result against 6_eco. In release 2.0 it
-added 14 delay cells and rerouted 26 nets.
+clock tree, placement, pins, pin order and outline of its result against 6_eco. In release 2.1 it
+swapped two RVT wire buffers for LVT, added 27 delay cells and rerouted 53 nets.
 
 Resets
 ------
@@ -361,7 +361,7 @@ Scan
 ~~~~
 
 Every functional flop is a mux-D scan flop, and the two-flop synchronisers are the only flops
-outside the chains. The block has 23 chains, ``scan_in[k]`` to ``scan_out[k]``, with 12,845 flops
+outside the chains. The block has 23 chains, ``scan_in[k]`` to ``scan_out[k]``, with 11,789 flops
 in all. Shift runs at 100 MHz on every clock pin with ``scan_en`` and ``test_mode`` high. Each
 chain stays in one clock domain and needs no lockup latch, so the clocks need no phase relation
 during shift.
@@ -375,28 +375,28 @@ during shift.
      - flops per chain, in bit order
    * - 0 to 9
      - ``core_clk``
-     - 680, 681, 680, 681, 680, 680, 681, 680, 681, 680
+     - 574 each
    * - 10 to 12
      - ``rx_fclk0``
-     - 494, 495, 494
+     - 495 each
    * - 13 to 15
      - ``rx_fclk1``
-     - 494, 495, 494
+     - 495 each
    * - 16 to 18
      - ``rx_fclk2``
-     - 494, 495, 494
+     - 495 each
    * - 19 to 21
      - ``rx_fclk3``
-     - 494, 495, 494
+     - 495 each
    * - 22
      - ``hclk``
      - 109
 
 Each scan flop passes its QN to the next, so a chain inverts its data at every flop and a chain of
-odd length delivers its input inverted. A full load takes 681 shift cycles, 6.81 us at 100 MHz.
+odd length delivers its input inverted. A full load takes 574 shift cycles, 5.74 us at 100 MHz.
 
 The chains are ordered by clock leaf after the clock tree is built, so that neighbours in a chain
-share their clock buffer wherever the counts allow. In this release 11,487 of the 12,822 links
+share their clock buffer wherever the counts allow. In release 2.1, 10,501 of the 11,766 links
 between neighbouring flops stay on one leaf buffer. The clock tree stage writes the chain list of
 the release, with the first and last flop of each chain.
 

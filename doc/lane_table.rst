@@ -5,12 +5,12 @@
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
    Lane  Corner  Setup slack (ps)  Hold slack (ps)  Insertion max (ps)  Insertion min (ps)  Skew (ps)  Parasitics        Result
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
-   0     SS      581.6             79.8             227.8               221.8               6.0        from 7_hold.spef  met
-   0     FF      616.8             26.7             134.5               129.0               5.4        from 7_hold.spef  met
-   1     SS      572.0             113.0            215.7               209.0               6.7        from 7_hold.spef  met
-   1     FF      607.5             47.0             127.9               122.4               5.5        from 7_hold.spef  met
-   2     SS      562.0             135.8            192.8               187.9               5.0        from 7_hold.spef  met
-   2     FF      601.9             57.5             113.8               110.1               3.7        from 7_hold.spef  met
-   3     SS      581.3             115.0            233.4               223.1               10.3       from 7_hold.spef  met
-   3     FF      615.2             49.4             140.4               131.8               8.7        from 7_hold.spef  met
+   0     SS      567.7             80.5             207.9               202.2               5.6        from 7_hold.spef  met
+   0     FF      605.5             31.0             123.4               119.1               4.4        from 7_hold.spef  met
+   1     SS      578.0             110.6            221.1               211.9               9.2        from 7_hold.spef  met
+   1     FF      610.9             45.5             131.5               123.6               7.9        from 7_hold.spef  met
+   2     SS      567.1             123.7            177.6               169.6               8.0        from 7_hold.spef  met
+   2     FF      599.7             51.6             106.5               98.8                7.8        from 7_hold.spef  met
+   3     SS      586.1             100.2            234.0               225.7               8.3        from 7_hold.spef  met
+   3     FF      617.8             42.2             141.6               133.6               8.0        from 7_hold.spef  met
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======

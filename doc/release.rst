@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the layout that the flow builds at commit cf11984, signed off at commit cf11984
+(runs/39_core_reset_release.rst): ``SIGNOFF PASS rate_transcoder: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``, with every one of the project's own checks
+passing. It is tagged v2.1.
+
+Against release 2.0 (commit 462e9ee, tag v2.0) it changes the RTL of the lane handshake and the
+flow's clock tree and timing ECO stages, and the whole flow runs again from an empty build folder
+with the outline, pin positions and pin orders kept:
+
+- After a core reset of any length a lane accepts blocks again within the interface's 16
+  ``rx_fclkL`` cycles. In release 2.0 a core reset of about one handshake round could take the
+  first accepted entry to 16.2 cycles at 100G in simulation. The write side's beat tells the core
+  that it is live, so the request stays high through the reset, and a report left by a stopped
+  clock or by power-up is still taken back. A lane reset's timing is unchanged.
+- The clock tree's balance takes back the delay buffers of a tree that ends late and measures each
+  tree's own delay per buffer. The plan's quarter budgets are met for the first time: the
+  quarters' means spread 12.2 ps against 15 and each quarter at most 45.9 ps against 50, at SS.
+- The timing ECO stage swaps RVT cells for their LVT twins on paths under 15 ps of setup before its
+  hold rounds, and its held route keeps or reroutes the held nets that its own markers name.
+  Its first round took nine held routes; the last two, and the rest of the stage, ran by
+  runs/probes/hold_resume.sh from the stage's work folder after the stage had stopped on the
+  seventh (runs/39_core_reset_release.rst).
+
+The resets run checks C after 41 core resets of 19.0 to 23.0 ns and 71 just after a lane reset,
+and fails on release 2.0's RTL. doc/interface.rst states the storage bound of a superblock only
+while ``rx_fclkL`` runs on for one more cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - cells synthesized / placed
+     - 43,407 / 49,830
+     - 43,748 / 49,966
+   * - flops
+     - 12,005
+     - 12,049
+   * - setup at SS, func / shift
+     - +25.2 / +95.6 ps
+     - +21.6 / +78.3 ps
+   * - hold at FF, func / shift
+     - +10.0 / +9.6 ps
+     - +9.5 / +9.5 ps
+   * - core_clk insertion / skew at SS
+     - 338.7 / 62.7 ps
+     - 330.6 / 45.9 ps
+   * - quarters' means, spread within a quarter, at SS
+     - 29.2 ps, 49.5 to 59.5 ps
+     - 12.2 ps, 23.3 to 45.9 ps
+   * - power at SS, workload
+     - 123.8 mW
+     - 123.9 mW
+   * - IR drop, worst rail
+     - 2.14%
+     - 1.85%
+   * - timing ECO: cells added, nets rerouted
+     - 14, 26
+     - 27 (and 2 swapped to LVT), 53
+
+The hand-off items are those listed under release 1.1's Contents below, built by the same targets
+from the release 2.1 build. Its weaknesses are listed in the specification (Known weaknesses).
+
 Release 2.0
 -----------
 

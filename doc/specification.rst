@@ -517,7 +517,7 @@ that resolves late and two of margin, and until then the report of the last roun
 the read side.
 
 Drop count
-^^^^^^^^^^
+~~~~~~~~~~
 
 The drop count steps by one for each dropped entry, so the core adds every change of it except the
 restart to 0. The write side restarts the count two of its cycles after the report has risen, while
@@ -640,15 +640,15 @@ each domain:
      - scan flops
      - flops per chain
    * - ``core_clk``
-     - 6,990
+     - 5,938
      - 10
-     - 6,804
-     - 680 or 681
+     - 5,740
+     - 574
    * - ``rx_fclk0`` to ``rx_fclk3``
-     - 1,497 each
+     - 1,499 each
      - 3 each
-     - 1,483 each
-     - 494 or 495
+     - 1,485 each
+     - 495
    * - ``hclk``
      - 115
      - 1
@@ -657,16 +657,16 @@ each domain:
    * - total
      -
      - 23
-     - 12,845
+     - 11,789
      -
 
-The core chains are 19 flops below the limit, so about 190 more core flops would need a 24th pair
-of scan ports.
+The table gives release 2.1's netlist. The core chains are 126 flops below the limit, so about
+1,260 more core flops would need a 24th pair of scan ports.
 
 Clock gates are the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. They sit on every
-FIFO entry, the transcoder stages, the staging write registers and the counters, 40 in the core and
+FIFO entry, the transcoder stages, the staging write registers and the counters, 36 in the core and
 10 in each lane. The RTL instantiates ``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps every
-gate for ``ICGx4_ASAP7_75t_L`` and clones each core gate by region, 101 core gates in all (see
+gate for ``ICGx4_ASAP7_75t_L`` and clones each core gate by region, 85 core gates in all (see
 Clock trees).
 
 Chain order
@@ -678,8 +678,8 @@ down its tree, so that neighbours in a chain share a leaf buffer wherever possib
 and the flops on a leaf are taken nearest first. Every port pair keeps the clock and length it had,
 and the breaks between chains fall on the hops whose clock paths part earliest.
 
-The west branch holds 3,511 core scan flops and the east 3,293, which no split into chains of 680
-and 681 divides, so one core chain must cross between the branches (*Hold in both modes and chains
+In release 1.0 the west branch held 3,511 core scan flops and the east 3,293, which no split into
+chains of 680 and 681 divides, so one core chain had to cross between the branches (*Hold in both modes and chains
 ordered by clock leaf*). In the routed database before the ECO stage of release 1.0 (6_final,
 runs/24_release_run.rst) that is chain 1, the port
 counters, which crosses from quarter 1 to quarter 2 at a single hop. Chains 4 and 9 each cross once
@@ -727,7 +727,7 @@ its scan flop, 64.6 um2 of taps and end caps and 12,942.5 um2 of macros, 20,701.
      - 401.76 x 102.60 um, a margin of 25 sites and 5 rows (1.35 um) on every side
        (die_area_um2 = 41,220.6)
    * - utilization of the placed database, with port and repair buffers
-     - 52.6% in this release (the project's clock check)
+     - 51.2% in release 2.1 (the project's clock check)
 
 The outline is fixed in the floorplan script and checked by the floorplan check, so added buffers
 and a new synthesis do not move it. Later RTL changes need a reason from a report, a review or a
@@ -833,7 +833,8 @@ from the root. The tree builder makes the levels below each tap.
   3 take 300, 670, 490 and 78 registers directly and the south taps 281, 263, 270 and 266. The
   quarters' 8, 11, 17 and 0 core clock gates of the RTL are 19, 29, 23 and 14 gates once cloned
   (below), since a clone joins the quarter of its own nearest channel, and hang on 4, 5, 4 and 3
-  feeds. With the gated registers and the macros, the quarters hold QPINS clock pins.
+  feeds. With the gated registers and the macros, the quarters hold 1,350, 1,992, 1,685 and 927 clock
+  pins.
 
 The pin net, trunk, branch, quarter and tap nets carry a rule of twice the spacing on every layer
 and twice the width on M6 and M7 only. A doubled width on M4 and M5 left 62 markers where the wide
@@ -911,10 +912,10 @@ Clock figures
 ~~~~~~~~~~~~~
 
 The project's clock check (checks/clocks.tcl), its clock table (checks/clock_table.tcl) and the
-probe runs/probes/port_registers.tcl timed the routed database before the ECO stage (6_final of
-runs/25_clock_tree_fifth_attempt.rst) with its extracted parasitics and the functional constraints,
-one corner per session. Insertion is the latest late arrival at a clock pin, counted from the
-clock's port, and a mean is taken midway between early and late arrival. Figures in ps:
+probe runs/probes/port_registers.tcl timed release 2.1's signed-off database (7_hold of
+runs/39_core_reset_release.rst) with its extracted parasitics and the functional constraints, one
+corner per session. Insertion is the latest late arrival at a clock pin, counted from the clock's
+port, and a mean is taken midway between early and late arrival. Figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -924,57 +925,52 @@ clock's port, and a mean is taken midway between early and late arrival. Figures
      - budget
      - SS
      - FF
-   * - ``core_clk`` insertion over its 6,994 registers and 16 macro clock pins
+   * - ``core_clk`` insertion over its 5,938 registers and 16 macro clock pins
      - 350
-     - 338.8
-     - 216.7
+     - 330.6
+     - 213.1
    * - ``core_clk`` skew over the same pins
      - 80
-     - 63.6
-     - 50.8
+     - 45.9
+     - 32.3
    * - ``core_clk`` mean arrival at the registers, from which the port budgets count
      -
-     - 294.9
-     - 184.2
+     - 290.0
+     - 181.5
    * - spread of the quarters' means of free, gated and macro pins (late arrival)
      - 15
-     - 305.9 to 329.4 (missed)
-     - 184.3 to 205.5 (missed)
+     - 304.2 to 316.5 (12.2)
+     - 185.3 to 198.4 (13.1)
    * - skew within one quarter
      - 50
-     - 33.7 to 55.2 (missed in quarter 3)
-     - 27.1 to 35.3
+     - 23.3 to 45.9
+     - 16.3 to 32.3
    * - output registers of the south edge (1,036), midway arrival around the mean
      - +/-47 (5% of the period)
-     - -6.2 to +20.7
-     - -3.4 to +11.3
+     - -7.5 to +17.7
+     - -7.4 to +17.5
    * - strobe registers (8), midway arrival around the mean
      - +/-47
-     - -3.5 to +13.9
-     - -1.3 to +14.5
+     - -0.3 to +10.7
+     - +2.8 to +14.0
    * - capture bank insertion, each lane
      - 280
-     - 214.0 to 222.6
-     - 126.5 to 131.8
+     - 177.6 to 234.0
+     - 106.5 to 141.6
    * - capture bank skew over its 133 flops
      - 80
-     - 7.1 to 9.1
-     - 6.6 to 7.9
+     - 5.6 to 9.2
+     - 4.4 to 8.0
    * - ``hclk`` insertion and skew
      -
-     - 136.0 and 23.0
-     - 87.7 and 18.0
+     - 119.7 and 7.2
+     - 73.0 and 6.1
 
-At TT the check finds 30 of 13,254 clock pins over the kit's 60 ps slew on this database, the
-worst at 75.9 ps on a FIFO entry gate's clock input; the ECO stage splits the four nets that feed
-those gates (CLOCK SLEW in flow/eco.tcl).
-
-The core tree meets insertion and skew at SS and FF. The latest pins are free registers on
-quarter 2's north tap (338.8 ps at SS) and the earliest are gated registers of quarter 3 (275.2
-ps). Two of the plan's finer budgets are still missed: the quarters' means spread by 23.5 ps at SS
-against 15, and quarter 3's gated registers spread by 55.2 ps against 50. Skew at FF is 0.80 of
-the skew at SS. The release 1.0 tree read 374.9 and 84.8 ps at SS on its 6_final
-(runs/24_release_run.rst).
+The core tree meets insertion and skew at SS and FF, and the plan's finer budgets at both corners
+for the first time. The latest pins are free registers of quarter 2 (330.6 ps at SS) and the
+earliest are gated registers of quarter 2 (284.7 ps), which also gives the widest quarter. Release
+2.0's tree read 338.7 and 62.7 ps at SS, with the quarters' means 29.2 ps apart and up to 59.5 ps
+within a quarter (runs/38_release_run.rst), because its balance overshot on the south taps.
 
 Capture bank margins
 ~~~~~~~~~~~~~~~~~~~~
@@ -1300,18 +1296,24 @@ We also note these weaknesses of the design and its verification:
   a long core reset repeats rounds as in release 2.0. That is safe but can take C past 16 cycles.
   The interface rates the forwarded clocks at 781.25 MHz.
 
-The signed-off layout is release 2.0's (runs/38_release_run.rst), a new run of the whole flow on
-this RTL. These remain:
+The signed-off layout is release 2.1's (runs/39_core_reset_release.rst), a new run of the whole
+flow on this RTL. These remain:
 
-- Hold at FF is met by +9.6 ps (shift, two client capture inputs) and +10.0 ps (func, an SRAM
-  write-data pin of port 2), and the SRAM figures rest on a typical-only view (*Hold margin for
-  flat chip timing*). That covers the 4 to 6 ps that flat timing has read worse elsewhere, but
-  nothing here reads this block flat inside a chip.
-- The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; two
-  endpoints end at +9.6 ps. A delay cell's driver net, routed again to the new cell, can reach its
+- The timing ECO stage's first round took nine held routes around a crowded spot of the south band.
+  The stage stopped after the seventh on a rule-check marker between two routed nets, which its
+  rule of the time could not place; tries 8 and 9 and the rest of the stage ran by
+  runs/probes/hold_resume.sh from the stage's work folder once the rule was mended (cf11984). Tries
+  1 to 6 came out equal in two runs, but the committed stage was not run from an empty folder on
+  this layout, and ten tries may not suffice on another.
+- Hold at FF is met by +9.5 ps in both modes (a transcoder register of port 1 in func), and the
+  SRAM figures rest on a typical-only view (*Hold margin for flat chip timing*). That covers the 4
+  to 6 ps that flat timing has read worse elsewhere, but nothing here reads this block flat inside
+  a chip.
+- The timing ECO stage aims at 10 ps and accepts an endpoint at 7 ps of its own figure; five
+  endpoint figures end between 7 and 10 ps at FF. A delay cell's driver net, routed again to the new cell, can reach its
   other loads on a shorter wire: on release 1.2's layout two SRAM inputs that had no cell fell from
   over 10 ps to +3.4 and +3.8 ps in the first round, and the second round repaired them. No
-  endpoint of release 2.0's layout lacked room for a cell, so the stage's data-path fix has not
+  endpoint of release 2.0's or 2.1's layout lacked room for a cell, so the stage's data-path fix has not
   acted on a signed-off layout. It is run by ``make
   selftest-hold-branch`` on the base database with the setup floor raised to 450 ps
   (runs/34_hold_eco_stops.rst): an endpoint without room at its own pin takes its cell on the
@@ -1331,8 +1333,9 @@ this RTL. These remain:
   reference register behind a split gate feed, and up to 40% more slew on one net. Another layout
   can move more. Its setup margins (30 ps in func, 50 ps in shift) come from the one-entry buffer's
   first layout, where the reroute took up to 45.9 ps of shift setup on the core reset network
-  (runs/36_release_run.rst); on release 2.0's layout that network had 94.6 ps before the stage. A repair after the reroute, in an incremental route window, reached a million router
-  markers in its first iteration and is not in that stage; the timing ECO stage after it repairs
+  (runs/36_release_run.rst); on release 2.1's layout shift setup read 36.1 ps before the stage and
+  74.9 ps after it. A repair after the reroute, in an incremental route window, reached a million
+  router markers in its first iteration and is not in that stage; the timing ECO stage after it repairs
   hold on the rerouted layout, and routes only its own nets.
 - The timing ECO stage routes its nets in a session read from DEF, with every other net held as
   special wires, and its result is a database read back from the spliced DEF. The router of that
@@ -1350,8 +1353,8 @@ this RTL. These remain:
 - Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
   are not known. For the short doubled-rule hops a scan of the whole DEF covers the rest
   (runs/probes/, runs/23_clock_tree_fourth_attempt.rst).
-- The core clock tree meets insertion and skew at SS (350 and 80 ps) but two of the plan's finer
-  budgets are missed on release 2.0's timing ECO database (checks/clocks.tcl in its release run):
-  the means of the quarters' free, gated and macro pins spread from 297.6 to 326.8 ps at SS against
-  15 ps (183.8 to 199.6 ps at FF), and the spread within a quarter is 49.4 to 59.5 ps at SS against
-  50, missed in quarters 0, 2 and 3. The table in Clock figures is release 1.1's.
+- The plan's quarter budgets are met on release 2.1 (means 12.2 ps apart at SS against 15, at most
+  45.9 ps within a quarter against 50), but the balance measures on placement parasitics, and the
+  routed tree put the south taps about 8 ps later relative to the other trees than the estimate
+  did on release 2.0's layout. Another placement can miss the means' budget, which has 2.8 ps to
+  spare.

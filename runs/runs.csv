@@ -76,3 +76,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 75_release_2_0_port_faults_base_eco_20b1023,eco,25.2,,7.5,,0,,38_release_run.rst
 76_release_2_0_port_faults_hold_eco_20b1023,hold_eco,25.2,,9.64,,0,,38_release_run.rst
 77_release_2_0_make_signoff_6b61cdc,signoff,25.2,,9.639,,0,8020,38_release_run.rst
+78_release_2_1_cts_a5b7d11,cts,5.7,0.0,4.6,,,,39_core_reset_release.rst
+79_release_2_1_global_route_a5b7d11,global_route,5.2,0.0,10.0,0,,,39_core_reset_release.rst
+80_release_2_1_base_eco_a5b7d11,eco,14.2,,4.7,,0,,39_core_reset_release.rst
+81_release_2_1_hold_eco_cf11984,hold_eco,21.58,,9.47,,0,,39_core_reset_release.rst
+82_release_2_1_make_signoff_cf11984,signoff,21.6,,9.473,,0,8046,39_core_reset_release.rst

@@ -6,72 +6,77 @@ superblocks, stages them in two SRAM banks per port and answers the line framer'
 GMP control. Each port runs at 10G, 25G or 100G and changes rate without losing a block, while the
 Cm of its container steps within the ramp limit of a hitless resize. The block is one flat level in
 ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB-Lite clock, about
-43,400 cells and 16 SRAM macros.
+43,700 cells and 16 SRAM macros.
 
 ![routed layout](doc/routed_layout.png)
 
 ## Status
 
-**Release 2.0 is signed off** (doc/release.rst, tag v2.0). The flow built it from commit 20b1023,
-and `make signoff` at commit 6b61cdc ran the whole sign-off on it with `SIGNOFF PASS
-rate_transcoder: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` and every
-one of the project's own checks passing (runs/38_release_run.rst). The figures below come from
-that run. Against release 1.2 (tag v1.2, commit 790e86a, still buildable there) it takes out the
-write buffer's second entry, which never loads, builds superblocks with a control block as IEEE
-802.3, 91.5.2.5 does, keeps a lane with a stopped forwarded clock empty through a core reset
-whatever the handshake's levels, counts every drop made before a lane reset acts, and derates the
-SRAMs' setup and hold checks by 10% (runs/35_one_entry_buffer.rst, runs/37_port_faults.rst).
+**Release 2.1 is signed off** (doc/release.rst, tag v2.1). The flow built it from an empty build
+folder at commits 48a4905 to cf11984 (runs/39_core_reset_release.rst), and `make signoff` at commit
+cf11984 ran the whole sign-off on it with `SIGNOFF PASS rate_transcoder: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record` and every one of the project's own checks passing. The
+figures below come from that run. Against release 2.0 (tag v2.0, commit 462e9ee) a lane now
+accepts blocks within 16 `rx_fclkL` cycles after a core reset of any length (release 2.0 took up
+to 16.2 cycles after a reset of about one handshake round), and the core clock tree meets the
+plan's quarter budgets, which every earlier release missed.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
 
-- The worst hold endpoints at FF (+9.6 ps on two client capture inputs in shift, +10.0 ps on an
-  SRAM input in func) are inside the 6 ps goal, but the SRAM figures rest on a typical-only view,
-  and no flat chip run has been made.
-- Two of the plan's finer clock budgets are missed: the quarters' mean arrivals spread by 29.2 ps
-  against 15, and three quarters exceed 50 ps of spread (up to 59.5 ps) at SS.
+- The timing ECO stage's round 1 needed nine held routes. Tries 1 to 7 ran in the stage, and the
+  stage stopped on a marker that its rule of the time could not place; after the rule was mended
+  (cf11984), tries 8 and 9 and the rest of the stage ran by runs/probes/hold_resume.sh from the
+  stage's own work folder. The committed stage has not been run from an empty folder on this
+  layout.
+- Hold at FF is +9.5 ps in both modes, inside the 6 ps goal, but the SRAM figures rest on a
+  typical-only view, and no flat chip run has been made.
+- The quarter budgets are met with 2.8 ps to spare on the means (12.2 of 15 ps at SS), balanced on
+  placement parasitics; another placement can miss them.
 - Sign-off's DRC deck runs on 91 of the die's 451 windows.
-- No simulation applies crossing delays, so the order of the drop count's restart and the lane
-  report on a real crossing rests on the specification's derivation.
+- No simulation applies crossing delays, so the lane's release after a reset and the order of the
+  drop count's restart and the report on a real crossing rest on the specification's derivations.
 - The north and south pin orders are not yet accepted by the neighbours.
 
 The RTL was frozen at commit d484d68 and changed after freeze for release 2.0 (commits 1decd06,
-beaea40, 73eb03e, 20b1023). The outline is a die of 401.76 x 102.60 um (die_area_um2 = 41,221)
-around a core of 399.06 x 99.90 um, derived in doc/specification.rst and fixed in the floorplan
-stage.
+beaea40, 73eb03e, 20b1023) and release 2.1 (08c5b9e, 48a4905). The outline is a die of 401.76 x
+102.60 um (die_area_um2 = 41,221) around a core of 399.06 x 99.90 um, derived in
+doc/specification.rst and fixed in the floorplan stage.
 
 ## Targets
 
-Figures of release 2.0 from runs/38_release_run.rst: its sign-off run in build/signoff/release and
-its own checks on the timing ECO's database 7_hold; runs/signoff.csv is that run's record. SS is
-0.63 V and 100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them
-are estimates.
+Figures of release 2.1 from runs/39_core_reset_release.rst: its sign-off run in
+build/signoff/release and its own checks on the timing ECO's database 7_hold; runs/signoff.csv is
+that run's record. SS is 0.63 V and 100 C with 5% OCV derates; the SRAMs have a typical view only,
+so figures through them are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= +15 ps | +25.2 / +95.6 ps | signoff slack |
-| hold slack, func, SS / TT / FF | >= +6 ps (goal) | +15.9 / +13.5 / +10.0 ps | signoff slack and goals |
-| hold slack, shift, SS / TT / FF | >= +6 ps (goal) | +15.9 / +13.5 / +9.6 ps | signoff slack and goals |
+| setup slack, func / shift, SS | >= +15 ps | +21.6 / +78.3 ps | signoff slack |
+| hold slack, func, SS / TT / FF | >= +6 ps (goal) | +26.4 / +16.4 / +9.5 ps | signoff slack and goals |
+| hold slack, shift, SS / TT / FF | >= +6 ps (goal) | +26.4 / +16.4 / +9.5 ps | signoff slack and goals |
 | SRAM setup and hold checks | derated by 10% | 55.0 ps for the library's 50.0 at `we_in` | runs/probes/sram_check_derate.tcl |
-| slew at SS | <= 320 ps | met, worst 270.4 ps | signoff electrical |
-| clock slew at TT | <= 60 ps | 38.2 ps | signoff clocks |
-| port skew | 5% of the period | core_clk 29.6 of 47.05 ps, rx_fclk0 47.7 of 64 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 338.7 / 62.7 ps | checks/clocks.tcl, 7_hold.spef |
-| core_clk insertion / skew, TT / FF | | 254.7 / 46.7 ps, 211.5 / 41.7 ps | checks/clocks.tcl, 7_hold.spef |
-| rx_fclk insertion per lane, SS | <= 350 ps | 192.8 to 233.4 ps | doc/lane_table.rst |
-| rx_fclk skew over 133 capture flops | <= 80 ps | 5.0 to 10.3 ps | doc/lane_table.rst |
-| static IR drop per rail, SS | <= 3% | 2.14% (VSS), 1.73% (VDD) | signoff ir |
-| power at SS, workload | for IR | 123.8 mW (SRAMs 108.0 mW) | signoff power |
+| slew at SS | <= 320 ps | met, worst 299.6 ps | signoff electrical |
+| clock slew at TT | <= 60 ps | 31.3 ps | signoff clocks |
+| port skew | 5% of the period | core_clk 20.9 of 47.05 ps, rx_fclk3 46.3 of 64 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 330.6 / 45.9 ps | checks/clocks.tcl, 7_hold.spef |
+| core_clk insertion / skew, TT / FF | | 255.5 / 37.0 ps, 213.1 / 32.3 ps | checks/clocks.tcl, 7_hold.spef |
+| quarters' means / spread within a quarter, SS | <= 15 / 50 ps (plan) | 12.2 / 23.3 to 45.9 ps | checks/clocks.tcl |
+| rx_fclk insertion per lane, SS | <= 350 ps | 177.6 to 234.0 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 5.6 to 9.2 ps | doc/lane_table.rst |
+| static IR drop per rail, SS | <= 3% | 1.85% (VSS), 1.73% (VDD) | signoff ir |
+| power at SS, workload | for IR | 123.9 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
-| utilization | 52% (floorplan check's tolerance) | 51.0% | checks/clocks.tcl |
+| utilization | 52% (floorplan check's tolerance) | 51.2% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 router markers, 445,275 um of signal wire | signoff routing |
+| routing | M1 to M7, 0 markers | 0 router markers, 448,648 um of signal wire | signoff routing |
 | DRC | 0 markers | 0 in the drawn windows (91 of 451) | signoff drc |
-| hand-off views | model within a few ps of flat | 1.7 ps worst | make check-views |
+| hand-off views | model within a few ps of flat | 1.4 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | coverage, mutants | 90% / 26 of 30 and 14 of 20 | 100% of lines and branches / 30 of 30 and 20 of 20 | signoff coverage, mutants |
-| hold buffers in the clock tree stage | (R18) | 1,290 functional and 743 in the shift pass | cts.log, shift_hold.log |
-| frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 14 cells added, 0 moved, resized or removed; 26 nets rerouted | signoff frozen |
+| lane release after a core reset | <= 16 rx_fclk cycles | 4.11 cycles (5.26 ns) simulated; T + 16.15 ns derived | bench resets, specification |
+| hold buffers in the clock tree stage | (R18) | 963 functional and 920 in the shift pass | cts.log, shift_hold.log |
+| frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 27 cells added, 2 resized (RVT to LVT), 0 moved or removed; 53 nets rerouted | signoff frozen |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | build/signoff/release |
 
 ## Using the repository
@@ -95,11 +100,13 @@ are estimates.
 | `make inventory` | cells, flops, clock gates, clock tree buffers per clock and power at SS of the final database |
 | `make selftest-hold-branch` | the timing ECO's data-path fix for endpoints without room, on the base database with the setup floor raised to 450 ps |
 
-Scripts and patches that release 2.0 no longer needs stay in runs/, outside the build and CI, and
+Scripts and patches that release 2.1 no longer needs stay in runs/, outside the build and CI, and
 run at the commit named: runs/patches/25_clock_gate_clones.patch (the fifth clock tree attempt,
 applies to the flow of commit 881822c; the flow has carried it since 76ccf63) and
 runs/probes/hold_eco_trial.sh with hold_eco_trial.tcl (the timing ECO's trial route on release
-1.1's database, at commit a53cd40). The other probes in runs/probes/ name their record.
+1.1's database, at commit a53cd40). runs/probes/hold_resume.sh is the timing ECO stage of commit
+cf11984 resumed at round 1's eighth held route, which finished release 2.1's 7_hold from the stage's
+work folder; it runs at cf11984. The other probes in runs/probes/ name their record.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with its ASAP7 platform), Yosys with the slang
