@@ -837,8 +837,11 @@ from the root. The tree builder makes the levels below each tap.
   pins.
 
 The pin net, trunk, branch, quarter and tap nets carry a rule of twice the spacing on every layer
-and twice the width on M6 and M7 only. A doubled width on M4 and M5 left 62 markers where the wide
-wires met vias and pins, because those layers allow only rectangles. Clock nets are routed on M4 to
+and a width of 0.160 um on M6 and M7 only. The kit allows across M6 and M7 only odd multiples of
+the 32 nm minimum width (M6.W.3 and M7.W.3 of the ASAP7 design rule manual), and 0.160 um, five
+times the minimum, is the first wide width of the technology LEF's width table on both layers. A
+wider wire on M4 and M5 left 62 markers where the wide wires met vias and pins, because those
+layers allow only rectangles. Clock nets are routed on M4 to
 M7, and the grid keeps the M6 trunk track in the south band and an M7 track at every channel
 centre and gap free. The router kept these nets mostly on M4 and M5, though. In the routed
 database before the ECO stage (6_final of runs/25_clock_tree_fifth_attempt.rst) they have 1,256 um

@@ -210,12 +210,15 @@ foreach port {0 1 2 3} {
 }
 
 # NON-DEFAULT RULE
-# The trunk and branches take twice the spacing on every clock layer, and twice
-# the width only on M6 and M7. A double width on M4 and M5 left 62 markers where
+# The trunk and branches take twice the spacing on every clock layer, and a
+# wider wire only on M6 and M7. A wider wire on M4 and M5 left 62 markers where
 # the wide wires met vias and pins, because those layers allow only rectangles.
+# The width is 0.160 um, five times the minimum: the kit's rules allow only odd
+# multiples of the minimum width across M6 and M7 (M6.W.3, M7.W.3), and 0.160
+# is the first wide width of the technology LEF's width table for both layers.
 # The tree builder's own nets keep the default rule, because its rule can stop
 # timing repair after the tree.
-create_ndr -name clock_double -width {M6 0.064 M7 0.064} -spacing *2
+create_ndr -name clock_double -width {M6 0.160 M7 0.160} -spacing *2
 foreach net [concat [list $core_clk $trunk] [lmap side {0 1} {$block findNet core_clk_branch_$side}] $quarters $taps $south_taps] {
   assign_ndr -ndr clock_double -net [$net getName]
 }
