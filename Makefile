@@ -9,7 +9,11 @@ endif
 export FLOW_HOME
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
-export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+# The technology LEF is the kit's with the design rule manual's end-of-line
+# spacing on M1 to M3 (flow/tech_lef.py), written into the build folder.
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export TECH_LEF := $(BUILD)/lef/asap7_tech_1x_201209.lef
+export LEF_FILES := $(TECH_LEF) \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -52,7 +56,7 @@ $(BUILD)/$(1).key: FORCE
 endef
 
 $(eval $(call stage_key,synth,flow/synth flow/config.mk $(RTL) $(SDC),$(THREADS)))
-$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(SYNC_FLOP_PATTERN)))
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tech_lef.py,$(SYNC_FLOP_PATTERN)))
 $(eval $(call stage_key,place,flow/place.tcl $(SDC),$(SYNC_FLOP_PATTERN)))
 
 # CLOCK GATE TIMING
@@ -76,8 +80,14 @@ $(BUILD)/synth.done: $(BUILD)/synth.key
 
 $(NETLIST): $(BUILD)/synth.done ;
 
+# TECHNOLOGY LEF
+$(TECH_LEF): $(KIT_TECH_LEF) flow/tech_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/tech_lef.py $< $@.new
+	mv $@.new $@
+
 # FLOORPLAN, MACROS, PINS AND POWER GRID
-$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(NETLIST) | $(SEQ_LIBS)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(NETLIST) | $(SEQ_LIBS) $(TECH_LEF)
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
 
 # PLACEMENT
@@ -136,7 +146,7 @@ signoff:
 	$(MAKE) hold
 	status=0; \
 	$(MAKE) -k -j3 signoff-whole views VIEWS_THREADS=3 || status=1; \
-	$(MAKE) -k -j2 check-xprop check-scan check-clocks lane-table pin-order check-views || status=1; \
+	$(MAKE) -k -j2 check-xprop check-scan check-clocks lane-table pin-order check-views check-rules || status=1; \
 	$(MAKE) check-clocks CLOCKS_CORNER=FF || status=1; \
 	$(MAKE) check-clocks CLOCKS_CORNER=TT || status=1; \
 	exit $$status

@@ -16,7 +16,8 @@ PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv do
 
 .PHONY: clock-table checks check-scan check-xprop check-clocks check-lanes pin-order lane-table check-selftest \
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench \
-        compare-rtl check-buffer selftest-buffer selftest-compare check-power-up selftest-power-up inventory
+        compare-rtl check-buffer selftest-buffer selftest-compare check-power-up selftest-power-up inventory \
+        check-rules selftest-rules
 checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
 
 # SCAN SHIFT
@@ -39,6 +40,13 @@ check-buffer:
 check-power-up:
 	checks/lane_power_up.sh rtl $(CHECKS_BUILD)/power_up
 	checks/lane_power_up.sh rtl $(CHECKS_BUILD)/power_up_sync +stale_request_sync
+
+# LAYOUT RULES OVER THE WHOLE DIE
+# The project's own decks (signoff/decks: spacing at short edges, width across the
+# routing direction), which sign-off's drc also reads, run here over the whole GDS.
+RULES_GDS ?= $(BUILD)/7_hold.gds
+check-rules: $(RULES_GDS)
+	checks/layout_rules.sh $(RULES_GDS) rate_transcoder $(CHECKS_BUILD)/rules
 
 # CELLS, FLOPS, CLOCK TREE CELLS AND POWER AT SS
 inventory: $(FINAL_DB)
@@ -92,8 +100,15 @@ define edit_database
 endef
 
 check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views \
-                selftest-hold selftest-hold-branch selftest-buffer selftest-compare selftest-power-up
+                selftest-hold selftest-hold-branch selftest-buffer selftest-compare selftest-power-up selftest-rules
 	@echo "SELFTEST PASS: every check fails on its bad input"
+
+# One break of each rule of the own decks, in a small GDS that tests/cases/layout_rules_bad.py
+# writes, and shapes beside them that keep the rules: ten markers exactly.
+selftest-rules:
+	@mkdir -p $(SELFTEST)
+	@$${PYTHON_EXE:-python3} tests/cases/layout_rules_bad.py $(SELFTEST)/layout_rules_bad.gds
+	$(call expect_failure,rules,checks/layout_rules.sh $(SELFTEST)/layout_rules_bad.gds rules_bad $(SELFTEST)/rules,^RULES FAIL: 10 markers)
 
 selftest-scan: $(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt
 	$(call edit_database,$<,scan_si_open)

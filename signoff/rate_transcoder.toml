@@ -23,6 +23,14 @@ keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 figure = "hold_slack_ns"
 min = 0.006
 
+# OWN DECKS
+# Rules of the ASAP7 design rule manual that the flow's deck does not measure: spacing that
+# depends on the lengths of the two facing edges (M1.S.2 to M1.S.5 on M1 to M3, M8.S.2 and
+# M8.S.3 on M8 and M9), and width across the routing direction on M4 to M7 however long the
+# wire (M4.W.3, M6.W.3). make check-rules runs the same decks over the whole die.
+[decks]
+own = ["signoff/decks/short_edges.drc", "signoff/decks/wire_widths.drc"]
+
 # MODES
 [[mode]]
 name = "func"
