@@ -430,10 +430,6 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# M6 PIECES
-source [file join [file dirname [info script]] eco_pieces.tcl]
-puts "ECO [patch_short_m6_pieces $block] short M6 pieces patched"
-
 # RESULTS
 # The database and the DEF come before extraction, which drops the router's
 # patches.

@@ -68,12 +68,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 # of its own, and a report of each mode before and after. The input's content
 # is part of the key, and it is built only when missing, so that an edit
 # upstream does not rerun the whole flow under an ECO.
-# The routed ECO database is saved, and the completion, fill and M6 step
+# The routed ECO database is saved, and the completion and fill step
 # after it are a stage of their own, so that a change to that step does not
 # repeat the hour of repair and reroute before it.
 ECO_INPUT ?= $(BUILD)/6_final.odb
 $(eval $(call stage_key,eco_route,flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ECO_INPUT),$(ECO_THREADS) $(LIB_FILES)))
-$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_pieces.tcl $(SDC) $(SHIFT_SDC),$(ECO_THREADS) $(LIB_FILES)))
+$(eval $(call stage_key,eco,flow/eco.tcl $(SDC) $(SHIFT_SDC),$(ECO_THREADS) $(LIB_FILES)))
 # The key reads the input's content, so a missing input is built first.
 $(BUILD)/eco_route.key: | $(if $(wildcard $(ECO_INPUT)),,$(ECO_INPUT))
 ECO_RUN    = SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) ECO_INPUT=$(ECO_INPUT) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl >> $(BUILD)/eco.log 2>&1
