@@ -23,6 +23,13 @@ keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 figure = "hold_slack_ns"
 min = 0.006
 
+# PLATFORM
+# The flow's technology LEF is the kit's with the design rule manual's end-of-line spacing at
+# tips of up to 36 nm on M1 to M3 (flow/tech_lef.py writes it into the build folder); the cells
+# are the kit's.
+[platform]
+lef = ["build/flow/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
 # OWN DECKS
 # Rules of the ASAP7 design rule manual that the flow's deck does not measure: spacing that
 # depends on the lengths of the two facing edges (M1.S.2 to M1.S.5 on M1 to M3, M8.S.2 and
