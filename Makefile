@@ -125,12 +125,14 @@ gate: $(GATE_ODB)
 	done
 
 # CONTINUOUS INTEGRATION
-# Function checks and the lane power-up test, the flow through placement and scan stitching, early
-# sign-off on the placed database, and the floorplan and scan targets.
+# Function checks, the lane power-up test and the layout rule decks' self-test, the flow through
+# placement and scan stitching, early sign-off on the placed database, and the floorplan and scan
+# targets.
 .PHONY: ci
 ci:
 	signoff run signoff/rate_transcoder.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) check-power-up
+	$(MAKE) selftest-rules
 	$(MAKE) scan $(BUILD)/3_grid.odb
 	$(MAKE) gate GATE_ODB=$(BUILD)/3_grid.odb
 	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_grid.odb --out build/ci/early

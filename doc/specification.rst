@@ -846,7 +846,7 @@ M7, and the grid keeps the M6 trunk track in the south band and an M7 track at e
 centre and gap free. The router kept these nets mostly on M4 and M5, though. In the routed
 database before the ECO stage (6_final of runs/25_clock_tree_fifth_attempt.rst) they have 1,256 um
 of wire, of which 636 um lie on M4, 395 um on M5, 208 um on M6 and M7 and 17 um on M2 and M3. The
-trunk runs on M4 (200 of its 209 um), so the doubled width covers about a sixth of the top of the
+trunk runs on M4 (200 of its 209 um), so the wider wire covers about a sixth of the top of the
 tree.
 
 Every clock gate is an ``ICGx4_ASAP7_75t_L``. The RTL's RVT ICGx1 took about 80 ps at SS into a
@@ -1041,6 +1041,37 @@ both directions over the whole die, three rows over the strip, so each rail has 
 footprint. With this field the grid reads 1.73% on VDD and 1.41% on VSS (*Power grid and bump
 field*). The integration notes state this assumption.
 
+Routing rules
+-------------
+
+Signal and clock nets are routed on M1 to M7. The router reads the flow's technology LEF, which
+``flow/tech_lef.py`` writes into the build folder: the kit's ASAP7 technology LEF with one change.
+The kit gives M2 and M3 an end-of-line spacing of 18 nm at tips narrower than 25 nm, and only where
+a parallel edge lies within 20 nm, and gives M1 none. The ASAP7 design rule manual (M1-M3 design
+rules) asks 25 nm from a tip of up to 36 nm to any edge (M1.S.2), 27 nm between two tips of 24 to
+36 nm (M1.S.3) and 31 nm between two tips where one is under 24 nm (M1.S.4, M1.S.5), on M1, M2 and
+M3 alike. Each of the three layers therefore takes one end-of-line rule: 25 nm in front of every
+edge under 37 nm, and 31 nm between two such edges. Sign-off reads this LEF as the platform's.
+
+The clock trees' rule of width and spacing on M6 and M7 is given in Core tree.
+
+Two decks of the project measure, over the whole GDS, rules that the flow's KLayout deck leaves
+out or measures only in part:
+
+- ``signoff/decks/short_edges.drc``: the spacing rules above, and M8.S.2 and M8.S.3 on M8 and M9
+  (43 nm from a tip under 80 nm to a longer edge, 46 nm between two such tips), all of which
+  depend on the lengths of the two facing edges. The flow's deck drops every gap at which one
+  edge is long, so it measures no tip-to-side gap.
+- ``signoff/decks/wire_widths.drc``: the width across the routing direction of every M4 to M7
+  shape, however long, which may not be an even multiple of the layer's minimum width (M4.W.3,
+  M6.W.3 and the same rules for M5 and M7). The flow's deck measures it only on pieces shorter
+  than 641 nm.
+
+Sign-off's drc runs both as the project's own decks, and ``make check-rules`` runs them with a
+count of the kinds of shape at each marker (``checks/layout_rules.sh``); ``make selftest-rules``
+shows ten markers on a small GDS that breaks each rule once. The flow's deck itself runs on 91 of
+the die's 451 windows of 10 um.
+
 Timing budgets at SS
 --------------------
 
@@ -1082,7 +1113,7 @@ project's sign-off configuration (``hold_slack_ns`` at least 0.006).
 
 The layout is built in two parts. The base flow ends in its ECO stage (flow/route.mk, flow/eco.tcl),
 which decides its hold and slew repairs on the route stage's parasitics, then destroys every wire
-of the block, clock nets included, routes it again and patches short M6 hops (database 6_eco). The
+of the block, clock nets included, and routes it again (database 6_eco). The
 timing ECO stage (flow/hold.mk) starts from 6_eco and its SPEF. Where a path has less than 15 ps of
 setup at SS in either mode, each RVT cell on it first takes its LVT twin, which has the same
 footprint and pins, so no wire changes (flow/setup_vt.tcl). In release 2.1 the reroute had left
@@ -1349,13 +1380,8 @@ flow on this RTL. These remain:
   database; markers outside the boxes are not looked for, since nothing outside them changed.
   Releasing the named held nets instead, or blocking the marker spots, did not converge
   (runs/32_hold_eco_rules.rst). The nets kept routed may be moved by the router (4 of 8 were).
-- The reroute can leave short M6 hops on nets of the doubled rule, which M6.W.3 forbids below 641
-  nm. A step at the end of the stage patches every such hop that the database holds, keeping 64 nm
-  from other nets, fitting the patch into a free stretch of at least 642 nm where needed, and stops
-  the stage where none fits. In release 2.0's run it found none.
-- Sign-off's DRC deck runs on 91 of the die's 451 windows, so markers of other rules outside them
-  are not known. For the short doubled-rule hops a scan of the whole DEF covers the rest
-  (runs/probes/, runs/23_clock_tree_fourth_attempt.rst).
+- Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, so markers of its other rules
+  outside them are not known. The project's own decks (Routing rules) run over the whole die.
 - The plan's quarter budgets are met on release 2.1 (means 12.2 ps apart at SS against 15, at most
   45.9 ps within a quarter against 50), but the balance measures on placement parasitics, and the
   routed tree put the south taps about 8 ps later relative to the other trees than the estimate
