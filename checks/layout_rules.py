@@ -66,6 +66,7 @@ def main():
             count = 0
             by_kind = collections.Counter()
             first = None
+            seen = set()
             for item in report.each_item_per_category(category.rdb_id()):
                 cell = report.cell_by_id(item.cell_id()).name()
                 for value in item.each_value():
@@ -79,6 +80,11 @@ def main():
                     else:
                         print(f"RULES FAIL: {rule} in {path} has a marker that is no edge or edge pair")
                         return 1
+                    # A deck that runs in tiles can report a marker on a tile's border twice.
+                    key = (cell, str(pair) if value.is_edge_pair() else str(edges[0]))
+                    if key in seen:
+                        continue
+                    seen.add(key)
                     count += 1
                     if cell != top.name:
                         kind = f"in the context of {cell}"

@@ -13,7 +13,10 @@
 
 source($input, $top_cell)
 report("Spacing at short edges, ASAP7 design rule manual", $report)
-deep
+# Flat, in tiles of 40 um with 1 um borders: a gap is measured within one tile
+# and its border, and a marker on a border may count twice.
+tiles(40.um)
+tile_borders(1.um)
 threads(($threads || 4).to_i)
 
 # Lengths in nm: a rule's bounds are inclusive where the manual says <= or >=.

@@ -11,7 +11,10 @@
 
 source($input, $top_cell)
 report("Width across the routing direction, ASAP7 design rule manual", $report)
-deep
+# Flat, in tiles of 40 um with 1 um borders: a gap is measured within one tile
+# and its border, and a marker on a border may count twice.
+tiles(40.um)
+tile_borders(1.um)
 threads(($threads || 4).to_i)
 
 # name, GDS layer, minimum width in nm, maximum width in nm, angle of the
