@@ -18,7 +18,7 @@ PIN_TABLES    := doc/pins/north_client_pcs.csv doc/pins/south_line_framer.csv do
         selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench \
         compare-rtl check-buffer selftest-buffer selftest-compare check-power-up selftest-power-up inventory \
         check-rules selftest-rules
-checks: check-scan check-xprop check-clocks check-lanes pin-order check-views
+checks: check-scan check-xprop check-clocks check-lanes pin-order check-views check-rules
 
 # SCAN SHIFT
 check-scan: $(SCAN_DB) $(BUILD)/scan_chains_cts.txt

@@ -89,7 +89,8 @@ so figures through them are estimates.
 | `make synth floorplan place scan cts grid route final eco hold views` | one flow stage and the stages it needs; each restarts when the content of its inputs changes (`hold` is the timing ECO after the base ECO) |
 | `make hold-table` | hold endpoints under 6 and 10 ps at FF by mode and class, before and after the timing ECO, from its log |
 | `make picture` | the placed and routed layout pictures in doc/ |
-| `make checks` | the project's own checks on the timing ECO's database 7_hold: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views |
+| `make checks` | the project's own checks on the timing ECO's database 7_hold: scan shift, four-state run, clocks, per-lane table, pin orders, hand-off views, layout rules |
+| `make check-rules` | the project's own layout rule decks (signoff/decks: spacing at short edges on M1 to M3, M8 and M9, width across the routing direction on M4 to M7) over the whole of 7_hold.gds, with the kinds of shape at each marker; `make selftest-rules` runs them on a GDS that breaks each rule once |
 | `make clock-table` | the mean clock arrivals at SS and FF for the integration notes' table |
 | `make check-selftest` | each own check on a bad input from tests/cases, where it must fail |
 | `make selftest-hold` | each stop of the timing ECO stage (negative slack, a new slew violation, a miss with room, an open net, a short between routed and held wiring) on a bad copy of the stage's results, where it must stop; unedited copies and a miss without room must pass |
@@ -122,7 +123,7 @@ scratch disk.
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and one script per flow stage |
 | checks/ | the project's own checks, beside sign-off |
-| signoff/ | the sign-off configuration, the locked limits and the list of open items |
+| signoff/ | the sign-off configuration, the locked limits, the project's own layout rule decks and the list of open items |
 | doc/ | specification, interface, design review, integration notes, pin orders |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/ | tests/cases (inputs we write) and the FIFO unit bench |
