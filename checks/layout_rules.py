@@ -22,18 +22,25 @@ LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, 
 
 
 def kinds(layout, top, layer, edge):
-    box = db.DBox(edge.p1, edge.p2).enlarged(0.0005, 0.0005)
-    found = set()
-    shapes = top.begin_shapes_rec_touching(layer, box)
+    """The kinds of shape that make up the merged polygon on which the edge lies, within 0.5 um."""
+    window = db.DBox(edge.p1, edge.p2).enlarged(0.5, 0.5)
+    pieces = []
+    shapes = top.begin_shapes_rec_touching(layer, window)
     while not shapes.at_end():
         name = layout.cell(shapes.cell_index()).name
         if shapes.cell_index() == top.cell_index():
-            found.add("wire")
+            kind = "wire"
         elif name.lower().startswith("via"):
-            found.add("via")
+            kind = "via"
         else:
-            found.add("cell")
+            kind = "cell"
+        pieces.append((kind, shapes.shape().polygon.transformed(shapes.trans())))
         shapes.next()
+    merged = db.Region([piece for _, piece in pieces])
+    merged.merge()
+    probe = db.Region(db.DBox(edge.p1, edge.p2).enlarged(0.0005, 0.0005).to_itype(layout.dbu))
+    own = merged.interacting(probe)
+    found = {kind for kind, piece in pieces if not own.interacting(db.Region(piece)).is_empty()}
     return "+".join(sorted(found)) or "none"
 
 
