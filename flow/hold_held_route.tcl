@@ -105,7 +105,10 @@ foreach {layer adjustment} {M1 0.8 M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file [file rootname $env(HELD_OUT)]_congestion.rpt
-detailed_route -output_drc [file rootname $env(HELD_OUT)]_drc.rpt -verbose 1
+# A try ends after ten iterations: markers that the router cannot clear against
+# held wiring stay put through its later iterations, and the next try, with the
+# nets that they name routed, is the way out.
+detailed_route -output_drc [file rootname $env(HELD_OUT)]_drc.rpt -verbose 1 -droute_end_iter 10
 set markers [drt::detailed_route_num_drvs]
 set open {}
 dict for {name value} $edited {
