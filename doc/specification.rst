@@ -1382,6 +1382,22 @@ flow on this RTL. These remain:
   (runs/32_hold_eco_rules.rst). The nets kept routed may be moved by the router (4 of 8 were).
 - Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, so markers of its other rules
   outside them are not known. The project's own decks (Routing rules) run over the whole die.
+- The own decks find markers of two kinds, which stand open in signoff/pending (figures of the
+  routed database before the ECO stage, 6_final of runs/40_kit_rules.rst):
+
+  - M1.S.2, M1.S.4 and M1.S.5 (1,143, 109 and 715 markers): every one lies on a polygon that
+    holds a via's M1 pad, nearly all on cell pins. In the markers looked at (runs/40_kit_rules.rst)
+    the via sits on the router's M1 or M2 track, 9 nm off the pin's bar, so its pad sticks out of
+    the bar or splits the bar's edge into pieces under 36 nm. The gaps are 18 to 23 nm from such
+    a piece to a long edge of the cell or its neighbour (M1.S.2 asks 25 nm), 25 or 29 nm between
+    tips (M1.S.4 asks 31 nm) and mostly 20 nm across a notch between the pad and a step of the
+    pin (M1.S.5 asks 31 nm). The end-of-line rules of
+    the flow's LEF do not reach a notch within one polygon or a pad's edge against the cell's own
+    fixed shapes. The kit's LEF left several times as many on the flow scripts' test design
+    (113 against 20 on M1, and 8 on M3 against none).
+  - M4.W.3 (6,280 markers): the grid's via arrays from M4 to M5 over the 64x256 macros take the
+    height of the macros' M4 supply rails, 96 nm, four times the minimum, as the kit's abstract of
+    the macro draws them. The macro itself has no layout here.
 - The plan's quarter budgets are met on release 2.1 (means 12.2 ps apart at SS against 15, at most
   45.9 ps within a quarter against 50), but the balance measures on placement parasitics, and the
   routed tree put the south taps about 8 ps later relative to the other trees than the estimate
