@@ -11,10 +11,11 @@ M7.W.3 and M6.W.3
 
 The clock trees' non-default rule gave the trunk, branch, quarter and tap nets a width of 0.064
 um on M6 and M7, twice the minimum, which M6.W.3 and M7.W.3 forbid at any length. The flow's deck
-measures these rules only on pieces shorter than 641 nm, which is why release 2.0 patched short M6
-hops to run them out past 641 nm, and why the routed wires themselves were never reported. The
-rule now takes 0.160 um, five times the minimum and the first wide width of the technology LEF's
-width table on both layers (c934fc9), and the ECO stage's patch step is gone (beec08a).
+measures these rules only on pieces shorter than 641 nm, so it reported only short pieces, and the
+ECO stage ran short M6 pieces out past 641 nm, which hid them from the deck without meeting the
+rule. The rule now takes 0.160 um, five times the minimum and the first wide width of the
+technology LEF's width table on both layers (c934fc9), and the ECO stage's lengthening step is gone
+(beec08a).
 
 Spacing at short edges
 ----------------------
@@ -42,10 +43,76 @@ routed with the kit's LEF and with this one (runs/probes/short_edges_gcd.sh; bot
     kit LEF:   M1.S.2 84, M1.S.4 19, M1.S.5 10, M3.S.2 8          121 markers
     flow LEF:  M1.S.2 10, M1.S.5 10                                20 markers
 
-Of the kit LEF's markers, 118 lie where a via's M1 pad on a cell pin sticks out of the pin (the
-via sits on its M1 and M2 tracks, the pin's bar 9 nm off them) within 25 or 31 nm of another
-shape of the cell, and 8 where an M3 via pad of 34 nm, too wide for the kit's end-of-line rule,
-faces a wire at 21 nm. With the flow's LEF, the pads that remain form 20 nm notches between their
-9 nm overhang and a 27 nm step of the pin (M1.S.5, a notch within one polygon, which no
-end-of-line rule covers), face a tip of the cell at 18 nm, or two abutted cells' shapes meet at
-18 nm.
+Every M1 marker of both runs lies on a polygon that holds a via's M1 pad (checks/layout_rules.py
+classes each edge by the shapes of the merged polygon it lies on); the kit LEF's 8 M3 markers are
+M3 via pads of 34 nm, too wide for the kit's end-of-line rule, 21 nm from a wire. In the markers
+looked at by hand (three to four of each run), the via sits on the router's M1 or M2 track while the
+cell's pin bar lies 9 nm off it, and its 18 by 22 nm pad sticks out of the bar: with the flow's
+LEF the pad forms a 20 nm notch against a 27 nm step of the pin (M1.S.5, a notch within one
+polygon, which no end-of-line rule covers) or splits the bar's edge into a piece of 28 nm that
+lies 18 nm from a neighbouring shape of the cell (M1.S.2). Library cells alone, each placed
+apart, give no marker.
+
+The run
+-------
+
+The whole flow ran again, with the flow's LEF from the floorplan on: synthesis at c934fc9 (its
+inputs are those of release 2.1), floorplan at c80c273, placement to the base ECO at beec08a, the
+timing ECO stage at 244c41b. Finish times are the outputs' modification times, on 14 threads for
+routing and the ECO stages and 8 elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - synthesis
+     - 22:57:13
+   * - floorplan
+     - 23:10:14
+   * - placement, scan
+     - 23:20:10
+   * - clock tree and shift hold (963 and 920 hold buffers, as in release 2.1)
+     - 23:28:44
+   * - global route (0 overflow, 551,240 um; setup -47.0 ps before repair, +5.1 ps after)
+     - 23:39:24
+   * - detailed route (0 violations after 7 iterations; 18,674 after the first; 445,818 um)
+     - 00:46:44
+   * - final stage (setup -7.3 ps at SS)
+     - 00:50:48
+   * - base ECO (func and shift passes, reroute with 0 markers, completion)
+     - 02:18:17
+
+The detailed route took 62 minutes, against 30 for release 2.1's on another machine; its first
+iteration left 18,674 violations, of which 4,179 were end-of-line markers, 2,993 of them on M3
+and 824 on M2.
+From the base ECO's log::
+
+    BEFORE ECO func slow setup -7.3 ps, hold 22.2 ps
+    ECO 384 capture inputs under 30 ps took a delay cell
+    ECO 591 cells changed, 1169 nets touched, 52167 wires destroyed
+    ECO route markers 0
+    AFTER ECO shift slow setup 46.0 ps, hold 20.0 ps
+    AFTER ECO func slow setup 26.6 ps, hold 20.0 ps
+    AFTER ECO func fast setup 198.3 ps, hold -3.6 ps
+
+Own decks on the routed database
+--------------------------------
+
+``checks/layout_rules.sh`` on 6_final, streamed as the flow streams it (the whole die, 3.5
+minutes on 4 threads)::
+
+    RULE M1.S.2     1143 markers  [642 cell+via | cell+via; 479 cell | cell+via; 21 via+wire | via+wire; 1 cell+via | via+wire]
+    RULE M1.S.4      109 markers  [108 cell+via | cell+via; 1 via+wire | via+wire]
+    RULE M1.S.5      715 markers  [690 cell+via | cell+via; 25 via+wire | via+wire]
+    RULE M4.W.3     6280 markers  [6280 via | via]
+    every other rule (M1.S.3, M2 and M3, M8 and M9, M5.W.3 to M7.W.3): 0 markers
+
+The gaps: M1.S.2 18 nm (1,060), 19, 21 or 23 nm; M1.S.4 25 or 29 nm; M1.S.5 20 nm (682), 18, 25
+or 27 nm. Every M4.W.3 marker is a VIA45 array of the grid over a 64x256 macro, whose M4 shape is
+312 by 96 nm: the macro's LEF draws its M4 supply rails 96 nm tall, and the via takes the rail's
+height. Release 2.1's sign-off reported no M4.W.3 in its windows, though its grid had the same
+vias; this record does not establish why.
+
+A first run of the decks, hierarchical, had not ended after 20 minutes on this die; they now run
+flat in tiles of 40 um (e4c63bb).

@@ -81,3 +81,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 80_release_2_1_base_eco_a5b7d11,eco,14.2,,4.7,,0,,39_core_reset_release.rst
 81_release_2_1_hold_eco_cf11984,hold_eco,21.58,,9.47,,0,,39_core_reset_release.rst
 82_release_2_1_make_signoff_cf11984,signoff,21.6,,9.473,,0,8046,39_core_reset_release.rst
+83_kit_rules_global_route_beec08a,global_route,5.1,0.0,10.0,0,,,40_kit_rules.rst
+84_kit_rules_detailed_route_beec08a,route,-7.3,,2.1,,0,,40_kit_rules.rst
+85_kit_rules_base_eco_beec08a,eco,26.6,,-3.6,,0,,40_kit_rules.rst
