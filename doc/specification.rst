@@ -1331,7 +1331,19 @@ We also note these weaknesses of the design and its verification:
   The interface rates the forwarded clocks at 781.25 MHz.
 
 The signed-off layout is release 2.1's (runs/39_core_reset_release.rst), a new run of the whole
-flow on this RTL. These remain:
+flow on this RTL. Its GDS breaks M6.W.3 and M7.W.3 on the clock trees' 0.064 um wires and the
+spacing rules at short edges on M1 to M3, which sign-off's drc did not report (Routing rules). The
+flow now builds a layout without the first and with fewer of the second (runs/40_kit_rules.rst),
+but that layout has not passed the timing ECO stage:
+
+- The timing ECO stage's held routes do not converge under the flow's end-of-line rules. On the
+  new base ECO database its round 1 ended try 1 with 8 rule-check markers, and tries 2 and 3 with
+  14 and 22 router markers, mostly end-of-line markers on M2, and each try named more held nets,
+  clock leaf nets among them, to route afresh. A try now ends after ten router
+  iterations (244c41b); before that, try 2 spent over 20 iterations at 14 markers. The new layout
+  therefore has no 7_hold, and hold at FF reads -3.6 ps on its 6_eco.
+
+These remain from release 2.1:
 
 - The timing ECO stage's first round took nine held routes around a crowded spot of the south band.
   The stage stopped after the seventh on a rule-check marker between two routed nets, which its

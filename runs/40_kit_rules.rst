@@ -116,3 +116,26 @@ vias; this record does not establish why.
 
 A first run of the decks, hierarchical, had not ended after 20 minutes on this die; they now run
 flat in tiles of 40 um (e4c63bb).
+
+Timing ECO stage
+----------------
+
+The stage started at 02:22 on the base ECO's database (7 delay cells in shift, 36 cells added,
+63 nets edited in round 1, as in both starts below). Its held route routes the edited nets with
+every other net held as special wiring; under the flow's end-of-line rules it did not converge::
+
+    first start (beec08a)
+      try 1: router 0 markers after 4 iterations; rule check 8 markers (corner spacing on M2
+             and M3 among them), 8 nets kept routed in the next try
+      try 2: router 14 markers from its 3rd iteration to its 21st (EOL 12 on M2 and 1 on M3,
+             metal spacing 1 on M3), stopped by hand to bound the try
+    second start (244c41b: a held route ends after ten router iterations)
+      try 1: as before, 8 rule-check markers
+      try 2: 14 router markers (EOL on M2), 17 nets named, clock leaf nets among them
+      try 3: 22 router markers (EOL 19 on M2, eolKeepOut 3 on M4), 27 nets named
+      try 4: running when this record was written
+
+The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
+reroute likewise), so the held route's markers come from its wiring held as special nets, which the
+router cannot move. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
+-3.6 ps on 6_eco, and the timing ECO stage is what would mend it.

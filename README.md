@@ -12,27 +12,44 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
-**Release 2.1 is signed off** (doc/release.rst, tag v2.1). The flow built it from an empty build
-folder at commits 48a4905 to cf11984 (runs/39_core_reset_release.rst), and `make signoff` at commit
-cf11984 ran the whole sign-off on it with `SIGNOFF PASS rate_transcoder: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record` and every one of the project's own checks passing. The
-figures below come from that run. Against release 2.0 (tag v2.0, commit 462e9ee) a lane now
-accepts blocks within 16 `rx_fclkL` cycles after a core reset of any length (release 2.0 took up
-to 16.2 cycles after a reset of about one handshake round), and the core clock tree meets the
-plan's quarter budgets, which every earlier release missed.
+**Release 2.1 (tag v2.1) is the last release that passed sign-off, but its GDS breaks rules of the
+ASAP7 design rule manual that sign-off did not report**: M6.W.3 and M7.W.3 on the clock trees'
+wide wires, which were 0.064 um, an even multiple of the 32 nm minimum width, and spacing at short
+edges on M1 to M3. Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, and that
+deck measures neither a gap between a tip and a long edge nor the width of a wire longer than
+641 nm. No release after it has been signed off.
+
+Since release 2.1 (runs/40_kit_rules.rst):
+
+- The clock trees' rule takes 0.160 um on M6 and M7, five times the minimum width.
+- The flow's technology LEF (flow/tech_lef.py, written into the build folder) is the kit's with
+  the manual's end-of-line spacing on M1 to M3; sign-off reads it as the platform's LEF.
+- Two decks of the project (signoff/decks) measure, over the whole die, the manual's spacing
+  rules at short edges (M1 to M3, M8, M9) and the width across the routing direction of every M4
+  to M7 shape. Sign-off's drc runs them as its own decks, and `make check-rules` runs them with
+  the kinds of shape at each marker.
+- The whole flow ran again at these commits through the base ECO (database 6_eco). On its routed
+  database before the ECO (6_final) the own decks find no marker on M2, M3, M8 or M9 and no
+  M5.W.3 to M7.W.3 marker, and sign-off's routing check passes with the flow's LEF. They find
+  1,967 M1 markers (M1.S.2, M1.S.4, M1.S.5), each at a via's M1 pad, nearly all on cell pins,
+  and 6,280 M4.W.3 markers where the grid's vias land on the 64x256 macros' 96 nm supply rails.
+  Both stand open in signoff/pending, with one attempt made on the M1 markers.
+- The timing ECO stage has not finished on this layout. Its held routes, under the new end-of-line
+  rules, ended with 8, 14 and 22 markers in tries 1 to 3 of round 1, each try naming more nets to
+  route afresh. So there is no 7_hold, no sign-off run and no release of the new layout, and hold
+  at FF reads -3.6 ps on 6_eco.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
 
-- The timing ECO stage's round 1 needed nine held routes. Tries 1 to 7 ran in the stage, and the
-  stage stopped on a marker that its rule of the time could not place; after the rule was mended
-  (cf11984), tries 8 and 9 and the rest of the stage ran by runs/probes/hold_resume.sh from the
-  stage's own work folder. The committed stage has not been run from an empty folder on this
-  layout.
-- Hold at FF is +9.5 ps in both modes, inside the 6 ps goal, but the SRAM figures rest on a
-  typical-only view, and no flat chip run has been made.
-- The quarter budgets are met with 2.8 ps to spare on the means (12.2 of 15 ps at SS), balanced on
-  placement parasitics; another placement can miss them.
-- Sign-off's DRC deck runs on 91 of the die's 451 windows.
+- The timing ECO stage's held route does not converge under the flow's end-of-line rules (above).
+- The own decks' M1 and M4.W.3 markers (above).
+- Release 2.1's hold at FF is +9.5 ps in both modes, inside the 6 ps goal, but the SRAM figures
+  rest on a typical-only view, and no flat chip run has been made.
+- Release 2.1's quarter budgets are met with 2.8 ps to spare on the means (12.2 of 15 ps at SS),
+  balanced on placement parasitics; another placement can miss them. The new layout's clock trees
+  have not been measured.
+- Sign-off's run of the flow's deck covers 91 of the die's 451 windows; the own decks cover the
+  whole die but only their own rules.
 - No simulation applies crossing delays, so the lane's release after a reset and the order of the
   drop count's restart and the report on a real crossing rest on the specification's derivations.
 - The north and south pin orders are not yet accepted by the neighbours.
@@ -46,8 +63,10 @@ doc/specification.rst and fixed in the floorplan stage.
 
 Figures of release 2.1 from runs/39_core_reset_release.rst: its sign-off run in
 build/signoff/release and its own checks on the timing ECO's database 7_hold; runs/signoff.csv is
-that run's record. SS is 0.63 V and 100 C with 5% OCV derates; the SRAMs have a typical view only,
-so figures through them are estimates.
+that run's record. That GDS breaks M6.W.3, M7.W.3 and the short-edge spacing rules (Status), which
+the DRC row does not show; the last row gives the own decks on the new layout. SS is 0.63 V and
+100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -78,6 +97,7 @@ so figures through them are estimates.
 | hold buffers in the clock tree stage | (R18) | 963 functional and 920 in the shift pass | cts.log, shift_hold.log |
 | frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 27 cells added, 2 resized (RVT to LVT), 0 moved or removed; 53 nets rerouted | signoff frozen |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | build/signoff/release |
+| own layout rule decks, new layout before the ECO (6_final, commit beec08a) | 0 markers | M2, M3, M8, M9 and M5.W.3 to M7.W.3: 0; M1.S.2 / S.4 / S.5: 1,143 / 109 / 715; M4.W.3: 6,280 | make check-rules, runs/40_kit_rules.rst |
 
 ## Using the repository
 
