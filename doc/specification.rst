@@ -1395,9 +1395,9 @@ These remain from release 2.1:
 - Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, so markers of its other rules
   outside them are not known. The project's own decks (Routing rules) run over the whole die.
 - The own decks find markers of two kinds, which stand open in signoff/pending (figures of the
-  routed database before the ECO stage, 6_final of runs/40_kit_rules.rst):
+  new layout's base ECO database, 6_eco of runs/40_kit_rules.rst):
 
-  - M1.S.2, M1.S.4 and M1.S.5 (1,143, 109 and 715 markers): every one lies on a polygon that
+  - M1.S.2, M1.S.4 and M1.S.5 (1,113, 111 and 695 markers): every one lies on a polygon that
     holds a via's M1 pad, nearly all on cell pins. In the markers looked at (runs/40_kit_rules.rst)
     the via sits on the router's M1 or M2 track, 9 nm off the pin's bar, so its pad sticks out of
     the bar or splits the bar's edge into pieces under 36 nm. The gaps are 18 to 23 nm from such

@@ -28,10 +28,10 @@ Since release 2.1 (runs/40_kit_rules.rst):
   rules at short edges (M1 to M3, M8, M9) and the width across the routing direction of every M4
   to M7 shape. Sign-off's drc runs them as its own decks, and `make check-rules` runs them with
   the kinds of shape at each marker.
-- The whole flow ran again at these commits through the base ECO (database 6_eco). On its routed
-  database before the ECO (6_final) the own decks find no marker on M2, M3, M8 or M9 and no
-  M5.W.3 to M7.W.3 marker, and sign-off's routing check passes with the flow's LEF. They find
-  1,967 M1 markers (M1.S.2, M1.S.4, M1.S.5), each at a via's M1 pad, nearly all on cell pins,
+- The whole flow ran again at these commits through the base ECO (database 6_eco). On 6_eco the
+  own decks find no marker on M2, M3, M8 or M9 and no M5.W.3 to M7.W.3 marker, and on the routed
+  database before the ECO (6_final) sign-off's routing check passes with the flow's LEF. They find
+  1,919 M1 markers (M1.S.2, M1.S.4, M1.S.5), each at a via's M1 pad, nearly all on cell pins,
   and 6,280 M4.W.3 markers where the grid's vias land on the 64x256 macros' 96 nm supply rails.
   Both stand open in signoff/pending, with one attempt made on the M1 markers.
 - The timing ECO stage has not finished on this layout. Its held routes, under the new end-of-line
@@ -64,7 +64,7 @@ doc/specification.rst and fixed in the floorplan stage.
 Figures of release 2.1 from runs/39_core_reset_release.rst: its sign-off run in
 build/signoff/release and its own checks on the timing ECO's database 7_hold; runs/signoff.csv is
 that run's record. That GDS breaks M6.W.3, M7.W.3 and the short-edge spacing rules (Status), which
-the DRC row does not show; the last row gives the own decks on the new layout. SS is 0.63 V and
+the DRC row does not show; the last row gives the own decks on the new layout's base ECO database. SS is 0.63 V and
 100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
 estimates.
 
@@ -97,7 +97,7 @@ estimates.
 | hold buffers in the clock tree stage | (R18) | 963 functional and 920 in the shift pass | cts.log, shift_hold.log |
 | frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 27 cells added, 2 resized (RVT to LVT), 0 moved or removed; 53 nets rerouted | signoff frozen |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | build/signoff/release |
-| own layout rule decks, new layout before the ECO (6_final, commit beec08a) | 0 markers | M2, M3, M8, M9 and M5.W.3 to M7.W.3: 0; M1.S.2 / S.4 / S.5: 1,143 / 109 / 715; M4.W.3: 6,280 | make check-rules, runs/40_kit_rules.rst |
+| own layout rule decks, new layout after the base ECO (6_eco, commit beec08a) | 0 markers | M2, M3, M8, M9 and M5.W.3 to M7.W.3: 0; M1.S.2 / S.4 / S.5: 1,113 / 111 / 695; M4.W.3: 6,280 | checks/layout_rules.sh, runs/40_kit_rules.rst |
 
 ## Using the repository
 
