@@ -114,6 +114,14 @@ or 27 nm. Every M4.W.3 marker is a VIA45 array of the grid over a 64x256 macro, 
 height. Release 2.1's sign-off reported no M4.W.3 in its windows, though its grid had the same
 vias; this record does not establish why.
 
+On the base ECO's database 6_eco, streamed the same way::
+
+    RULE M1.S.2     1113 markers  [618 cell+via | cell+via; 478 cell | cell+via; 17 via+wire | via+wire]
+    RULE M1.S.4      111 markers  [109 cell+via | cell+via; 2 via+wire | via+wire]
+    RULE M1.S.5      695 markers  [675 cell+via | cell+via; 20 via+wire | via+wire]
+    RULE M4.W.3     6280 markers  [6280 via | via]
+    every other rule: 0 markers
+
 A first run of the decks, hierarchical, had not ended after 20 minutes on this die; they now run
 flat in tiles of 40 um (e4c63bb).
 
@@ -139,11 +147,3 @@ The base flow's routes converge under the same rules (0 markers after 7 iteratio
 reroute likewise), so the held route's markers come from its wiring held as special nets, which the
 router cannot move. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
 -3.6 ps on 6_eco, and the timing ECO stage is what would mend it.
-
-On the base ECO's database 6_eco, streamed the same way::
-
-    RULE M1.S.2     1113 markers  [618 cell+via | cell+via; 478 cell | cell+via; 17 via+wire | via+wire]
-    RULE M1.S.4      111 markers  [109 cell+via | cell+via; 2 via+wire | via+wire]
-    RULE M1.S.5      695 markers  [675 cell+via | cell+via; 20 via+wire | via+wire]
-    RULE M4.W.3     6280 markers  [6280 via | via]
-    every other rule: 0 markers
