@@ -141,7 +141,8 @@ every other net held as special wiring; under the flow's end-of-line rules it di
       try 1: as before, 8 rule-check markers
       try 2: 14 router markers (EOL on M2), 17 nets named, clock leaf nets among them
       try 3: 22 router markers (EOL 19 on M2, eolKeepOut 3 on M4), 27 nets named
-      try 4: running when this record was written
+      try 4: 12 router markers
+      try 5: running when this record was written
 
 The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
 reroute likewise), so the held route's markers come from its wiring held as special nets, which the
