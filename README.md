@@ -131,7 +131,8 @@ work folder; it runs at cf11984. The other probes in runs/probes/ name their rec
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with its ASAP7 platform), Yosys with the slang
-front end, Verilator, Icarus Verilog and KLayout. The build folder `build/` can be a link to a
+front end, Verilator, Icarus Verilog and KLayout (with its Python module, which `make check-rules` and
+`make selftest-rules` import, in `$PYTHON_EXE` or python3). The build folder `build/` can be a link to a
 scratch disk.
 
 ## Layout
