@@ -148,3 +148,23 @@ The base flow's routes converge under the same rules (0 markers after 7 iteratio
 reroute likewise), so the held route's markers come from its wiring held as special nets, which the
 router cannot move. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
 -3.6 ps on 6_eco, and the timing ECO stage is what would mend it.
+
+Sign-off's drc and routing on the new layout
+--------------------------------------------
+
+Sign-off ran its drc and routing checks alone (``--only drc,routing``) on 6_final and its GDS, with
+a copy of the configuration that pointed there, while the timing ECO stage ran beside it::
+
+    PASS  routing      7 of 7 items passed, 1499 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    OPEN  drc          5 of 9 items passed, 4166 s
+            fail own/wire_widths/M4.W.3: 6280 of 'M4.W.3: ...'     [open]
+            fail own/short_edges/M1.S.2: 1143 of 'M1.S.2: ...'     [open]
+            fail own/short_edges/M1.S.4: 109 of 'M1.S.4: ...'      [open]
+            fail own/short_edges/M1.S.5: 715 of 'M1.S.5: ...'      [open]
+            note: the deck ran on 91 of the die's 451 windows; --seed draws others
+            note: 116358 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The routing check read the flow's LEF as the platform's. The flow's deck found no marker outside
+the rules that stock blocks break, in its default draw of windows; the own decks' items are those
+of the pending list.
