@@ -142,7 +142,8 @@ every other net held as special wiring; under the flow's end-of-line rules it di
       try 2: 14 router markers (EOL on M2), 17 nets named, clock leaf nets among them
       try 3: 22 router markers (EOL 19 on M2, eolKeepOut 3 on M4), 27 nets named
       try 4: 12 router markers
-      try 5: running when this record was written
+      try 5: 13 router markers
+      try 6: running when this record was written
 
 The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
 reroute likewise), so the held route's markers come from its wiring held as special nets, which the
@@ -168,3 +169,12 @@ a copy of the configuration that pointed there, while the timing ECO stage ran b
 The routing check read the flow's LEF as the platform's. The flow's deck found no marker outside
 the rules that stock blocks break, in its default draw of windows; the own decks' items are those
 of the pending list.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 24ec5df ended with status 0 in 29
+minutes (with the timing ECO stage and the sign-off checks above running beside it): function
+checks, the power-up test, the layout rule decks' self-test (10 markers, as it must), the flow
+through placement with the flow's LEF, the gate in both modes, early sign-off and the floorplan
+check.
