@@ -16,8 +16,8 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 ASAP7 design rule manual that sign-off did not report**: M6.W.3 and M7.W.3 on the clock trees'
 wide wires, which were 0.064 um, an even multiple of the 32 nm minimum width, and spacing at short
 edges on M1 to M3. Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, and that
-deck measures neither a gap between a tip and a long edge nor the width of a wire longer than
-641 nm. No release after it has been signed off.
+deck measures neither a gap between a tip and a long edge nor the width of a long wire (over 481
+nm on M4 and M5, 641 nm on M6 and M7). No release after it has been signed off.
 
 Since release 2.1 (runs/40_kit_rules.rst):
 
@@ -28,16 +28,18 @@ Since release 2.1 (runs/40_kit_rules.rst):
   rules at short edges (M1 to M3, M8, M9) and the width across the routing direction of every M4
   to M7 shape. Sign-off's drc runs them as its own decks, and `make check-rules` runs them with
   the kinds of shape at each marker.
-- The whole flow ran again at these commits through the base ECO (database 6_eco). On 6_eco the
-  own decks find no marker on M2, M3, M8 or M9 and no M5.W.3 to M7.W.3 marker, and on the routed
-  database before the ECO (6_final) sign-off's routing check passes with the flow's LEF. They find
+- The whole flow ran again from an empty build folder at these commits (c934fc9 to 244c41b)
+  through the base ECO (database 6_eco). On 6_eco the own decks find no marker on M2, M3, M8 or M9
+  and no M5.W.3 to M7.W.3 marker. On the routed database before the ECO (6_final) sign-off's
+  routing check passes with the flow's LEF, and its drc fails only on the own decks' items below,
+  which the pending list holds (OPEN). The own decks find
   1,919 M1 markers (M1.S.2, M1.S.4, M1.S.5), each at a via's M1 pad, nearly all on cell pins,
   and 6,280 M4.W.3 markers where the grid's vias land on the 64x256 macros' 96 nm supply rails.
   Both stand open in signoff/pending, with one attempt made on the M1 markers.
 - The timing ECO stage has not finished on this layout. Its held routes, under the new end-of-line
   rules, ended with 8, 14, 22, 12 and 13 markers in tries 1 to 5 of round 1, each try naming other
-  nets to route afresh (try 6 was running when this was written). So there is no 7_hold, no sign-off run and no release of the new layout, and hold
-  at FF reads -3.6 ps on 6_eco.
+  nets to route afresh (try 6 was running when this was written). So there is no 7_hold, no whole
+  sign-off run and no release of the new layout, and hold at FF reads -3.6 ps on 6_eco.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
 
