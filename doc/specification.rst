@@ -1331,8 +1331,10 @@ We also note these weaknesses of the design and its verification:
   The interface rates the forwarded clocks at 781.25 MHz.
 
 The signed-off layout is release 2.1's (runs/39_core_reset_release.rst), a new run of the whole
-flow on this RTL. Its GDS breaks M6.W.3 and M7.W.3 on the clock trees' 0.064 um wires and the
-spacing rules at short edges on M1 to M3, which sign-off's drc did not report (Routing rules). The
+flow on this RTL. Its GDS breaks M6.W.3 and M7.W.3 on the clock trees' 0.064 um wires, which
+sign-off's drc did not report, and was routed under the kit's end-of-line rules, which on the flow
+scripts' test design left spacing markers at short edges on M1 and M3 (Routing rules; the own decks
+have not been run on release 2.1's GDS). The
 flow now builds a layout without the first and with fewer of the second (runs/40_kit_rules.rst),
 but that layout has not passed the timing ECO stage:
 

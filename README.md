@@ -14,8 +14,9 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 **Release 2.1 (tag v2.1) is the last release that passed sign-off, but its GDS breaks rules of the
 ASAP7 design rule manual that sign-off did not report**: M6.W.3 and M7.W.3 on the clock trees'
-wide wires, which were 0.064 um, an even multiple of the 32 nm minimum width, and spacing at short
-edges on M1 to M3. Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, and that
+wide wires, which were 0.064 um, an even multiple of the 32 nm minimum width, and, to judge by
+the flow scripts' test design routed with the same technology LEF (runs/40_kit_rules.rst), spacing
+at short edges on M1 and M3; the own decks have not been run on release 2.1's GDS. Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, and that
 deck measures neither a gap between a tip and a long edge nor the width of a long wire (over 481
 nm on M4 and M5, 641 nm on M6 and M7). No release after it has been signed off.
 
@@ -65,8 +66,8 @@ doc/specification.rst and fixed in the floorplan stage.
 
 Figures of release 2.1 from runs/39_core_reset_release.rst: its sign-off run in
 build/signoff/release and its own checks on the timing ECO's database 7_hold; runs/signoff.csv is
-that run's record. That GDS breaks M6.W.3, M7.W.3 and the short-edge spacing rules (Status), which
-the DRC row does not show; the last row gives the own decks on the new layout's base ECO database. SS is 0.63 V and
+that run's record. That GDS breaks M6.W.3 and M7.W.3, and likely the short-edge spacing rules (Status),
+which the DRC row does not show; the last row gives the own decks on the new layout's base ECO database. SS is 0.63 V and
 100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
 estimates.
 
