@@ -1,10 +1,11 @@
 Release 2.2: kit rules that sign-off's deck did not show
 ========================================================
 
-Release 2.1's GDS (commit bdd3811) broke two kinds of the ASAP7 design rule manual's rules that
-sign-off's drc did not report: M7.W.3 (width across M7 an even multiple of its 32 nm minimum) at
-(339.152, 54.640) and (343.120, 54.640) um, found by sign-off's drc with another draw of its
-windows (``--seed 72``), and spacing at short edges, which the flow's deck does not measure.
+Release 2.1's GDS (commit bdd3811) breaks rules of the ASAP7 design rule manual that sign-off's drc
+did not report: M7.W.3 (width across M7 an even multiple of its 32 nm minimum), reported at
+(339.152, 54.640) and (343.120, 54.640) um in the windows that sign-off's drc draws with
+``--seed 72``, and gaps at short edges, which the flow's deck does not measure. Release 2.1's GDS
+was not rebuilt on this machine, so neither was measured on it here.
 
 M7.W.3 and M6.W.3
 -----------------
