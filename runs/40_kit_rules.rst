@@ -147,8 +147,8 @@ every other net held as special wiring; under the flow's end-of-line rules it di
       try 6: running when this record was written
 
 The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
-reroute likewise), so the held route's markers come from its wiring held as special nets, which the
-router cannot move. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
+reroute likewise), so the held route's markers likely come from its wiring held as special nets,
+which the router cannot move; this was not traced marker by marker. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
 -3.6 ps on 6_eco, and the timing ECO stage is what would mend it.
 
 Sign-off's drc and routing on the new layout
