@@ -1339,8 +1339,8 @@ flow now builds a layout without the first and with fewer of the second (runs/40
 but that layout has not passed the timing ECO stage:
 
 - The timing ECO stage's held routes do not converge under the flow's end-of-line rules. On the
-  new base ECO database its round 1 ended try 1 with 8 rule-check markers, and tries 2 to 5 with
-  14, 22, 12 and 13 router markers, mostly end-of-line markers on M2, and each try named other held
+  new base ECO database its round 1 ended try 1 with 8 rule-check markers, and tries 2 to 6 with
+  14, 22, 12, 13 and 10 router markers, mostly end-of-line markers on M2, and each try named other held
   nets, clock leaf nets among them, to route afresh. A try now ends after ten router
   iterations (244c41b); before that, try 2 spent over 20 iterations at 14 markers. The new layout
   therefore has no 7_hold, and hold at FF reads -3.6 ps on its 6_eco.

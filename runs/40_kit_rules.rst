@@ -144,7 +144,8 @@ every other net held as special wiring; under the flow's end-of-line rules it di
       try 3: 22 router markers (EOL 19 on M2, eolKeepOut 3 on M4), 27 nets named
       try 4: 12 router markers
       try 5: 13 router markers
-      try 6: running when this record was written
+      try 6: 10 router markers
+      try 7: stopped by hand at the end of the session
 
 The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
 reroute likewise), so the held route's markers likely come from its wiring held as special nets,

@@ -38,8 +38,8 @@ Since release 2.1 (runs/40_kit_rules.rst):
   and 6,280 M4.W.3 markers where the grid's vias land on the 64x256 macros' 96 nm supply rails.
   Both stand open in signoff/pending, with one attempt made on the M1 markers.
 - The timing ECO stage has not finished on this layout. Its held routes, under the new end-of-line
-  rules, ended with 8, 14, 22, 12 and 13 markers in tries 1 to 5 of round 1, each try naming other
-  nets to route afresh (try 6 was running when this was written). So there is no 7_hold, no whole
+  rules, ended with 8, 14, 22, 12, 13 and 10 markers in tries 1 to 6 of round 1, each try naming
+  other nets to route afresh; the stage was stopped in its seventh try. So there is no 7_hold, no whole
   sign-off run and no release of the new layout, and hold at FF reads -3.6 ps on 6_eco.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
