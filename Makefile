@@ -132,7 +132,7 @@ gate: $(GATE_ODB)
 ci:
 	signoff run signoff/rate_transcoder.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) check-power-up
-	$(MAKE) selftest-rules
+	$(MAKE) selftest-rules selftest-hold-avoid
 	$(MAKE) scan $(BUILD)/3_grid.odb
 	$(MAKE) gate GATE_ODB=$(BUILD)/3_grid.odb
 	signoff run signoff/rate_transcoder.toml --early $(BUILD)/3_grid.odb --out build/ci/early

@@ -100,7 +100,7 @@ define edit_database
 endef
 
 check-selftest: selftest-scan selftest-xprop selftest-clocks selftest-lanes selftest-pins selftest-floorplan selftest-bench selftest-views \
-                selftest-hold selftest-hold-branch selftest-buffer selftest-compare selftest-power-up selftest-rules
+                selftest-hold selftest-hold-avoid selftest-hold-branch selftest-buffer selftest-compare selftest-power-up selftest-rules
 	@echo "SELFTEST PASS: every check fails on its bad input"
 
 # One break of each rule of the own decks, in a small GDS that tests/cases/layout_rules_bad.py

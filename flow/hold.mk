@@ -8,6 +8,7 @@ HOLD_WORK    := $(BUILD)/hold
 # (runs/28_hold_eco_trial.rst).
 HOLD_METHOD  ?= held
 HOLD_INPUTS  := flow/hold_eco.tcl flow/hold_eco.sh flow/hold_verdict.sh flow/hold_table.tcl flow/hold_held_route.tcl flow/setup_vt.tcl \
+                flow/hold_avoid.py flow/m4_landing.tcl \
                 flow/def_nets.py flow/def_splice.py $(SDC) $(SHIFT_SDC) \
                 $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(BUILD)/6_eco.def
 
@@ -129,3 +130,25 @@ selftest-hold-branch: $(BUILD)/6_eco.spef | $(SEQ_LIBS)
 	        else { pin = $$14; sub(/,$$/, "", pin); print "  " name ": hold at FF " before[name] " ps before, " slack " ps with " $$9 " at " pin } } \
 	    END { if (!bad) print "selftest hold data-path fix: every branch cell raises the hold of its endpoint at FF"; exit bad }' \
 	    $(HOLD_SELF)/branch.log
+
+# TEST OF THE PLACES TO AVOID
+# A marker apart from the places avoided so far becomes one; a marker at a
+# place already avoided takes its held net; one that gives neither stops.
+HOLD_AVOID_SELF = $(HOLD_SELF)/avoid
+.PHONY: selftest-hold-avoid
+selftest-hold-avoid:
+	@rm -rf $(HOLD_AVOID_SELF)
+	@mkdir -p $(HOLD_AVOID_SELF)
+	@printf 'M2 10.0000 20.0000 10.0300 20.0180 edited_net held_net\n' > $(HOLD_AVOID_SELF)/markers.txt
+	@printf 'edited_net\n' > $(HOLD_AVOID_SELF)/edited.txt
+	@: > $(HOLD_AVOID_SELF)/avoid.txt
+	@cd $(HOLD_AVOID_SELF) && python3 $(CURDIR)/flow/hold_avoid.py markers.txt avoid.txt edited.txt take.txt > first.log \
+	    && [ "$$(grep -c . avoid.txt)" -eq 1 ] && ! grep -q . take.txt \
+	    || { cat $(HOLD_AVOID_SELF)/first.log; echo "SELFTEST FAIL: a new marker did not become a place to avoid"; exit 1; }
+	@cd $(HOLD_AVOID_SELF) && python3 $(CURDIR)/flow/hold_avoid.py markers.txt avoid.txt edited.txt take.txt > second.log \
+	    && [ "$$(grep -c . avoid.txt)" -eq 1 ] && [ "$$(cat take.txt)" = held_net ] \
+	    || { cat $(HOLD_AVOID_SELF)/second.log; echo "SELFTEST FAIL: a marker at a place avoided did not take its held net"; exit 1; }
+	@echo "selftest hold places to avoid: a new marker is avoided, a repeated one takes its held net"
+	@printf 'M2 10.0100 20.0000 10.0400 20.0180 edited_net\n' > $(HOLD_AVOID_SELF)/markers.txt
+	$(call expect_failure,hold_avoid_repeat,python3 flow/hold_avoid.py $(HOLD_AVOID_SELF)/markers.txt $(HOLD_AVOID_SELF)/avoid.txt \
+	    $(HOLD_AVOID_SELF)/edited.txt $(HOLD_AVOID_SELF)/take.txt,the markers give no new place and no net to take)

@@ -101,18 +101,24 @@ for round in 1 2; do
         grep '^HOLD ECO' $rw/$step.log | grep -v ' placed \| refused ' || true
     done
     # HELD ROUTE AND RULE CHECK
+    # A marker between a routed and a held wire becomes a place to avoid in
+    # the next try; one at a place already avoided keeps its held nets routed
+    # (flow/hold_avoid.py).
     if [ "$method" = held ] && [ -s $rw/edited_nets.txt ]; then
         : > $rw/kept.txt
         : > $rw/released.txt
+        : > $rw/avoid.txt
         for try in 1 2 3 4 5 6 7 8 9 10; do
             echo "HOLD ECO round $round held route, try $try"
             sort -u $rw/edited_nets.txt $rw/kept.txt > $rw/routed_nets.txt
-            rm -f $rw/held_keep.txt
+            rm -f $rw/held_markers.txt
             if ! HELD_DEF=$rw/placed.def HELD_NETS=$rw/edited_nets.txt HELD_KEEP=$rw/kept.txt HELD_RELEASE=$rw/released.txt \
-                HELD_OUT=$rw/held.def openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
+                HELD_AVOID=$rw/avoid.txt HELD_OUT=$rw/held.def openroad_run flow/hold_held_route.tcl > $rw/held_$try.log 2>&1; then
                 grep '^HOLD ECO' $rw/held_$try.log || true
-                if [ -s $rw/held_keep.txt ] && [ $try -lt 10 ]; then
-                    take_nets $rw/held_keep.txt $rw
+                if [ -s $rw/held_markers.txt ] && [ $try -lt 10 ]; then
+                    python3 flow/hold_avoid.py $rw/held_markers.txt $rw/avoid.txt $rw/edited_nets.txt $rw/take.txt \
+                        || { echo "HOLD ECO: round $round held route try $try repeats the one before, see $rw/held_$try.log"; exit 1; }
+                    take_nets $rw/take.txt $rw
                     continue
                 fi
                 tail -5 $rw/held_$try.log
@@ -122,7 +128,7 @@ for round in 1 2; do
             python3 flow/def_splice.py $rw/placed.def $rw/held.def $rw/routed_nets.txt $rw/spliced.def >> $rw/held_$try.log 2>&1 \
                 || { tail -5 $rw/held_$try.log; echo "HOLD ECO: round $round splice failed, see $rw/held_$try.log"; exit 1; }
             grep '^HOLD ECO\|^def_splice' $rw/held_$try.log || true
-            rm -f $rw/keep_next.txt
+            rm -f $rw/keep_next.txt $rw/markers_next.txt
             HOLD_STEP=finish HOLD_METHOD=$method HOLD_IN=$db HOLD_OUT=$rw/result HOLD_WORK=$rw \
                 openroad_run flow/hold_eco.tcl > $rw/finish_$try.log 2>&1 \
                 || { tail -5 $rw/finish_$try.log; echo "HOLD ECO: round $round finish failed, see $rw/finish_$try.log"; exit 1; }
@@ -136,7 +142,9 @@ for round in 1 2; do
                 echo "HOLD ECO: round $round rule markers left after $try held routes, see $rw/finish_$try.log"
                 exit 1
             fi
-            take_nets $rw/keep_next.txt $rw
+            python3 flow/hold_avoid.py $rw/markers_next.txt $rw/avoid.txt $rw/edited_nets.txt $rw/take.txt \
+                || { echo "HOLD ECO: round $round try $try repeats the one before, see $rw/finish_$try.log"; exit 1; }
+            take_nets $rw/take.txt $rw
         done
         # The kept nets count as rerouted in the comparisons below.
         cp $rw/routed_nets.txt $rw/edited_nets.txt
@@ -176,7 +184,16 @@ done
 # down with both slacks, and the stage goes on.
 flow/hold_verdict.sh misses $work $round $miss $work/refused_all.txt "${out}_no_room.txt"
 python3 flow/def_nets.py "${input%.odb}.def" $rw/result.def <(sort -u $work/edited_all.txt) | sed 's/^/HOLD ECO stage DEF: /'
-for suffix in odb def v spef; do
+# M4 LANDINGS
+# Supply metal alone, over the macros (flow/m4_landing.tcl): the netlist and
+# the parasitics stay the round's.
+LANDING_IN=$rw/result.odb LANDING_OUT=$work/landed openroad_run flow/m4_landing.tcl > $work/landing.log 2>&1 \
+    || { tail -5 $work/landing.log; echo "HOLD ECO: M4 landing step failed, see $work/landing.log"; exit 1; }
+grep '^M4 LANDING' $work/landing.log | sed 's/^/HOLD ECO /'
+grep -q '^M4 LANDING: [0-9]* landings added$' $work/landing.log || { echo "HOLD ECO: no landing count in $work/landing.log"; exit 1; }
+cp $work/landed.odb "$out".odb.new
+cp $work/landed.def "$out".def.new
+for suffix in v spef; do
     cp $rw/result.$suffix "$out".$suffix.new
 done
 for suffix in odb def v; do

@@ -777,10 +777,11 @@ if {$step eq "finish"} {
   }
 
   # RULES BETWEEN ROUTED AND HELD WIRES
-  # A held net that a counted marker names is written to keep_next.txt, and the
-  # step ends without results. The round is routed again with that net as a
-  # regular routed net, so that the router keeps every rule against it
-  # (runs/32_hold_eco_rules.rst).
+  # A counted marker ends the step without results, and the round is routed
+  # again: a marker apart from the places avoided so far becomes a place to
+  # avoid, and the held nets of a marker at a place already avoided, written to
+  # keep_next.txt here, are kept routed as regular nets so that the router keeps
+  # every rule against them (flow/hold_avoid.py, runs/32_hold_eco_rules.rst).
   if {[$block getGCellGrid] eq "NULL"} {
     error "HOLD ECO finish: the DEF read back has no GCell grid for the rule check"
   }
@@ -793,6 +794,16 @@ if {$step eq "finish"} {
     dict set routed $name $net
   }
   set markers [rule_check $block $routed [read_lines $work/changed_cells.txt] $work]
+  # Each counted marker goes with its layer, box and nets into
+  # markers_next.txt, from which flow/hold_avoid.py takes the next route's
+  # places to avoid.
+  set lines {}
+  foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    set names [lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+    lappend lines [join [list $layer $x0 $y0 $x1 $y1 {*}$names] " "]
+  }
+  write_lines $work/markers_next.txt $lines
   set keep {}
   foreach marker $markers {
     puts "HOLD ECO rule marker: $marker"

@@ -20,9 +20,10 @@ foreach line [split [read $channel] \n] {
 close $channel
 # NETS KEPT ROUTED
 # The router keeps fewer rules against special wires than against routed ones,
-# corner and end-of-line spacing among them. The nets that the finish step's
-# rule check named stay regular with their wires, so that the router keeps
-# every rule between them and the edited nets.
+# corner and end-of-line spacing among them. A held net named by a marker at a
+# place that an earlier try avoided already (flow/hold_avoid.py) stays regular
+# with its wires, so that the router keeps every rule between it and the
+# edited nets.
 set kept {}
 set channel [open $env(HELD_KEEP)]
 foreach line [split [read $channel] \n] {
@@ -49,6 +50,34 @@ if {[info exists env(HELD_RELEASE)] && [file exists $env(HELD_RELEASE)]} {
   }
   close $channel
 }
+
+# PLACES TO AVOID
+# The router keeps fewer rules against special wires than against routed ones,
+# corner and end-of-line spacing among them. A place where an earlier try's
+# wire broke such a rule against a held wire is an obstruction on its layer,
+# grown by the layer's pitch, so that the edited nets are routed clear of it
+# and the held wire stays where it is. The obstructions stay in this session.
+set avoided 0
+if {[info exists env(HELD_AVOID)] && [file exists $env(HELD_AVOID)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $env(HELD_AVOID)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "HOLD ECO held route: place to avoid on $name, which is not a routing layer"
+    }
+    set grow [$layer getPitch]
+    odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]
+    incr avoided
+  }
+  close $channel
+}
+puts "HOLD ECO held route: $avoided places to avoid"
 
 # HELD NETS
 # Every routed net that is neither edited nor kept becomes a special net, so
@@ -121,24 +150,46 @@ dict for {name value} $edited {
   }
 }
 puts "HOLD ECO held route: $markers markers, [llength $open] open edited nets"
-# Held or kept nets that a marker names are kept routed or routed afresh in
-# the next try, since the router cannot move a special wire.
-if {$markers > 0 && ![llength $open]} {
+# MARKERS
+# A marker on an obstruction lies at a place to avoid, which only this session
+# holds: it is listed and not counted, and the finish step's rule check, which
+# reads the spliced wiring without obstructions, judges that place. Every other
+# marker goes with its layer, box and nets into the _markers.txt file, from
+# which flow/hold_avoid.py takes the next try's places to avoid.
+set counted 0
+if {$markers > 0} {
   set report [open [file rootname $env(HELD_OUT)]_drc.rpt]
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {![dict exists $edited $name] || [dict exists $released $name]} {
-      dict set names $name 1
-    }
-  }
+  set text [read $report]
   close $report
-  set channel [open [file rootname $env(HELD_OUT)]_keep.txt w]
-  puts -nonewline $channel [join [dict keys $names] \n]
+  set found [regexp -all -line {^violation type:} $text]
+  set lines {}
+  set parsed 0
+  foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    incr parsed
+    if {[string match *obstruction:* $sources]} {
+      puts "HOLD ECO held route: marker at a place to avoid, not counted: $type $layer $x0 $y0 $x1 $y1 $sources"
+      continue
+    }
+    incr counted
+    set names [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    lappend lines [join [list $layer $x0 $y0 $x1 $y1 {*}$names] " "]
+  }
+  if {$parsed != $found} {
+    error "HOLD ECO held route: $found markers in the report, $parsed read"
+  }
+  set channel [open [file rootname $env(HELD_OUT)]_markers.txt w]
+  puts -nonewline $channel [join $lines \n]
   close $channel
-  puts "HOLD ECO held route: nets in markers, kept or routed afresh in the next try: [dict keys $names]"
 }
-if {$markers > 0 || [llength $open] > 0} {
-  error "HOLD ECO held route left $markers markers and [llength $open] open nets ([lrange $open 0 9])"
+if {$counted > 0} {
+  puts "HOLD ECO held route: $counted markers counted:"
+  foreach line $lines {
+    puts "HOLD ECO held route marker: $line"
+  }
+}
+if {$counted > 0 || [llength $open] > 0} {
+  error "HOLD ECO held route left $counted markers and [llength $open] open nets ([lrange $open 0 9])"
 }
 # The held nets are special in this DEF, so flow/def_splice.py takes only the
 # routed nets' wiring from it.
