@@ -1121,9 +1121,13 @@ chain 7's ``scan_out`` path at +13.3 ps, and two RVT wire buffers on it were swa
 then adds delay cells where hold at FF is under 10 ps, in func and then in shift with func setup at SS as the limit, and routes only
 the nets whose pins change, with every other net held as special wires
 (runs/28_hold_eco_trial.rst, runs/29_hold_eco_stage.rst). Nets with M1 wiring under a new cell
-are routed with them, and the router's checker runs over the routed nets afterwards; a held net
-that it finds against the new wiring stays a regular routed net in another route of the round
-(runs/32_hold_eco_rules.rst). Its database 7_hold is the one that
+are routed with them, and the router's checker runs over the routed nets afterwards
+(runs/32_hold_eco_rules.rst). A marker that it finds between new and held wiring, or that the
+router itself leaves, becomes a place to avoid in another route of the round: an obstruction on
+the marker's layer, grown by the layer's pitch, which only that route's session holds, so that the
+new wiring is routed clear of it and the held wire stays where it is. A marker that comes back at
+a place already avoided keeps the held nets that it names routed as regular nets in the next route
+(flow/hold_avoid.py, runs/41_hold_avoid.rst). Its database 7_hold is the one that
 sign-off reads, and sign-off's frozen check holds its logic, clock tree, placement, pins, pin order and outline
 to 6_eco.
 

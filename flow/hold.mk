@@ -8,7 +8,7 @@ HOLD_WORK    := $(BUILD)/hold
 # (runs/28_hold_eco_trial.rst).
 HOLD_METHOD  ?= held
 HOLD_INPUTS  := flow/hold_eco.tcl flow/hold_eco.sh flow/hold_verdict.sh flow/hold_table.tcl flow/hold_held_route.tcl flow/setup_vt.tcl \
-                flow/hold_avoid.py flow/m4_landing.tcl \
+                flow/hold_avoid.py \
                 flow/def_nets.py flow/def_splice.py $(SDC) $(SHIFT_SDC) \
                 $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(BUILD)/6_eco.def
 

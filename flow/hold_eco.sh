@@ -184,16 +184,7 @@ done
 # down with both slacks, and the stage goes on.
 flow/hold_verdict.sh misses $work $round $miss $work/refused_all.txt "${out}_no_room.txt"
 python3 flow/def_nets.py "${input%.odb}.def" $rw/result.def <(sort -u $work/edited_all.txt) | sed 's/^/HOLD ECO stage DEF: /'
-# M4 LANDINGS
-# Supply metal alone, over the macros (flow/m4_landing.tcl): the netlist and
-# the parasitics stay the round's.
-LANDING_IN=$rw/result.odb LANDING_OUT=$work/landed openroad_run flow/m4_landing.tcl > $work/landing.log 2>&1 \
-    || { tail -5 $work/landing.log; echo "HOLD ECO: M4 landing step failed, see $work/landing.log"; exit 1; }
-grep '^M4 LANDING' $work/landing.log | sed 's/^/HOLD ECO /'
-grep -q '^M4 LANDING: [0-9]* landings added$' $work/landing.log || { echo "HOLD ECO: no landing count in $work/landing.log"; exit 1; }
-cp $work/landed.odb "$out".odb.new
-cp $work/landed.def "$out".def.new
-for suffix in v spef; do
+for suffix in odb def v spef; do
     cp $rw/result.$suffix "$out".$suffix.new
 done
 for suffix in odb def v; do
