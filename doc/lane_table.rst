@@ -5,12 +5,12 @@
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
    Lane  Corner  Setup slack (ps)  Hold slack (ps)  Insertion max (ps)  Insertion min (ps)  Skew (ps)  Parasitics        Result
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======
-   0     SS      567.7             80.5             207.9               202.2               5.6        from 7_hold.spef  met
-   0     FF      605.5             31.0             123.4               119.1               4.4        from 7_hold.spef  met
-   1     SS      578.0             110.6            221.1               211.9               9.2        from 7_hold.spef  met
-   1     FF      610.9             45.5             131.5               123.6               7.9        from 7_hold.spef  met
-   2     SS      567.1             123.7            177.6               169.6               8.0        from 7_hold.spef  met
-   2     FF      599.7             51.6             106.5               98.8                7.8        from 7_hold.spef  met
-   3     SS      586.1             100.2            234.0               225.7               8.3        from 7_hold.spef  met
-   3     FF      617.8             42.2             141.6               133.6               8.0        from 7_hold.spef  met
+   0     SS      567.8             81.1             206.1               201.8               4.4        from 7_hold.spef  met
+   0     FF      606.1             31.3             122.4               118.9               3.5        from 7_hold.spef  met
+   1     SS      575.2             106.1            220.1               211.3               8.8        from 7_hold.spef  met
+   1     FF      609.9             41.5             130.8               123.2               7.6        from 7_hold.spef  met
+   2     SS      569.2             119.7            177.5               169.7               7.8        from 7_hold.spef  met
+   2     FF      601.7             50.4             106.4               98.8                7.6        from 7_hold.spef  met
+   3     SS      585.3             101.1            234.9               225.3               9.5        from 7_hold.spef  met
+   3     FF      617.6             42.5             142.6               133.5               9.0        from 7_hold.spef  met
    ====  ======  ================  ===============  ==================  ==================  =========  ================  ======

@@ -1338,16 +1338,21 @@ The signed-off layout is release 2.1's (runs/39_core_reset_release.rst), a new r
 flow on this RTL. Its GDS breaks M6.W.3 and M7.W.3 on the clock trees' 0.064 um wires, which
 sign-off's drc did not report, and was routed under the kit's end-of-line rules, which on the flow
 scripts' test design left spacing markers at short edges on M1 and M3 (Routing rules; the own decks
-have not been run on release 2.1's GDS). The
-flow now builds a layout without the first and with fewer of the second (runs/40_kit_rules.rst),
-but that layout has not passed the timing ECO stage:
+have not been run on release 2.1's GDS). The flow now builds a layout without the first and with
+fewer of the second (runs/40_kit_rules.rst, runs/41_hold_avoid.rst). Its sign-off is not a pass:
 
-- The timing ECO stage's held routes do not converge under the flow's end-of-line rules. On the
-  new base ECO database its round 1 ended try 1 with 8 rule-check markers, and tries 2 to 6 with
-  14, 22, 12, 13 and 10 router markers, mostly end-of-line markers on M2, and each try named other held
-  nets, clock leaf nets among them, to route afresh. A try now ends after ten router
-  iterations (244c41b); before that, try 2 spent over 20 iterations at 14 markers. The new layout
-  therefore has no 7_hold, and hold at FF reads -3.6 ps on its 6_eco.
+- On the new layout, ``make signoff`` at 3d88b14 ends SIGNOFF OPEN: 28 checks pass, and drc
+  fails only on the own decks' M1 and M4.W.3 items below, which stand open in signoff/pending.
+  Hold at FF is +9.3 ps in both modes, setup at SS +26.6 ps (func) and +46.0 ps (shift).
+- The timing ECO stage finished on the new layout only after its held route was changed: the
+  route that kept the named held nets routed did not converge under the flow's end-of-line rules
+  (8, 14, 22, 12, 13 and 10 markers in six tries, runs/40_kit_rules.rst), because the router,
+  rerouting a kept net, broke those rules against its held neighbours. With places to avoid,
+  round 1 took three held routes (8, 1 and 0 markers by the check). That is one round of one
+  layout; ten tries may not suffice on another.
+- Two markers of one try that lie within 0.1 um of each other become one place to avoid, grown
+  around the first alone. A later marker at the second is then taken as one at a place already
+  avoided, and its held nets are kept routed in the next try, the earlier rule.
 
 These remain from release 2.1:
 
@@ -1393,17 +1398,23 @@ These remain from release 2.1:
   special wires, and its result is a database read back from the spliced DEF. The router of that
   session keeps fewer rules against special wires than against routed nets, so the stage relies
   on the router's checker after the route, over boxes 1 um around the routed nets and new cells,
-  and on keeping the held nets that it names routed in another route. The checker's markers on
-  one net alone are not counted, on the evidence of 514 such markers in release 1.1's signed-off
-  database; markers outside the boxes are not looked for, since nothing outside them changed.
-  Releasing the named held nets instead, or blocking the marker spots, did not converge
-  (runs/32_hold_eco_rules.rst). The nets kept routed may be moved by the router (4 of 8 were).
+  and on places to avoid in another route. The checker's markers on one net alone are not
+  counted, on the evidence of 514 such markers in release 1.1's signed-off database; markers
+  outside the boxes are not looked for, since nothing outside them changed. The router's own
+  markers against a place to avoid are not counted either: the place is an obstruction of that
+  session alone, and the check after the splice, without it, judges the place. Releasing the named
+  held nets instead did not converge (runs/32_hold_eco_rules.rst), nor did keeping them routed
+  under the flow's end-of-line rules (runs/41_hold_avoid.rst), since the router moves a kept net
+  (4 of 8 in runs/32) and may break those rules against its held neighbours. Blockages grown by
+  the minimum spacing, with the router's markers against them counted, once left no way into an
+  SRAM pin (runs/32); the places to avoid are grown by the layer's pitch, and such markers are
+  not counted.
 - Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, so markers of its other rules
   outside them are not known. The project's own decks (Routing rules) run over the whole die.
 - The own decks find markers of two kinds, which stand open in signoff/pending (figures of the
-  new layout's base ECO database, 6_eco of runs/40_kit_rules.rst):
+  new layout's 7_hold, runs/41_hold_avoid.rst):
 
-  - M1.S.2, M1.S.4 and M1.S.5 (1,113, 111 and 695 markers): every one lies on a polygon that
+  - M1.S.2, M1.S.4 and M1.S.5 (1,111, 111 and 695 markers): every one lies on a polygon that
     holds a via's M1 pad, nearly all on cell pins. In the markers looked at (runs/40_kit_rules.rst)
     the via sits on the router's M1 or M2 track, 9 nm off the pin's bar, so its pad sticks out of
     the bar or splits the bar's edge into pieces under 36 nm. The gaps are 18 to 23 nm from such
@@ -1413,11 +1424,15 @@ These remain from release 2.1:
     the flow's LEF do not reach a notch within one polygon or a pad's edge against the cell's own
     fixed shapes. The kit's LEF left several times as many on the flow scripts' test design
     (113 against 20 on M1, and 8 on M3 against none).
-  - M4.W.3 (6,280 markers): the grid's via arrays from M4 to M5 over the 64x256 macros take the
-    height of the macros' M4 supply rails, 96 nm, four times the minimum, as the kit's abstract of
-    the macro draws them. The macro itself has no layout here.
+  - M4.W.3 (6,280 markers): the grid's via arrays from M4 to M5 over the macros (5,368 over the
+    64x256, 912 over the 64x21) take the height of the macros' M4 supply rails, 96 nm, four times
+    the minimum, as the kit's abstracts draw them. The macros themselves have no layout here. A
+    120 nm M4 landing on each via left the own deck no marker but broke M4.AUX.3 and M4 spacing
+    in sign-off's view, where the macros' LEF rails join the layout, and was taken back
+    (runs/41_hold_avoid.rst).
 - The plan's quarter budgets are met on release 2.1 (means 12.2 ps apart at SS against 15, at most
   45.9 ps within a quarter against 50), but the balance measures on placement parasitics, and the
   routed tree put the south taps about 8 ps later relative to the other trees than the estimate
   did on release 2.0's layout. Another placement can miss the means' budget, which has 2.8 ps to
-  spare.
+  spare. On the new layout's 7_hold (runs/41_hold_avoid.rst) the means lie 14.4 ps apart at SS,
+  0.6 ps inside the budget, and at most 45.5 ps within a quarter.

@@ -84,3 +84,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 83_kit_rules_global_route_beec08a,global_route,5.1,0.0,10.0,0,,,40_kit_rules.rst
 84_kit_rules_detailed_route_beec08a,route,-7.3,,2.1,,0,,40_kit_rules.rst
 85_kit_rules_base_eco_beec08a,eco,26.6,,-3.6,,0,,40_kit_rules.rst
+86_held_route_places_to_avoid_trial,hold_eco,,,,,0,,41_hold_avoid.rst
+87_make_signoff_5b71a59_landings,signoff,26.6,,9.366,,1938,8036,41_hold_avoid.rst
+88_make_signoff_3d88b14,signoff,26.6,,9.347,,8197,8036,41_hold_avoid.rst

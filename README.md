@@ -12,15 +12,31 @@ ASAP7 with a 1.0625 GHz core clock, four forwarded receive clocks, a 400 MHz AHB
 
 ## Status
 
+**The current layout is not signed off: `make signoff` at commit 3d88b14 ends SIGNOFF OPEN**
+(runs/41_hold_avoid.rst). Sign-off's 28 other checks pass; its drc fails only on the four items
+of signoff/pending, all from the project's own layout rule decks:
+
+| item | markers on 7_hold | cause |
+|---|---|---|
+| M1.S.2 (tip to side, 25 nm) | 1,111 | a via's M1 pad on the router's track, 9 nm off the cell pin's bar, leaves an edge under 36 nm 18 to 23 nm from a long edge of the cell |
+| M1.S.4 (tip to tip, 31 nm) | 111 | the same pads facing a tip of the cell, 25 or 29 nm away |
+| M1.S.5 (tip to tip, 31 nm) | 695 | mostly 20 nm notches within one polygon, between such a pad and a step of the pin |
+| M4.W.3 (no even multiple of 24 nm) | 6,280 | the grid's M4 to M5 vias take the 96 nm height of the macros' M4 supply rails, which the kit's abstracts draw that tall |
+
+One attempt was made on the M1 markers (the flow's end-of-line rules, which cleared M2 and M3) and
+one on M4.W.3 (120 nm M4 landings on the vias, which sign-off's view of the macros' LEF rails
+turned into M4.AUX.3 bends and M4 spacing markers, and which were taken back).
+
 **Release 2.1 (tag v2.1) is the last release that passed sign-off, but its GDS breaks rules of the
 ASAP7 design rule manual that sign-off did not report**: M6.W.3 and M7.W.3 on the clock trees'
 wide wires, which were 0.064 um, an even multiple of the 32 nm minimum width, and, to judge by
 the flow scripts' test design routed with the same technology LEF (runs/40_kit_rules.rst), spacing
-at short edges on M1 and M3; the own decks have not been run on release 2.1's GDS. Sign-off's drc runs the flow's deck on 91 of the die's 451 windows, and that
-deck measures neither a gap between a tip and a long edge nor the width of a long wire (over 481
-nm on M4 and M5, 641 nm on M6 and M7). No release after it has been signed off.
+at short edges on M1 and M3; the own decks have not been run on release 2.1's GDS. Sign-off's drc
+runs the flow's deck on 91 of the die's 451 windows, and that deck measures neither a gap between
+a tip and a long edge nor the width of a long wire (over 481 nm on M4 and M5, 641 nm on M6 and
+M7). No release after it has been signed off.
 
-Since release 2.1 (runs/40_kit_rules.rst):
+Since release 2.1 (runs/40_kit_rules.rst, runs/41_hold_avoid.rst):
 
 - The clock trees' rule takes 0.160 um on M6 and M7, five times the minimum width.
 - The flow's technology LEF (flow/tech_lef.py, written into the build folder) is the kit's with
@@ -28,29 +44,24 @@ Since release 2.1 (runs/40_kit_rules.rst):
 - Two decks of the project (signoff/decks) measure, over the whole die, the manual's spacing
   rules at short edges (M1 to M3, M8, M9) and the width across the routing direction of every M4
   to M7 shape. Sign-off's drc runs them as its own decks, and `make check-rules` runs them with
-  the kinds of shape at each marker.
-- The whole flow ran again from an empty build folder at these commits (c934fc9 to 244c41b)
-  through the base ECO (database 6_eco). On 6_eco the own decks find no marker on M2, M3, M8 or M9
-  and no M5.W.3 to M7.W.3 marker. On the routed database before the ECO (6_final) sign-off's
-  routing check passes with the flow's LEF, and its drc fails only on the own decks' items below,
-  which the pending list holds (OPEN). The own decks find
-  1,919 M1 markers (M1.S.2, M1.S.4, M1.S.5), each at a via's M1 pad, nearly all on cell pins,
-  and 6,280 M4.W.3 markers where the grid's vias land on the 64x256 macros' 96 nm supply rails.
-  Both stand open in signoff/pending, with one attempt made on the M1 markers.
-- The timing ECO stage has not finished on this layout. Its held routes, under the new end-of-line
-  rules, ended with 8, 14, 22, 12, 13 and 10 markers in tries 1 to 6 of round 1, each try naming
-  other nets to route afresh; the stage was stopped in its seventh try. So there is no 7_hold, no whole
-  sign-off run and no release of the new layout, and hold at FF reads -3.6 ps on 6_eco.
+  the kinds of shape at each marker. On 7_hold they find no marker on M2, M3, M8 or M9 and no
+  M5.W.3 to M7.W.3 marker.
+- The timing ECO stage's held route turns a marker between new and held wiring into a place to
+  avoid in its next try (flow/hold_avoid.py); keeping the named held nets routed, the earlier
+  rule, did not converge under the flow's end-of-line rules. On this layout round 1 took three
+  held routes (8, 1 and 0 markers by the check after the splice).
+- The layout comes from one run of the whole flow from an empty build folder (base flow at
+  c934fc9 to 244c41b, whose flow files equal 3d88b14's), and the timing ECO stage and sign-off
+  at 3d88b14 in a fresh clone.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
 
-- The timing ECO stage's held route does not converge under the flow's end-of-line rules (above).
-- The own decks' M1 and M4.W.3 markers (above).
-- Release 2.1's hold at FF is +9.5 ps in both modes, inside the 6 ps goal, but the SRAM figures
-  rest on a typical-only view, and no flat chip run has been made.
-- Release 2.1's quarter budgets are met with 2.8 ps to spare on the means (12.2 of 15 ps at SS),
-  balanced on placement parasitics; another placement can miss them. The new layout's clock trees
-  have not been measured.
+- The four open items above.
+- Hold at FF is +9.35 ps in both modes, inside the 6 ps goal, but the SRAM figures rest on a
+  typical-only view, and no flat chip run has been made.
+- The quarter budgets are met with 0.6 ps to spare on the means (14.4 of 15 ps at SS), balanced
+  on placement parasitics; another placement can miss them.
+- The timing ECO stage's places to avoid have converged on one round of one layout.
 - Sign-off's run of the flow's deck covers 91 of the die's 451 windows; the own decks cover the
   whole die but only their own rules.
 - No simulation applies crossing delays, so the lane's release after a reset and the order of the
@@ -64,50 +75,49 @@ doc/specification.rst and fixed in the floorplan stage.
 
 ## Targets
 
-Figures of release 2.1 from runs/39_core_reset_release.rst: its sign-off run in
-build/signoff/release and its own checks on the timing ECO's database 7_hold; runs/signoff.csv is
-that run's record. That GDS breaks M6.W.3 and M7.W.3, and likely the short-edge spacing rules (Status),
-which the DRC row does not show; the last row gives the own decks on the new layout's base ECO database. SS is 0.63 V and
-100 C with 5% OCV derates; the SRAMs have a typical view only, so figures through them are
-estimates.
+Figures of the current layout from runs/41_hold_avoid.rst: `make signoff` at commit 3d88b14 in a
+fresh clone, its sign-off run in build/signoff/release (SIGNOFF OPEN) and its own checks on the
+timing ECO's database 7_hold. runs/signoff.csv stays release 2.1's record (runs/39), the last
+signed-off run. SS is 0.63 V and 100 C with 5% OCV derates; the SRAMs have a typical view only, so
+figures through them are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 0.941 ns (1.0625 GHz) | 0.941 ns in both SDCs | signoff slack |
-| setup slack, func / shift, SS | >= +15 ps | +21.6 / +78.3 ps | signoff slack |
-| hold slack, func, SS / TT / FF | >= +6 ps (goal) | +26.4 / +16.4 / +9.5 ps | signoff slack and goals |
-| hold slack, shift, SS / TT / FF | >= +6 ps (goal) | +26.4 / +16.4 / +9.5 ps | signoff slack and goals |
+| setup slack, func / shift, SS | >= +15 ps | +26.6 / +46.0 ps | signoff slack |
+| hold slack, func, SS / TT / FF | >= +6 ps (goal) | +26.1 / +16.7 / +9.3 ps | signoff slack and goals |
+| hold slack, shift, SS / TT / FF | >= +6 ps (goal) | +26.1 / +16.7 / +9.3 ps | signoff slack and goals |
 | SRAM setup and hold checks | derated by 10% | 55.0 ps for the library's 50.0 at `we_in` | runs/probes/sram_check_derate.tcl |
-| slew at SS | <= 320 ps | met, worst 299.6 ps | signoff electrical |
-| clock slew at TT | <= 60 ps | 31.3 ps | signoff clocks |
-| port skew | 5% of the period | core_clk 20.9 of 47.05 ps, rx_fclk3 46.3 of 64 ps | signoff clocks |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 330.6 / 45.9 ps | checks/clocks.tcl, 7_hold.spef |
-| core_clk insertion / skew, TT / FF | | 255.5 / 37.0 ps, 213.1 / 32.3 ps | checks/clocks.tcl, 7_hold.spef |
-| quarters' means / spread within a quarter, SS | <= 15 / 50 ps (plan) | 12.2 / 23.3 to 45.9 ps | checks/clocks.tcl |
-| rx_fclk insertion per lane, SS | <= 350 ps | 177.6 to 234.0 ps | doc/lane_table.rst |
-| rx_fclk skew over 133 capture flops | <= 80 ps | 5.6 to 9.2 ps | doc/lane_table.rst |
-| static IR drop per rail, SS | <= 3% | 1.85% (VSS), 1.73% (VDD) | signoff ir |
+| slew at SS | <= 320 ps | met, worst 290.4 ps | signoff electrical |
+| clock slew at TT | <= 60 ps | 37.4 ps | signoff clocks |
+| port skew | 5% of the period | core_clk 19.6 of 47.05 ps, rx_fclk3 47.6 of 64 ps | signoff clocks |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 329.1 / 45.6 ps | checks/clocks.tcl, 7_hold.spef |
+| core_clk insertion / skew, TT / FF | | 254.6 / 37.3 ps, 212.7 / 33.1 ps | checks/clocks.tcl, 7_hold.spef |
+| quarters' means / spread within a quarter, SS | <= 15 / 50 ps (plan) | 14.4 / 25.3 to 45.5 ps | checks/clocks.tcl |
+| rx_fclk insertion per lane, SS | <= 350 ps | 177.5 to 234.9 ps | doc/lane_table.rst |
+| rx_fclk skew over 133 capture flops | <= 80 ps | 4.4 to 9.5 ps | doc/lane_table.rst |
+| static IR drop per rail, SS | <= 3% | 1.88% (VSS), 1.73% (VDD) | signoff ir |
 | power at SS, workload | for IR | 123.9 mW (SRAMs 108.0 mW) | signoff power |
 | SLVT share of cells | <= 25% | 0% | checks/clocks.tcl |
 | utilization | 52% (floorplan check's tolerance) | 51.2% | checks/clocks.tcl |
 | outline | 401.76 x 102.60 um | die_area_um2 = 41,220.6 | signoff goals |
-| routing | M1 to M7, 0 markers | 0 router markers, 448,648 um of signal wire | signoff routing |
-| DRC | 0 markers | 0 in the drawn windows (91 of 451) | signoff drc |
+| routing | M1 to M7, 0 markers | 0 router markers, 445,748 um of signal wire | signoff routing |
+| DRC, flow deck | 0 markers | 0 beyond the rules that stock blocks break, in the drawn windows (91 of 451) | signoff drc |
+| DRC, own decks over the whole die | 0 markers | M1.S.2 / S.4 / S.5: 1,111 / 111 / 695; M4.W.3: 6,280; every other rule 0 | signoff drc, checks/layout_rules.sh |
 | hand-off views | model within a few ps of flat | 1.4 ps worst | make check-views |
 | throughput, bench_port_cycles_per_sb | <= 2.0 | 2.0 | signoff bench |
 | coverage, mutants | 90% / 26 of 30 and 14 of 20 | 100% of lines and branches / 30 of 30 and 20 of 20 | signoff coverage, mutants |
 | lane release after a core reset | <= 16 rx_fclk cycles | 4.11 cycles (5.26 ns) simulated; T + 16.15 ns derived | bench resets, specification |
 | hold buffers in the clock tree stage | (R18) | 963 functional and 920 in the shift pass | cts.log, shift_hold.log |
-| frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 27 cells added, 2 resized (RVT to LVT), 0 moved or removed; 53 nets rerouted | signoff frozen |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | build/signoff/release |
-| own layout rule decks, new layout after the base ECO (6_eco, commit beec08a) | 0 markers | M2, M3, M8, M9 and M5.W.3 to M7.W.3: 0; M1.S.2 / S.4 / S.5: 1,113 / 111 / 695; M4.W.3: 6,280 | checks/layout_rules.sh, runs/40_kit_rules.rst |
+| frozen against the base ECO's 6_eco | logic, clock tree, placement, pins, pin order, outline | 6 of 6; 36 cells added, 0 resized, moved or removed; 63 nets rerouted | signoff frozen |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; drc open on the four pending items | build/signoff/release |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command of every landing: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the flow through placement and scan stitching, the flow gate in both modes, early sign-off on the placed database and the floorplan and scan check |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the lane power-up run, the self-tests of the layout rule decks and of the timing ECO's places to avoid, the flow through placement and scan stitching, the flow gate in both modes, early sign-off on the placed database and the floorplan and scan check |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks (hours, outside CI) |
 | `make synth floorplan place scan cts grid route final eco hold views` | one flow stage and the stages it needs; each restarts when the content of its inputs changes (`hold` is the timing ECO after the base ECO) |
 | `make hold-table` | hold endpoints under 6 and 10 ps at FF by mode and class, before and after the timing ECO, from its log |
@@ -122,6 +132,7 @@ estimates.
 | `tests/fifo_depths/run.sh` | the receive lane's unit bench at FIFO_DEPTH 6 to 10 |
 | `make check-buffer` | a directed run of one port with a strobe in every cycle, for the write buffer's assertion; `make selftest-buffer` and `make selftest-compare` run both checks on bad RTL copies from tests/cases |
 | `make inventory` | cells, flops, clock gates, clock tree buffers per clock and power at SS of the final database |
+| `make selftest-hold-avoid` | the timing ECO's places to avoid (flow/hold_avoid.py) on three small inputs: a new marker is avoided, a repeated one takes its held net, one that gives neither stops it |
 | `make selftest-hold-branch` | the timing ECO's data-path fix for endpoints without room, on the base database with the setup floor raised to 450 ps |
 
 Scripts and patches that release 2.1 no longer needs stay in runs/, outside the build and CI, and
@@ -130,7 +141,10 @@ applies to the flow of commit 881822c; the flow has carried it since 76ccf63) an
 runs/probes/hold_eco_trial.sh with hold_eco_trial.tcl (the timing ECO's trial route on release
 1.1's database, at commit a53cd40). runs/probes/hold_resume.sh is the timing ECO stage of commit
 cf11984 resumed at round 1's eighth held route, which finished release 2.1's 7_hold from the stage's
-work folder; it runs at cf11984. The other probes in runs/probes/ name their record.
+work folder; it runs at cf11984. runs/patches/41_nearby_nets.patch (the held route with the nets
+near the edits kept regular, stopped in its first iteration) applies to the flow of commit e27b6d7,
+and runs/probes/m4_landing.tcl is the M4 landing step that the timing ECO stage ran at 4ba2b25 and
+no longer runs. The other probes in runs/probes/ name their record.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with its ASAP7 platform), Yosys with the slang
