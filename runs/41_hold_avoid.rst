@@ -180,6 +180,16 @@ and TT, pin order and lane table passed; the layout rule decks failed on the sam
 0). At SS core_clk's insertion is 329.1 ps and its skew 45.6 ps; the quarters' means lie 14.4 ps
 apart (plan 15) and spread at most 45.5 ps within a quarter (plan 50).
 
+M1 short edges: a trial on the test design
+------------------------------------------
+
+The M1 markers sit where a via's M1 pad lies on the router's track, 9 nm off the cell pin's bar
+(runs/40_kit_rules.rst). A minimum step rule on M1 might have made the router take such a pad for a
+step of the pin and choose another access. The flow scripts' test design, gcd, was routed with the
+flow's LEF plus ``MINSTEP 0.010 ;`` on M1 (as runs/probes/short_edges_gcd.sh routes it, 4 threads):
+0 router markers, and the own decks found M1.S.2 10 and M1.S.5 10 markers, the same as with the
+flow's LEF alone. The rule was not taken into the flow, and no other M1 attempt was made here.
+
 Not checked
 -----------
 
