@@ -150,7 +150,9 @@ every other net held as special wiring; under the flow's end-of-line rules it di
 The base flow's routes converge under the same rules (0 markers after 7 iterations, and the ECO's
 reroute likewise), so the held route's markers likely come from its wiring held as special nets,
 which the router cannot move; this was not traced marker by marker. This layout therefore has no 7_hold and no sign-off run; hold at FF reads
--3.6 ps on 6_eco, and the timing ECO stage is what would mend it.
+-3.6 ps on 6_eco, and the timing ECO stage is what would mend it. runs/41_hold_avoid.rst traces
+the markers (the kept nets, rerouted, broke the rules against their held neighbours) and changes
+the held route, after which the stage finished on this layout.
 
 Sign-off's drc and routing on the new layout
 --------------------------------------------

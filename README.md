@@ -50,9 +50,9 @@ Since release 2.1 (runs/40_kit_rules.rst, runs/41_hold_avoid.rst):
   avoid in its next try (flow/hold_avoid.py); keeping the named held nets routed, the earlier
   rule, did not converge under the flow's end-of-line rules. On this layout round 1 took three
   held routes (8, 1 and 0 markers by the check after the splice).
-- The layout comes from one run of the whole flow from an empty build folder (base flow at
-  c934fc9 to 244c41b, whose flow files equal 3d88b14's), and the timing ECO stage and sign-off
-  at 3d88b14 in a fresh clone.
+- The layout comes from one run of the whole flow from an empty build folder through the base ECO
+  (at 244c41b; every stage before the timing ECO has the same inputs at 3d88b14, and `make
+  signoff` kept their results), and the timing ECO stage and sign-off at 3d88b14 in a fresh clone.
 
 Open and weak points, listed in doc/specification.rst (Known weaknesses):
 
