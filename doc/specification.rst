@@ -1344,12 +1344,9 @@ fewer of the second (runs/40_kit_rules.rst, runs/41_hold_avoid.rst). Its sign-of
 - On the new layout, ``make signoff`` at 3d88b14 ends SIGNOFF OPEN: 28 checks pass, and drc
   fails only on the own decks' M1 and M4.W.3 items below, which stand open in signoff/pending.
   Hold at FF is +9.3 ps in both modes, setup at SS +26.6 ps (func) and +46.0 ps (shift).
-- The timing ECO stage finished on the new layout only after its held route was changed: the
-  route that kept the named held nets routed did not converge under the flow's end-of-line rules
-  (8, 14, 22, 12, 13 and 10 markers in six tries, runs/40_kit_rules.rst), because the router,
-  rerouting a kept net, broke those rules against its held neighbours. With places to avoid,
-  round 1 took three held routes (8, 1 and 0 markers by the check). That is one round of one
-  layout; ten tries may not suffice on another.
+- On the new layout the timing ECO stage's round 1 took three held routes (8, 1 and 0 markers by
+  the check after the splice), with places to avoid (runs/41_hold_avoid.rst). That is one round
+  of one layout; ten tries may not suffice on another.
 - Two markers of one try that lie within 0.1 um of each other become one place to avoid, grown
   around the first alone. A later marker at the second is then taken as one at a place already
   avoided, and its held nets are kept routed in the next try, the earlier rule.

@@ -47,9 +47,9 @@ Since release 2.1 (runs/40_kit_rules.rst, runs/41_hold_avoid.rst):
   the kinds of shape at each marker. On 7_hold they find no marker on M2, M3, M8 or M9 and no
   M5.W.3 to M7.W.3 marker.
 - The timing ECO stage's held route turns a marker between new and held wiring into a place to
-  avoid in its next try (flow/hold_avoid.py); keeping the named held nets routed, the earlier
-  rule, did not converge under the flow's end-of-line rules. On this layout round 1 took three
-  held routes (8, 1 and 0 markers by the check after the splice).
+  avoid in its next try (flow/hold_avoid.py), so that the held wire stays and the new wiring
+  keeps clear of it. On this layout round 1 took three held routes (8, 1 and 0 markers by the
+  check after the splice).
 - The layout comes from one run of the whole flow from an empty build folder through the base ECO
   (at 244c41b; every stage before the timing ECO has the same inputs at 3d88b14, and `make
   signoff` kept their results), and the timing ECO stage and sign-off at 3d88b14 in a fresh clone.
