@@ -190,6 +190,14 @@ flow's LEF plus ``MINSTEP 0.010 ;`` on M1 (as runs/probes/short_edges_gcd.sh rou
 0 router markers, and the own decks found M1.S.2 10 and M1.S.5 10 markers, the same as with the
 flow's LEF alone. The rule was not taken into the flow, and no other M1 attempt was made here.
 
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of 3d88b14: rc 0 in 25.5 minutes (lock, design,
+bench, coverage and mutants; the lane power-up run; the self-tests of the layout rule decks and of
+the places to avoid; the flow through scan stitching and the grid; the flow gate; early sign-off;
+the floorplan and scan check).
+
 Not checked
 -----------
 
