@@ -196,7 +196,8 @@ CI
 ``.ci/run`` with an empty HOME in a fresh clone of 3d88b14: rc 0 in 25.5 minutes (lock, design,
 bench, coverage and mutants; the lane power-up run; the self-tests of the layout rule decks and of
 the places to avoid; the flow through scan stitching and the grid; the flow gate; early sign-off;
-the floorplan and scan check).
+the floorplan and scan check). Again on bb26d75, whose changes since are documents and the pending
+list's text: rc 0 in 24.7 minutes.
 
 Not checked
 -----------
